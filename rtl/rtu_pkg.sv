@@ -75,6 +75,8 @@ package rtu_pkg;
   localparam int MSG_SD_ID_LSB = 116;
   localparam int MSG_SCOPE_LSB = 114;
   localparam int MSG_NODE_LSB = 0;
+  localparam int MSG_JOIN_ID_LSB = 116;
+  localparam int JOIN_ID_W = 8;
 
   typedef enum logic [1:0] {
     SCOPE_PAGE = 2'd0,

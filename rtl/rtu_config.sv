@@ -1,0 +1,254 @@
+module rtu_config
+  import rtu_pkg::*;
+#(
+  parameter int MT_ENTRIES = 48
+)
+(
+  input  logic        fab_clk,
+  input  logic        fab_reset,
+  input  logic        core_busy_fab,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        core_link_hold,
+  input  logic        joined,
+  input  logic [7:0]  epoch,
+  input  logic [6:0]  mt_occupancy,
+  input  logic        sweep_active,
+  input  logic [1:0]  count_hit,
+  input  logic [1:0]  count_miss,
+  input  logic [1:0]  count_merge,
+  input  logic        count_fill,
+  input  logic        count_nack,
+  input  logic        count_timeout,
+  input  logic        count_error,
+  input  logic        count_drop,
+  input  logic        count_shootdown,
+  output logic [15:0] node_id,
+  output logic [19:0] timeout_limit,
+  output logic [3:0]  retry_limit,
+  output logic [7:0]  backoff_cycles
+);
+
+  localparam int COUNTERS = 9;
+  localparam logic [19:0] TIMEOUT_DEFAULT = 20'd4096;
+  localparam logic [3:0] RETRY_DEFAULT = 4'd4;
+  localparam logic [7:0] BACKOFF_DEFAULT = 8'd32;
+
+  typedef enum logic [1:0] {
+    BUS_IDLE,
+    BUS_DECODE,
+    BUS_REQUEST,
+    BUS_ERROR
+  } bus_state_t;
+
+  bus_state_t  state_q;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic [31:0] hrdata_q;
+  logic [11:0] address_q;
+  logic        write_q;
+  logic [2:0]  size_q;
+  logic [19:0] wdata_q;
+  logic        request_q;
+  logic        ack_synced;
+  logic        address_phase;
+  logic        legal;
+
+  logic        request_synced;
+  logic        ack_q;
+  logic [31:0] rdata_q;
+  logic        execute;
+  logic [3:0]  register_index;
+  logic [31:0] read_value;
+  logic [15:0] node_id_q;
+  logic [19:0] timeout_q;
+  logic [3:0]  retry_q;
+  logic [7:0]  backoff_q;
+  logic [31:0] counter_q [COUNTERS];
+  logic [1:0]  increment [COUNTERS];
+
+  // bus side
+  assign address_phase = hsel & htrans[1] & hready;
+  assign legal = (size_q == 3'b010) && (address_q[1:0] == 2'b00) && (address_q <= REG_CAPABILITY);
+
+  always_ff @(posedge fab_clk) begin
+    if (address_phase & hreadyout_q) begin
+      address_q <= haddr;
+      write_q <= hwrite;
+      size_q <= hsize;
+    end
+  end
+
+  // write data is valid from the first data-phase cycle and held through the wait states,
+  // and no register has a bit above 19
+  always_ff @(posedge fab_clk) begin
+    if (state_q == BUS_DECODE)
+      wdata_q <= hwdata[19:0];
+  end
+
+  // A request is raised only after the last acknowledge has fallen, and dropped at once
+  // when the core side becomes busy, so a transfer that ended in ERROR is never carried
+  // out after the core comes back.
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      state_q <= BUS_IDLE;
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
+      hrdata_q <= '0;
+      request_q <= 1'b0;
+    end else begin
+      case (state_q)
+        BUS_IDLE: begin
+          hresp_q <= 1'b0;
+          hrdata_q <= '0;
+          if (address_phase) begin
+            state_q <= BUS_DECODE;
+            hreadyout_q <= 1'b0;
+          end else begin
+            hreadyout_q <= 1'b1;
+          end
+        end
+        BUS_DECODE: begin
+          if (!legal || core_busy_fab) begin
+            state_q <= BUS_ERROR;
+            hresp_q <= 1'b1;
+          end else begin
+            state_q <= BUS_REQUEST;
+          end
+        end
+        BUS_REQUEST: begin
+          if (core_busy_fab) begin
+            state_q <= BUS_ERROR;
+            hresp_q <= 1'b1;
+            request_q <= 1'b0;
+          end else if (request_q && ack_synced) begin
+            state_q <= BUS_IDLE;
+            hreadyout_q <= 1'b1;
+            hrdata_q <= write_q ? 32'd0 : rdata_q;
+            request_q <= 1'b0;
+          end else if (!request_q && !ack_synced) begin
+            request_q <= 1'b1;
+          end
+        end
+        default: begin
+          state_q <= BUS_IDLE;
+          hreadyout_q <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign hreadyout = hreadyout_q;
+  assign hresp = hresp_q;
+  assign hrdata = hrdata_q;
+
+  // crossings
+  rtu_sync u_request_sync (
+    .clk (core_clk),
+    .d   (request_q),
+    .q   (request_synced)
+  );
+
+  rtu_sync u_ack_sync (
+    .clk (fab_clk),
+    .d   (ack_q),
+    .q   (ack_synced)
+  );
+
+  // core side
+  // address_q, write_q and wdata_q are stable while the request is high, and rdata_q
+  // while the acknowledge is high, so they cross without synchronizers.
+  assign execute = request_synced & ~ack_q & ~core_link_hold;
+  assign register_index = address_q[5:2];
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_hold)
+      ack_q <= 1'b0;
+    else if (execute)
+      ack_q <= 1'b1;
+    else if (!request_synced)
+      ack_q <= 1'b0;
+  end
+
+  // read
+  always_comb begin
+    read_value = '0;
+    case (address_q)
+      REG_ID: read_value = ID_VALUE;
+      REG_CONTROL: read_value[15:0] = node_id_q;
+      REG_TIMEOUT: read_value[19:0] = timeout_q;
+      REG_RETRY: read_value = {16'd0, backoff_q, 4'd0, retry_q};
+      REG_STATUS: read_value = {8'd0, sweep_active, mt_occupancy, epoch, 7'd0, joined};
+      REG_CAPABILITY: read_value[6:0] = 7'(MT_ENTRIES);
+      default: begin
+        if (register_index >= 4'd5 && register_index <= 4'd13)
+          read_value = counter_q[register_index - 4'd5];
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (execute)
+      rdata_q <= read_value;
+  end
+
+  // settings
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      node_id_q <= '0;
+      timeout_q <= TIMEOUT_DEFAULT;
+      retry_q <= RETRY_DEFAULT;
+      backoff_q <= BACKOFF_DEFAULT;
+    end else if (execute && write_q) begin
+      case (address_q)
+        REG_CONTROL: node_id_q <= wdata_q[15:0];
+        REG_TIMEOUT: timeout_q <= wdata_q[19:0];
+        REG_RETRY: begin
+          retry_q <= wdata_q[3:0];
+          backoff_q <= wdata_q[15:8];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign node_id = node_id_q;
+  assign timeout_limit = timeout_q;
+  assign retry_limit = retry_q;
+  assign backoff_cycles = backoff_q;
+
+  // event counters
+  assign increment[0] = count_hit;
+  assign increment[1] = count_miss;
+  assign increment[2] = count_merge;
+  assign increment[3] = {1'b0, count_fill};
+  assign increment[4] = {1'b0, count_nack};
+  assign increment[5] = {1'b0, count_timeout};
+  assign increment[6] = {1'b0, count_error};
+  assign increment[7] = {1'b0, count_drop};
+  assign increment[8] = {1'b0, count_shootdown};
+
+  // a write clears the counter but keeps the events of its own cycle
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge core_clk) begin
+      if (core_reset)
+        counter_q[index] <= '0;
+      else if (execute && write_q && register_index == 4'(index + 5))
+        counter_q[index] <= 32'(increment[index]);
+      else
+        counter_q[index] <= counter_q[index] + 32'(increment[index]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/rtu_sync.sv
+rtl/rtu_reset_link.sv
+tests/unit/reset_link_tb.sv
