@@ -1,0 +1,40 @@
+Boleite-RTU design review
+=========================
+
+The plan was reviewed before design work, with only the requirements and the plan
+at hand. Each finding is a case worked step by step through the plan until it
+failed, and the plan was changed as the fix column says. A second review of the
+plan, after these fixes, found the five cases of the second table. Testbench runs
+are named by their ``+test`` argument. The message model and the pipeline model are
+the protocol models described in the section *Protocol models* of *Boleite-RTU
+specification*.
+
+.. csv-table:: First review
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 3 37 8 30 22
+
+   1, "A late answer to an earlier attempt reached the block after a timeout had sent the MISS again. Its drop caused another resend, so each FILL came one attempt late and the entry ran into the retry limit with each MISS answered.", serious, "An answer with an old attempt tag is dropped without any change of state. Only a NACK, a stale current-tag answer, a timeout or a shootdown leads to RETRY.", "``+test=retry`` with agent delays just above the timeout, check that no entry reaches the limit. The message model."
+   2, "After rst_core_n the block restarted its entry indexes, attempt tags and epoch while the agent did not. A FILL for page P from before the reset matched entry 0, now allocated to page Q, and the physical page of P was cached under Q. A shootdown in progress at the reset was never acknowledged.", serious, "JOIN after a reset of either domain, no MISS before JOIN_ACK, FILL and NACK dropped until then. JOIN_ACK carries the agent's epoch and follows its earlier answers.", "``+test=reset_core`` and ``+test=reset_fab`` with answers in flight. The message model."
+   3, "The gate enables came only from request valids and occupancy. After reset, and for a shootdown while idle, the bank clocks stayed off, so the sweeps wrote nothing, gated registers missed their reset and the ACK left with the page still cached. The replay gate could close under the last replay.", serious, "Enable registers reset to 1. Wake terms for a pending fill, a sweep and a busy replay, raised a cycle ahead. A gate closes only after the last access of its region.", "Four-state reset simulation. ``+test=shootdown`` with a shootdown while idle, on the RTL and the netlist."
+   4, "rst_fab_n reset the write pointer of the receive FIFO alone. The Gray pointer jumped in five bits, the core read a stale word (possibly a SHOOTDOWN), and a SHOOTDOWN already queued was flushed without sweep or ACK.", serious, "Both sides of both FIFOs reset together through a four-phase handshake. After rst_fab_n the cache is swept, WAIT and DRAIN entries are recalled, and JOIN is sent.", "``+test=reset_fab`` in mid-traffic with a SHOOTDOWN queued. The crossing check of sign-off."
+   5, "An entry was freed when its list emptied. A same-page request matched in the cycle before was linked onto the freed list and lost, or hit a cycle later and overtook the last replay on its port. A page streamed at one request per cycle kept its entry in DRAIN indefinitely.", serious, "DRAIN takes no parks. A request that meets a DRAIN entry is cancelled with its younger lane requests and reissued after the free, which waits for the last replay to be accepted. Replays win the port merge.", "The pipeline model (order per port and page). ``+test=merge`` with a streamed page."
+   6, "Two next pointers shared one 256x32 word, and with no write mask each link was a read-modify-write. A park and a replay took three cycles on one single-port macro, about 0.33 translations per cycle on a lane.", serious, "Link macros split by the low slot bit, one slot per word with its next pointer and free-list link, free slots queued in registers.", "``+test=merge``, check of one park and one replay per cycle."
+   7, "The tag compare uses macro outputs that last one cycle. With xlate0_ready low for three cycles the output filled, later stages held and a lookup was lost. A fill kept off a held bank could deadlock a full list.", serious, "A lookup issues at I1 only with a credit for an entry, a park place and an output place. Fill and sweep writes take I1 slots.", "``+test=backpressure`` on both translated ports and on the fabric."
+   8, "The kit's fakeram models write the OR of old and new data. The reset sweep left X in all valid bits and a fill over a valid way stored the OR of two tags.", serious, "The project models each macro itself.", "All testbench runs and the gate-level simulation, on the project's models."
+   9, "The one-cycle match of 2 x 48 keys of 61 bits with the decision and the allocation enables took 600 to 730 ps in LVT at SS against 640 ps.", serious, "Match registered in TC against the table at E2. DC masks it with the current states and adds a bypass compare for the entries allocated at E3.", "Placed timing run at SS in runs/. ``+test=merge`` with misses to one page in consecutive cycles. The pipeline model."
+   10, "Setting MT_ENTRIES for the cell count could take the depth below 46, where at most MT_ENTRIES / 1.01 misses per us fall short of a fixed limit of 45.", serious, "The miss-rate limit is per entry, at least 0.9 misses per us.", "``+test=missrate`` figures and the sign-off goal."
+   11, "clk_core through the scan mux, a regional gate, about 200 um of tree to the far end of a bank macro and a fine gate came to about 435 ps in LVT against 380 ps.", serious, "Macros flipped so that their clock pins face the logic band, clock pin below the root, SLVT clock buffers, a budget per tree segment.", "Clock-tree measurement run in runs/, insertion and skew per region at each corner."
+   12, "The TC cycle with the way select fanned out and a hop between the two channels of a bank came to about 580 ps in LVT and 697 ps in RVT.", minor, "TC registers per-way hits and pages, the way select moves to DC, the compare is LVT or SLVT, the macros are clocked no later than their result registers.", "Placed timing run at SS in runs/."
+   13, "With xlate0_ready held low, a SHOOTDOWN at the head of the receive FIFO waited for its ACK, FILLs queued behind it and their entries timed out to the limit.", minor, "Timers stop while the receive FIFO holds unread words.", "``+test=backpressure`` with a shootdown."
+   14, "A one-page shootdown swept all 256 sets and stalled lookups for up to 512 cycles.", minor, "Page scope invalidates only the set of the page.", "``+test=shootdown`` with each scope."
+   15, "The always-on units hold about 20% of the registers, more than the 15% clocked at idle that the plan assumed. A failure of the idle limit itself was not shown.", minor, "Under 10% of the registers clocked when idle, with fine gates in the always-on units.", "``+test=idle`` and ``+test=workload`` power measurement."
+
+.. csv-table:: Second review
+   :header: "", "Failing case", "Severity", "Fix", "Covered by", "Status"
+   :widths: 3 30 7 25 22 13
+
+   16, "Entry 7 is FREE but still holds the key of page P. Q allocates entry 7 at E3 while the match bit 7 of P, registered at E2 against the old key, is 1. DC masks it with the new state and parks P on Q's list, so P gets Q's translation.", serious, "The registered match bits of the entries allocated at E3 are cleared and the bypass compare alone decides for them.", "``+test=merge``, check ``reused_entry_key``. The pipeline model.", "Settled in the specification"
+   17, "A shootdown arrives while the last replay of a DRAIN entry is in the output stage. The entry goes to RETRY with an empty list, is not freed again, and its lane stays blocked.", serious, "A shootdown or fabric reset moves a DRAIN entry to RETRY only when requests, queued parks included, are left to replay. Otherwise it stays in DRAIN and is freed when its last replay is accepted.", "``+test=shootdown``, check ``shootdown_last_replay``. The message model.", "Settled in the specification"
+   18, "A reset of one domain flushes a SHOOTDOWN or its pending ACK. The agent waits for an acknowledge that does not come.", serious, "JOIN acknowledges every shootdown that the agent sent before receiving it. JOIN is sent after the reset sweep, once no older translation remains in the pipeline, replay path or output stage.", "``+test=reset_core`` and ``+test=reset_fab``, check ``reset_shootdown_ack``. The message model.", "Settled in the specification"
+   19, "Misses in both banks in one cycle need two parks, but the pending macros take one park per cycle.", serious, "A park queue between DC and the pending macros. A place in it is part of the I1 credit, and a drain includes the queued parks of its entry.", "``+test=merge``, check ``two_parks_one_cycle``. The pipeline model.", "Settled in the specification"
+   20, "Skew was held to 60 ps within each clk_core region, while the limit applies to the whole domain, so registers in two regions could differ by more.", serious, "60 ps held and checked across all clk_core regions together, the always-on branch matched to the gated ones, each region still reported.", "Clock-tree measurement run in runs/.", "Rule in the specification. Measured when the clock tree is built."
