@@ -140,3 +140,236 @@ Signal                           From          Meaning
 ``quiet``                        shootdown     the reset sweep is done and no older
                                                translation is left, JOIN may go
 ===============================  ============  ==================================
+
+Crossings
+---------
+
+Every path between ``core_clk`` and ``fab_clk`` is listed below, with the instance names
+that the top gives the units (``u_fab_tx``, ``u_fab_rx``, ``u_reset_link``, ``u_config``).
+A synchronized signal changes one bit at a time at its source and enters the other domain
+at the first stage named. A qualified signal is held stable by its source while a
+synchronized request or acknowledge says that it is read, and goes to ordinary registers
+of the other domain. Both kinds are bounded by a maximum delay, and neither needs a hold
+check.
+
+==================================  ===========  ==============================================  ==============
+Source register                     Clock        First stage or destination                      Scheme
+==================================  ===========  ==============================================  ==============
+``u_fab_tx/wr_gray_q[5:0]``         core_clk     ``u_fab_tx/u_wr_gray_sync/stage0_q``            synchronizer
+``u_fab_tx/rd_gray_q[5:0]``         fab_clk      ``u_fab_tx/u_rd_gray_sync/stage0_q``            synchronizer
+``u_fab_rx/wr_gray_q[5:0]``         fab_clk      ``u_fab_rx/u_wr_gray_sync/stage0_q``            synchronizer
+``u_fab_rx/rd_gray_q[5:0]``         core_clk     ``u_fab_rx/u_rd_gray_sync/stage0_q``            synchronizer
+``u_fab_tx/u_ram0..2`` words        core_clk     read on ``fab_clk`` inside the macro            qualified
+``u_fab_rx/u_ram0..2`` words        fab_clk      read on ``core_clk`` inside the macro           qualified
+``u_reset_link/core_req_q``         core_clk     ``u_reset_link/u_core_req_sync/stage0_q``       reset
+``u_reset_link/core_ack_q``         core_clk     ``u_reset_link/u_core_ack_sync/stage0_q``       reset
+``u_reset_link/core_hold_q``        core_clk     ``u_reset_link/u_core_hold_sync/stage0_q``      reset
+``u_reset_link/fab_req_q``          fab_clk      ``u_reset_link/u_fab_req_sync/stage0_q``        reset
+``u_reset_link/fab_ack_q``          fab_clk      ``u_reset_link/u_fab_ack_sync/stage0_q``        reset
+``u_config/request_q``              fab_clk      ``u_config/u_request_sync/stage0_q``            synchronizer
+``u_config/ack_q``                  core_clk     ``u_config/u_ack_sync/stage0_q``                synchronizer
+``u_config/address_q``,             fab_clk      ``u_config/rdata_q``, ``ack_q``, the settings   qualified
+``write_q``, ``wdata_q``                         and ``counter_q``
+``u_config/rdata_q``                core_clk     ``u_config/hrdata_q``                           qualified
+==================================  ===========  ==============================================  ==============
+
+The FIFO words are written to a place that the read side reaches only after the write
+pointer has crossed, and a place is written again only after the read pointer has
+crossed back. The configuration address and data are loaded at least one cycle before
+``request_q`` rises and change only after the acknowledge has fallen, and ``rdata_q``
+is loaded on the edge that raises ``ack_q``. A FIFO pointer jumps to zero only while the
+other side holds, as the handshake above ensures, so the Gray codes change one bit at a
+time whenever they are read.
+
+The pins ``rst_core_n`` and ``rst_fab_n`` enter at ``u_core_reset_sync/u_pin_sync/stage0_q``
+and ``u_fab_reset_sync/u_pin_sync/stage0_q``. They are asynchronous to every clock and are
+not paths between the two domains.
+
+Lookup path internals
+---------------------
+
+These signals run among ``rtu_intake``, the two ``rtu_cache_bank`` instances,
+``rtu_output`` and ``rtu_shootdown``.
+
+===============================  ============  ======================================
+Signal                           From          Meaning
+===============================  ============  ======================================
+``access_valid[b]`` *reg*        intake        fill or sweep access in bank *b*'s I1
+                                               slot, loaded at E1
+``access_write[b]`` *reg*        intake        the access writes
+``access_sweep[b]`` *reg*        intake        the access is a sweep's, and a write
+                                               stores a zero word
+``access_set[b]`` *reg*          intake        set in the bank (hash bits 8 to 1),
+                                               also for a lookup
+``access_ways[b]`` *reg*         intake        ways written
+``fill_held_key`` *reg*          intake        context and page of the fill taken from
+                                               the miss table, held while ``fill_busy``
+``fill_held_word`` *reg*         intake        its cache word
+``lane_cancel[l]``               intake        a ``CANCEL`` of lane *l* is at DC, and
+                                               the banks drop the lane's lookups in
+                                               I1, RA and TC at the next edge
+``out_reserved[l]`` *reg*        intake        lookups of lane *l* from I1 to DC
+``lookup_busy``                  intake        a lookup is between I1 and DC
+===============================  ============  ======================================
+
+===============================  ============  ======================================
+Signal                           From          Meaning
+===============================  ============  ======================================
+``fill_way_valid[b]`` *reg*      bank          way choice of a fill read, loaded at E4
+``fill_way[b]`` *reg*            bank          way to write: the way that holds the
+                                               page, else the lowest invalid way, else
+                                               the pseudo-LRU victim
+``sweep_result_valid[b]`` *reg*  bank          result of a sweep read, loaded at E4
+``sweep_result_set[b]`` *reg*    bank          its set
+``sweep_result_ways[b]`` *reg*   bank          valid ways whose context (context scope)
+                                               or context and page match
+===============================  ============  ======================================
+
+The replacement state is a three-bit tree pseudo-LRU per set, kept in registers in
+each bank. Lookup hits and fill reads update it at E4, and an invalidate of all four
+ways clears it.
+
+===============================  ============  ======================================
+Signal                           From          Meaning
+===============================  ============  ======================================
+``sweep_valid[b]``               shootdown     sweep access for bank *b*'s I1 slot,
+                                               which always wins the slot
+``sweep_write[b]``               shootdown     the access writes invalid
+``sweep_set[b]``                 shootdown     set of the access
+``sweep_ways[b]``                shootdown     ways written
+``sweep_key`` *reg*              shootdown     context and page compared by a sweep
+                                               read
+``sweep_context_only`` *reg*     shootdown     compare the context alone
+``cache_ready`` *reg*            shootdown     the sweep after ``core_reset`` has
+                                               written every set, request ports may
+                                               open
+``drain_mark``                   shootdown     one cycle: mark every word in both
+                                               output buffers
+``drain_pending``                output        a marked word has not left its port
+===============================  ============  ======================================
+
+===============================  ============  ======================================
+Wake term                        From          Region and condition
+===============================  ============  ======================================
+``intake_bank0_wake`` *reg*,     intake        bank *b*: a request waits, a lookup or
+``intake_bank1_wake`` *reg*                    access is in I1, or a fill for the bank
+                                               is held
+``intake_mt_wake`` *reg*         intake        miss table: a request waits or a
+                                               lookup is in I1
+``bank0_busy_wake``,             bank          its own bank: an access is in RA or TC
+``bank1_busy_wake``
+``shootdown_bank_wake`` *reg*    shootdown     both banks: a shootdown is taken, waits
+                                               for a fill or sweeps
+``shootdown_mt_wake`` *reg*      shootdown     miss table: the cycles before and at
+                                               ``sd_mark``
+===============================  ============  ======================================
+
+Miss path internals
+-------------------
+
+Miss table and fabric engine:
+
+============================================  ============  ======================================
+Signal                                        From          Meaning
+============================================  ============  ======================================
+``miss_valid`` *reg*                          miss table    a MISS to send, held until taken
+``miss_ready`` *reg*                          fabric        taken, the entry moves to WAIT
+``miss_entry``, ``miss_attempt``              miss table    entry and attempt tag of that MISS
+``miss_key``                                  miss table    its context and virtual page
+``answer_valid`` *reg*                        fabric        FILL or NACK received after JOIN_ACK
+``answer_ready`` *reg*                        miss table    room for a cache fill and a drain job
+``answer_entry``, ``answer_attempt``          fabric        entry and attempt tag fields
+``answer_nack``                               fabric        the answer is a NACK
+``answer_stale``                              fabric        its epoch is not the current epoch
+``answer_status``, ``answer_ppn``             fabric        FILL fields, with ``answer_perm``
+``timer_hold`` *reg*                          fabric        a received word is unread or held before
+                                                            the miss table, timers stop
+``sd_scope``, ``sd_key``                      fabric        also read by the miss table, stable
+                                                            from ``sd_valid`` until the acknowledge
+``mark_busy`` *reg*                           miss table    a mark is taken but not yet applied
+``entry_drain`` *reg*                         miss table    one bit an entry, in DRAIN
+``timeout_limit``, ``retry_limit``            config        read by the miss table, with
+                                                            ``backoff_cycles``
+============================================  ============  ======================================
+
+A JOIN acknowledges every SHOOTDOWN that the agent sent before it, so a SHOOTDOWN_ACK
+lost in a fabric reset is never sent again.
+
+Miss table, pending lists and replay:
+
+============================================  ============  ======================================
+Signal                                        From          Meaning
+============================================  ============  ======================================
+``drain_valid``                               miss table    a drain job at the head of the queue
+``drain_ready`` *reg*                         replay        taken
+``drain_entry``, ``drain_status``             miss table    entry and completion status
+``drain_ppn``, ``drain_perm``                 miss table    fill data
+``drain_live``                                miss table    the entry has not left DRAIN since the
+                                                            job was queued, else the job is dropped
+``free_valid`` *reg*                          replay        one cycle: the output took the last
+                                                            word of ``free_entry``'s list
+``free_entry`` *reg*                          replay        entry to free
+``list_unread`` *reg*                         pending       one bit an entry: parked requests not
+                                                            yet read for replay, queued parks
+                                                            included
+``list_valid``, ``list_entry`` *reg*          replay        walk this entry's list
+``list_end`` *reg*                            pending       one cycle: the walk has ended and every
+                                                            word it read has been delivered
+``word_valid`` *reg*                          pending       a parked request on ``word_data``
+``word_data``                                 pending       payload macro output
+``word_lane``, ``word_last`` *reg*            pending       its lane, last word of the list
+``word_credit`` *reg*                         replay        one cycle: a buffer place is free again,
+                                                            the pending lists start with four
+============================================  ============  ======================================
+
+Counts and clock requests:
+
+============================================  ============  ======================================
+Signal                                        From          Meaning
+============================================  ============  ======================================
+``count_miss[b]`` *reg*                       miss table    one cycle: a lookup allocated an entry
+``count_merge[b]`` *reg*                      miss table    one cycle: a lookup parked on an entry
+``count_timeout`` *reg*                       miss table    one cycle: a timeout
+``count_error`` *reg*                         replay        one cycle: a replay with a status other
+                                                            than OK was taken
+``count_fill``, ``count_nack`` *reg*          fabric        one cycle: a FILL or NACK was taken
+``count_drop`` *reg*                          fabric        one cycle: a word with a parity error or
+                                                            an unknown opcode was dropped
+``count_shootdown`` *reg*                     fabric        one cycle: a SHOOTDOWN was taken
+``mt_wake``                                   miss table    miss-table region
+``mt_pend_wake``                              miss table    pending-lists region
+``mt_replay_wake``                            miss table    replay region
+``pend_wake``                                 pending       pending-lists region
+``replay_wake``                               replay        replay region
+============================================  ============  ======================================
+
+Pending macro accesses
+----------------------
+
+Slot *s* lives at address *s*\ [8:1] of ``u_payload``\ *p* and ``u_link``\ *p*, where
+*p* is *s*\ [0]. The link word of a parked slot holds the next slot of its list in
+bits 8:0 and the lane of that next slot in bit 9. The link word of a free slot holds
+the next free slot in bits 18:10 and a valid bit in bit 19. Each entry keeps its head
+slot, the lane of the head and its tail slot in registers. A park therefore writes
+the new request into its own slot and the new link into the old tail, and a link is
+never read before it is written.
+
+Free slots come from a pool of four in registers. The pool is refilled first from
+slots never used since reset, which needs no access, then from the free list. A slot
+read for replay returns to the pool, or onto the free list when the pool is full.
+
+================================  =====================  ==========================  ==========
+Access                            Payload macro          Link macro                  Priority
+================================  =====================  ==========================  ==========
+Park into slot *n*, tail *t*      write *n*              write *t*: next *n*, lane   1
+Replay read of slot *s*           read *s*, a cycle      read *s* unless it is the   payload 1,
+                                  after its link read    tail                        link 3
+Free-list push of slot *r*                               write *r*: the free head    2
+Free-list pop                                            read the free head          4
+================================  =====================  ==========================  ==========
+
+The park takes a pool slot whose payload macro the replay does not read in that
+cycle, so the two payload macros carry one park and one replay a cycle. On a link
+macro the lower priority waits one cycle. The link read of the replay is issued from
+the link macro output of the previous read, so one list can be walked at one slot a
+cycle.

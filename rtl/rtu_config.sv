@@ -100,13 +100,24 @@ module rtu_config
   // A request is raised only after the last acknowledge has fallen, and dropped at once
   // when the core side becomes busy, so a transfer that ended in ERROR is never carried
   // out after the core comes back.
+  // The synchronized reset ends two cycles after the pin, so a transfer that starts in
+  // those cycles is seen and refused with ERROR rather than left unanswered.
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
-      state_q <= BUS_IDLE;
-      hreadyout_q <= 1'b1;
-      hresp_q <= 1'b0;
       hrdata_q <= '0;
       request_q <= 1'b0;
+      if (state_q == BUS_ERROR && !hreadyout_q) begin
+        state_q <= BUS_IDLE;
+        hreadyout_q <= 1'b1;
+      end else if (address_phase) begin
+        state_q <= BUS_ERROR;
+        hreadyout_q <= 1'b0;
+        hresp_q <= 1'b1;
+      end else begin
+        state_q <= BUS_IDLE;
+        hreadyout_q <= 1'b1;
+        hresp_q <= 1'b0;
+      end
     end else begin
       case (state_q)
         BUS_IDLE: begin

@@ -11,7 +11,8 @@ module rtu_reset_link (
   output logic fab_link_hold,
   output logic fab_link_reset,
   output logic core_reset_seen,
-  output logic core_busy_fab
+  output logic core_busy_fab,
+  output logic fab_resetting
 );
 
   logic       core_pending_q;
@@ -99,6 +100,7 @@ module rtu_reset_link (
   assign core_link_hold = core_reset | core_hold_q;
   assign core_link_reset = core_clear_q | core_answer_q;
   assign fab_reset_seen = core_seen_q;
+  assign fab_resetting = fab_req_synced;
 
   // fabric request to the core side
   assign fab_release = fab_req_q & core_ack_synced & fab_settle_q[3] & ~fab_reset;

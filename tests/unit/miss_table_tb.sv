@@ -1,0 +1,378 @@
+`timescale 1ps/1ps
+
+module miss_table_tb;
+  import rtu_pkg::*;
+
+  localparam int N = 16;
+
+  logic                   clk = 1'b0;
+  logic                   reset;
+  logic [1:0]             lookup_valid;
+  logic [1:0][KEY_W-1:0]  lookup_key;
+  logic [1:0]             lookup_hit;
+  logic [1:0]             hit_delay;
+  logic [1:0]             tc_hit;
+  logic [1:0]             dc_valid;
+  dc_action_t [1:0]       dc_action;
+  logic [1:0][ENTRY_W-1:0] dc_entry;
+  logic [1:0]             dc_new;
+  logic [6:0]             free_entries;
+  logic [N-1:0]           entry_busy;
+  logic [N-1:0]           entry_drain;
+  logic                   miss_valid;
+  logic                   miss_ready;
+  logic [ENTRY_W-1:0]     miss_entry;
+  logic [ATTEMPT_W-1:0]   miss_attempt;
+  logic [KEY_W-1:0]       miss_key;
+  logic                   answer_valid;
+  logic                   answer_ready;
+  logic [ENTRY_W-1:0]     answer_entry;
+  logic [ATTEMPT_W-1:0]   answer_attempt;
+  logic                   answer_nack;
+  logic                   answer_stale;
+  logic [1:0]             answer_status;
+  logic [PPN_W-1:0]       answer_ppn;
+  logic [1:0]             answer_perm;
+  logic                   sd_mark;
+  logic [1:0]             sd_scope;
+  logic [KEY_W-1:0]       sd_key;
+  logic                   fab_reset_seen;
+  logic                   mark_busy;
+  logic                   fill_valid;
+  logic [KEY_W-1:0]       fill_key;
+  logic [127:0]           fill_word;
+  logic                   drain_valid;
+  logic                   drain_ready;
+  logic [ENTRY_W-1:0]     drain_entry;
+  logic                   drain_live;
+  logic [1:0]             drain_status;
+  logic [PPN_W-1:0]       drain_ppn;
+  logic [1:0]             drain_perm;
+  logic [N-1:0]           list_unread;
+  logic                   free_valid;
+  logic [ENTRY_W-1:0]     free_entry;
+  logic [6:0]             mt_occupancy;
+  logic [1:0]             count_miss;
+  logic [1:0]             count_merge;
+  logic                   count_timeout;
+  logic                   mt_wake;
+  logic                   mt_pend_wake;
+  logic                   mt_replay_wake;
+  int                     errors = 0;
+  int                     timeouts = 0;
+
+  always #320 clk = ~clk;
+
+  rtu_miss_table #(.MT_ENTRIES(N)) u_miss_table (
+    .mt_clk         (clk),
+    .reset          (reset),
+    .lookup_valid   (lookup_valid),
+    .lookup_key     (lookup_key),
+    .tc_hit         (tc_hit),
+    .dc_valid       (dc_valid),
+    .dc_action      (dc_action),
+    .dc_entry       (dc_entry),
+    .dc_new         (dc_new),
+    .free_entries   (free_entries),
+    .entry_busy     (entry_busy),
+    .entry_drain    (entry_drain),
+    .miss_valid     (miss_valid),
+    .miss_ready     (miss_ready),
+    .miss_entry     (miss_entry),
+    .miss_attempt   (miss_attempt),
+    .miss_key       (miss_key),
+    .answer_valid   (answer_valid),
+    .answer_ready   (answer_ready),
+    .answer_entry   (answer_entry),
+    .answer_attempt (answer_attempt),
+    .answer_nack    (answer_nack),
+    .answer_stale   (answer_stale),
+    .answer_status  (answer_status),
+    .answer_ppn     (answer_ppn),
+    .answer_perm    (answer_perm),
+    .timer_hold     (1'b0),
+    .sd_mark        (sd_mark),
+    .sd_scope       (sd_scope),
+    .sd_key         (sd_key),
+    .fab_reset_seen (fab_reset_seen),
+    .mark_busy      (mark_busy),
+    .fill_valid     (fill_valid),
+    .fill_ready     (1'b1),
+    .fill_key       (fill_key),
+    .fill_word      (fill_word),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_entry    (drain_entry),
+    .drain_live     (drain_live),
+    .drain_status   (drain_status),
+    .drain_ppn      (drain_ppn),
+    .drain_perm     (drain_perm),
+    .list_unread    (list_unread),
+    .free_valid     (free_valid),
+    .free_entry     (free_entry),
+    .timeout_limit  (20'd40),
+    .retry_limit    (4'd1),
+    .backoff_cycles (8'd5),
+    .mt_occupancy   (mt_occupancy),
+    .count_miss     (count_miss),
+    .count_merge    (count_merge),
+    .count_timeout  (count_timeout),
+    .mt_wake        (mt_wake),
+    .mt_pend_wake   (mt_pend_wake),
+    .mt_replay_wake (mt_replay_wake)
+  );
+
+  // the bank's hit bit arrives two cycles after the lookup
+  always @(posedge clk) begin
+    hit_delay <= lookup_hit;
+    tc_hit <= hit_delay;
+    if (count_timeout) begin
+      timeouts++;
+    end
+  end
+
+  function automatic logic [KEY_W-1:0] page(input int number);
+    return {16'h00c5, 45'(number)};
+  endfunction
+
+  task automatic check(input string what, input logic [63:0] seen, input logic [63:0] expected);
+    if (seen !== expected) begin
+      errors++;
+      $display("FAIL %s: seen %0h, expected %0h", what, seen, expected);
+    end
+  endtask
+
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic idle_inputs();
+    lookup_valid = '0;
+    lookup_hit = '0;
+    miss_ready = 1'b0;
+    answer_valid = 1'b0;
+    sd_mark = 1'b0;
+    fab_reset_seen = 1'b0;
+    free_valid = 1'b0;
+  endtask
+
+  // one lookup, returning its decision three cycles later
+  task automatic lookup(input int bank, input logic [KEY_W-1:0] key, input logic hit);
+    lookup_valid[bank] = 1'b1;
+    lookup_key[bank] = key;
+    lookup_hit[bank] = hit;
+    step();
+    lookup_valid = '0;
+    lookup_hit = '0;
+    step(2);
+  endtask
+
+  task automatic send_miss(input int entry);
+    while (!(miss_valid && miss_entry == ENTRY_W'(entry))) begin
+      step();
+    end
+    miss_ready = 1'b1;
+    step();
+    miss_ready = 1'b0;
+  endtask
+
+  task automatic answer(input int entry, input int attempt, input logic nack, input logic stale, input logic [1:0] status);
+    while (!answer_ready) begin
+      step();
+    end
+    answer_valid = 1'b1;
+    answer_entry = ENTRY_W'(entry);
+    answer_attempt = ATTEMPT_W'(attempt);
+    answer_nack = nack;
+    answer_stale = stale;
+    answer_status = status;
+    answer_ppn = 40'h12345;
+    answer_perm = 2'b11;
+    step();
+    answer_valid = 1'b0;
+    step();
+  endtask
+
+  task automatic free(input int entry);
+    free_valid = 1'b1;
+    free_entry = ENTRY_W'(entry);
+    step();
+    free_valid = 1'b0;
+    step();
+  endtask
+
+  task automatic take_job();
+    while (!drain_valid) begin
+      step();
+    end
+    drain_ready = 1'b1;
+    step();
+    drain_ready = 1'b0;
+  endtask
+
+  int attempt;
+
+  initial begin
+    reset = 1'b1;
+    idle_inputs();
+    drain_ready = 1'b0;
+    list_unread = '0;
+    sd_scope = SCOPE_ALL;
+    sd_key = '0;
+    lookup_key = '0;
+    step(3);
+    reset = 1'b0;
+    step();
+
+    // miss allocates the lowest free entry
+    lookup(0, page(100), 1'b0);
+    check("alloc valid", dc_valid[0], 1'b1);
+    check("alloc action", dc_action[0], DC_PARK);
+    check("alloc new", dc_new[0], 1'b1);
+    check("alloc entry", dc_entry[0], 0);
+    step();
+    check("free count", free_entries, N - 1);
+
+    // hit with no entry
+    lookup(1, page(201), 1'b1);
+    check("hit action", dc_action[1], DC_HIT);
+    check("hit new", dc_new[1], 1'b0);
+
+    // merge through the registered match
+    lookup(0, page(100), 1'b1);
+    check("merge action", dc_action[0], DC_PARK);
+    check("merge new", dc_new[0], 1'b0);
+    check("merge entry", dc_entry[0], 0);
+
+    // consecutive same page: the second decision comes from the bypass
+    lookup_valid = 2'b01;
+    lookup_key[0] = page(300);
+    step();
+    lookup_key[0] = page(300);
+    step();
+    lookup_valid = '0;
+    step();
+    check("bypass first new", dc_new[0], 1'b1);
+    check("bypass first entry", dc_entry[0], 1);
+    step();
+    check("bypass second valid", dc_valid[0], 1'b1);
+    check("bypass second action", dc_action[0], DC_PARK);
+    check("bypass second new", dc_new[0], 1'b0);
+    check("bypass second entry", dc_entry[0], 1);
+
+    // two allocations in one cycle take different entries
+    lookup_valid = 2'b11;
+    lookup_key[0] = page(400);
+    lookup_key[1] = page(401);
+    step();
+    lookup_valid = '0;
+    step(2);
+    check("pair new", dc_new, 2'b11);
+    check("pair entry 0", dc_entry[0], 2);
+    check("pair entry 1", dc_entry[1], 3);
+
+    // entry 0: MISS, FILL OK, DRAIN, then a same-page lookup cancels
+    send_miss(0);
+    check("wait after miss", u_miss_table.state_wait[0], 1'b1);
+    answer(0, 1, 1'b0, 1'b0, XL_OK);
+    check("drain after fill", entry_drain[0], 1'b1);
+    check("fill key", fill_key, page(100));
+    check("fill valid bit", fill_word[CW_VALID_BIT], 1'b1);
+    check("fill ppn", fill_word[CW_PPN_LSB +: PPN_W], 40'h12345);
+    take_job();
+    lookup(0, page(100), 1'b1);
+    check("cancel action", dc_action[0], DC_CANCEL);
+    check("cancel entry", dc_entry[0], 0);
+
+    // stale key: entry 0 drains page 100 and is freed at E3 of a same-page lookup, while
+    // page 500 allocates in the cycle ahead; page 100 must get an entry of its own
+    lookup_valid[0] = 1'b1;
+    lookup_key[0] = page(500);
+    step();
+    lookup_key[0] = page(100);
+    step();
+    lookup_valid = '0;
+    free_valid = 1'b1;
+    free_entry = 0;
+    step();
+    free_valid = 1'b0;
+    check("stale first new", dc_new[0], 1'b1);
+    check("stale first entry", dc_entry[0], 4);
+    step();
+    check("stale second action", dc_action[0], DC_PARK);
+    check("stale second new", dc_new[0], 1'b1);
+    check("stale second entry", dc_entry[0], 0);
+    step();
+
+    // timeout, then an answer to the old attempt is dropped
+    send_miss(1);
+    attempt = int'(u_miss_table.entry_attempt[1]);
+    step(52);
+    check("timeout count", timeouts, 1);
+    check("timeout back to send", u_miss_table.state_send[1], 1'b1);
+    answer(1, attempt, 1'b0, 1'b0, XL_OK);
+    check("old tag no change", u_miss_table.state_send[1], 1'b1);
+    check("old tag no fill", fill_valid, 1'b0);
+
+    // the new page 100 entry completes before its timer runs out
+    send_miss(0);
+    answer(0, int'(u_miss_table.entry_attempt[0]), 1'b0, 1'b0, XL_OK);
+    check("second fill drain", entry_drain[0], 1'b1);
+    take_job();
+
+    // stale epoch on the current attempt is the second failure, so the limit is reached
+    send_miss(1);
+    attempt = int'(u_miss_table.entry_attempt[1]);
+    answer(1, attempt, 1'b0, 1'b1, XL_OK);
+    check("stale epoch drain", entry_drain[1], 1'b1);
+    check("stale epoch limit status", drain_status, XL_RETRY_LIMIT);
+    check("stale epoch no fill", fill_valid, 1'b0);
+    take_job();
+
+    // NACK retries with a new attempt
+    send_miss(2);
+    attempt = int'(u_miss_table.entry_attempt[2]);
+    answer(2, attempt, 1'b1, 1'b0, XL_OK);
+    check("nack retry", u_miss_table.state_retry[2], 1'b1);
+    check("nack attempt", u_miss_table.entry_attempt[2], ATTEMPT_W'(attempt + 1));
+    send_miss(3);
+    answer(3, int'(u_miss_table.entry_attempt[3]), 1'b0, 1'b0, XL_OK);
+    check("page 401 drain", entry_drain[3], 1'b1);
+    take_job();
+
+    // page scope recalls only the named page
+    list_unread = '1;
+    sd_scope = SCOPE_PAGE;
+    sd_key = page(401);
+    step();
+    sd_mark = 1'b1;
+    step();
+    sd_mark = 1'b0;
+    step(4);
+    check("page scope hit", u_miss_table.state_retry[3], 1'b1);
+    check("page scope miss", entry_drain[0], 1'b1);
+
+    // all scope: a drain with an empty list stays, and an error drain is never recalled
+    list_unread = '0;
+    sd_scope = SCOPE_ALL;
+    sd_mark = 1'b1;
+    step();
+    sd_mark = 1'b0;
+    step(4);
+    check("empty drain kept", entry_drain[0], 1'b1);
+    check("error drain kept", entry_drain[1], 1'b1);
+    check("send untouched", u_miss_table.state_send[4], 1'b1);
+    free(0);
+    free(1);
+    check("freed", entry_busy[1:0], 2'b00);
+
+    if (errors == 0) begin
+      $display("PASS miss_table_tb");
+    end else begin
+      $fatal(1, "FAIL miss_table_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
