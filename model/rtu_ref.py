@@ -1,0 +1,157 @@
+"""Reference model of Boleite-RTU translations, the agent's page table and the agent's messages."""
+
+MASK64 = (1 << 64) - 1
+
+# request word
+REQ_OFFSET_LSB = 0
+REQ_VPN_LSB = 12
+REQ_CONTEXT_LSB = 57
+REQ_WRITE_BIT = 73
+REQ_TAG_LSB = 74
+
+# translated word
+XL_PPN_LSB = 12
+XL_STATUS_LSB = 52
+XL_OK = 0
+XL_FAULT = 1
+XL_RETRY_LIMIT = 2
+XL_PERMISSION = 3
+
+PERM_READ_BIT = 0
+PERM_WRITE_BIT = 1
+
+# fabric messages
+OP_MISS = 0x1
+OP_SHOOTDOWN_ACK = 0x2
+OP_JOIN = 0x3
+OP_FILL = 0x8
+OP_NACK = 0x9
+OP_SHOOTDOWN = 0xA
+OP_JOIN_ACK = 0xB
+
+# page classes by the top nibble of the context
+CLASS_FAULT = 0xF
+CLASS_NACK = 0xE
+CLASS_SILENT = 0xD
+
+POISON_PPN = 0xBAD0DDBAD
+
+
+def field(word, lsb, width):
+    return (word >> lsb) & ((1 << width) - 1)
+
+
+def put(word, lsb, width, value):
+    mask = ((1 << width) - 1) << lsb
+    return (word & ~mask) | ((value << lsb) & mask)
+
+
+def mix(value):
+    x = value & MASK64
+    x ^= x >> 31
+    x = (x * 0x7FB5D329728EA185) & MASK64
+    x ^= x >> 27
+    x = (x * 0x81DADEF4BC2DD44D) & MASK64
+    x ^= x >> 33
+    return x
+
+
+def page_hash(context, vpn, version):
+    key = (vpn & ((1 << 45) - 1)) ^ ((context & 0xFFFF) << 45)
+    return mix(key ^ mix((0x9E3779B97F4A7C15 + version) & MASK64))
+
+
+def page_ppn(context, vpn, version):
+    ppn = page_hash(context, vpn, version) & ((1 << 40) - 1)
+    if ppn in (0, POISON_PPN):
+        ppn = 1
+    return ppn
+
+
+def page_perm(context, vpn, version):
+    draw = page_hash(context, vpn, version) >> 56
+    if draw < 224:
+        return 0b11
+    if draw < 240:
+        return 0b01
+    if draw < 252:
+        return 0b10
+    return 0b00
+
+
+def page_class(context):
+    return (context >> 12) & 0xF
+
+
+def set_hash(context, vpn):
+    index = (vpn >> 1) ^ (vpn >> 9) ^ (vpn >> 17) ^ context ^ (context >> 8)
+    return ((index & 0xFF) << 1) | ((vpn ^ context) & 1)
+
+
+def bank_of(context, vpn):
+    return set_hash(context, vpn) & 1
+
+
+def request_word(tag, write, context, vpn, offset):
+    word = 0
+    word = put(word, REQ_TAG_LSB, 54, tag)
+    word = put(word, REQ_WRITE_BIT, 1, write)
+    word = put(word, REQ_CONTEXT_LSB, 16, context)
+    word = put(word, REQ_VPN_LSB, 45, vpn)
+    word = put(word, REQ_OFFSET_LSB, 12, offset)
+    return word
+
+
+def make_translated(request, ppn, perm, status):
+    """The translated word for a request, as the block builds it from a fill or a cache hit."""
+    if status == XL_OK:
+        needed = PERM_WRITE_BIT if field(request, REQ_WRITE_BIT, 1) else PERM_READ_BIT
+        if not (perm >> needed) & 1:
+            status = XL_PERMISSION
+    word = put(request, 12, 45, 0)
+    if status == XL_OK:
+        word = put(word, XL_PPN_LSB, 40, ppn)
+    return put(word, XL_STATUS_LSB, 2, status)
+
+
+def translate(request, version=0):
+    """The translated word that the agent's page table gives a request at one version of its page."""
+    context = field(request, REQ_CONTEXT_LSB, 16)
+    vpn = field(request, REQ_VPN_LSB, 45)
+    page = page_class(context)
+    if page == CLASS_FAULT:
+        return make_translated(request, 0, 0, XL_FAULT)
+    if page in (CLASS_NACK, CLASS_SILENT):
+        return make_translated(request, 0, 0, XL_RETRY_LIMIT)
+    return make_translated(request, page_ppn(context, vpn, version), page_perm(context, vpn, version), XL_OK)
+
+
+def fill_word(entry, attempt, epoch, status, ppn, perm):
+    word = OP_FILL << 124
+    word = put(word, 118, 6, entry)
+    word = put(word, 114, 4, attempt)
+    word = put(word, 106, 8, epoch)
+    word = put(word, 104, 2, status)
+    word = put(word, 64, 40, ppn)
+    return put(word, 62, 2, perm)
+
+
+def nack_word(entry, attempt, epoch):
+    word = OP_NACK << 124
+    word = put(word, 118, 6, entry)
+    word = put(word, 114, 4, attempt)
+    return put(word, 106, 8, epoch)
+
+
+def shootdown_word(identifier, scope, epoch, context, vpn):
+    word = OP_SHOOTDOWN << 124
+    word = put(word, 116, 8, identifier)
+    word = put(word, 114, 2, scope)
+    word = put(word, 106, 8, epoch)
+    word = put(word, 90, 16, context)
+    return put(word, 45, 45, vpn)
+
+
+def join_ack_word(join, epoch):
+    word = put(OP_JOIN_ACK << 124, 116, 8, join)
+    return put(word, 106, 8, epoch)

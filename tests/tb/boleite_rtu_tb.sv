@@ -1,0 +1,1627 @@
+module boleite_rtu_tb;
+
+  import rtu_pkg::*;
+  import bench_pkg::*;
+
+  // clocks, resets and test pins
+  logic clk_core = 1'b0;
+  logic clk_fab = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic req0_valid;
+  logic req0_ready;
+  logic [127:0] req0_data;
+  logic req1_valid;
+  logic req1_ready;
+  logic [127:0] req1_data;
+  logic xlate0_valid;
+  logic xlate0_ready;
+  logic [127:0] xlate0_data;
+  logic xlate1_valid;
+  logic xlate1_ready;
+  logic [127:0] xlate1_data;
+  logic fab_tx_valid;
+  logic fab_tx_ready;
+  logic [127:0] fab_tx_data;
+  logic fab_rx_valid;
+  logic fab_rx_ready;
+  logic [127:0] fab_rx_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // the only slave on the bus sees its own HREADYOUT as HREADY
+  wire ahb_hready = ahb_hreadyout;
+
+  boleite_rtu dut (
+    .clk_core(clk_core),
+    .clk_fab(clk_fab),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_fab_n(rst_fab_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req0_valid(req0_valid),
+    .req0_ready(req0_ready),
+    .req0_data(req0_data),
+    .req1_valid(req1_valid),
+    .req1_ready(req1_ready),
+    .req1_data(req1_data),
+    .xlate0_valid(xlate0_valid),
+    .xlate0_ready(xlate0_ready),
+    .xlate0_data(xlate0_data),
+    .xlate1_valid(xlate1_valid),
+    .xlate1_ready(xlate1_ready),
+    .xlate1_data(xlate1_data),
+    .fab_tx_valid(fab_tx_valid),
+    .fab_tx_ready(fab_tx_ready),
+    .fab_tx_data(fab_tx_data),
+    .fab_rx_valid(fab_rx_valid),
+    .fab_rx_ready(fab_rx_ready),
+    .fab_rx_data(fab_rx_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  rtu_request_driver u_req0 (.clk(clk_core), .valid(req0_valid), .ready(req0_ready), .data(req0_data));
+  rtu_request_driver u_req1 (.clk(clk_core), .valid(req1_valid), .ready(req1_ready), .data(req1_data));
+  rtu_translated_sink u_sink0 (.clk(clk_core), .valid(xlate0_valid), .ready(xlate0_ready), .data(xlate0_data));
+  rtu_translated_sink u_sink1 (.clk(clk_core), .valid(xlate1_valid), .ready(xlate1_ready), .data(xlate1_data));
+
+  rtu_fabric_agent u_agent (
+    .clk(clk_fab),
+    .rst_core_n(rst_core_n),
+    .rst_fab_n(rst_fab_n),
+    .tx_valid(fab_tx_valid),
+    .tx_ready(fab_tx_ready),
+    .tx_data(fab_tx_data),
+    .rx_valid(fab_rx_valid),
+    .rx_ready(fab_rx_ready),
+    .rx_data(fab_rx_data)
+  );
+
+  rtu_ahb_master u_ahb (
+    .clk(clk_fab),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
+  );
+
+  rtu_scoreboard u_scoreboard (
+    .clk(clk_core),
+    .rst_core_n(rst_core_n),
+    .rst_fab_n(rst_fab_n),
+    .req0_valid(req0_valid),
+    .req0_ready(req0_ready),
+    .req0_data(req0_data),
+    .req1_valid(req1_valid),
+    .req1_ready(req1_ready),
+    .req1_data(req1_data),
+    .xlate0_valid(xlate0_valid),
+    .xlate0_ready(xlate0_ready),
+    .xlate0_data(xlate0_data),
+    .xlate1_valid(xlate1_valid),
+    .xlate1_ready(xlate1_ready),
+    .xlate1_data(xlate1_data)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.64;
+  realtime core_half = 0.32ns;
+  realtime run_limit = 100us;
+  int unsigned mt_entries = 0;
+  longint unsigned tag_sequence = 0;
+  logic [44:0] fresh_vpn = 45'h100000;
+  bit feeding = 1'b0;
+  bit finished = 1'b0;
+  string exercised[$];
+
+  // clocks
+
+  // a delay read from a plusarg could be zero for all the compiler knows, so other periods step in picoseconds
+  initial begin
+    int unsigned half_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_half = period_ns * 0.5ns;
+    half_ps = int'(period_ns * 500.0);
+    if (half_ps == 320) begin
+      forever begin
+        #(0.32ns);
+        clk_core = ~clk_core;
+      end
+    end
+    else begin
+      forever begin
+        repeat (half_ps) #(1ps);
+        clk_core = ~clk_core;
+      end
+    end
+  end
+
+  // clk_fab averages 833 ps and starts off phase, so it drifts against clk_core
+  initial begin
+    #(0.11ns);
+    forever begin
+      #(0.417ns);
+      clk_fab = 1'b1;
+      #(0.416ns);
+      clk_fab = 1'b0;
+    end
+  end
+
+  // watchdogs
+
+  initial begin
+    #(1ns);
+    if (run_limit > 150us) begin
+      #(200us);
+    end
+    else begin
+      #(120us);
+    end
+    fail("watchdog", $sformatf("test %s still running at %0.1f us", test_name, $realtime / 1us));
+    u_scoreboard.report_outstanding("watchdog");
+    finish_run();
+  end
+
+  int unsigned stalled_cycles = 0;
+  int unsigned last_total = 0;
+  always @(posedge clk_core) begin
+    if (u_scoreboard.pending() != 0 && u_scoreboard.delivered_total == last_total && rst_core_n) begin
+      stalled_cycles++;
+      if (stalled_cycles == 25000) begin
+        fail("progress", "no translation left for 25000 cycles with requests outstanding");
+        u_scoreboard.report_outstanding("progress");
+      end
+    end
+    else begin
+      stalled_cycles = 0;
+    end
+    last_total = u_scoreboard.delivered_total;
+  end
+
+  // the AHB slave holds OKAY while the fabric domain is in reset
+  int unsigned fab_reset_cycles = 0;
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      fab_reset_cycles++;
+      if (fab_reset_cycles > 4 && u_agent.started) begin
+        check(ahb_hreadyout && !ahb_hresp, "ahb_idle_in_fabric_reset", "HREADYOUT low or HRESP high in the fabric reset");
+      end
+    end
+    else begin
+      fab_reset_cycles = 0;
+    end
+  end
+
+  // small helpers
+
+  task automatic core_cycles(int unsigned count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic fab_cycles(int unsigned count);
+    repeat (count) @(posedge clk_fab);
+  endtask
+
+  function automatic logic [53:0] next_tag(int port);
+    tag_sequence++;
+    return {port[0], 21'($urandom), tag_sequence[31:0]};
+  endfunction
+
+  function automatic logic [127:0] make_request(int port, logic [15:0] context_id, logic [44:0] vpn);
+    return request_word(next_tag(port), 1'($urandom_range(1)), context_id, vpn, 12'($urandom));
+  endfunction
+
+  function automatic logic [127:0] send(int port, logic [15:0] context_id, logic [44:0] vpn);
+    logic [127:0] word;
+    word = make_request(port, context_id, vpn);
+    if (port == 0) begin
+      u_req0.push(word);
+    end
+    else begin
+      u_req1.push(word);
+    end
+    return word;
+  endfunction
+
+  function automatic logic [44:0] fresh_page(logic [15:0] context_id, int bank);
+    fresh_vpn = fresh_vpn + 45'd1;
+    if ((fresh_vpn[0] ^ context_id[0]) != bank[0]) begin
+      fresh_vpn = fresh_vpn + 45'd1;
+    end
+    return fresh_vpn;
+  endfunction
+
+  function automatic int bank_of(logic [15:0] context_id, logic [44:0] vpn);
+    return {31'd0, vpn[0] ^ context_id[0]};
+  endfunction
+
+  function automatic int unsigned queued();
+    return u_req0.queued() + u_req1.queued();
+  endfunction
+
+  function automatic int unsigned misses_of(logic [15:0] context_id, logic [44:0] vpn);
+    logic [60:0] key;
+    key = page_key(context_id, vpn);
+    return u_agent.miss_count.exists(key) ? u_agent.miss_count[key] : 0;
+  endfunction
+
+  task automatic wait_idle(string name, int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while ((queued() != 0 || u_scoreboard.pending() != 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail(name, $sformatf("%0d requests still outstanding after %0d cycles", u_scoreboard.pending() + queued(), limit));
+      u_scoreboard.report_outstanding(name);
+    end
+    else begin
+      pass(name);
+    end
+  endtask
+
+  task automatic wait_join(int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (u_agent.join_state != u_agent.JOINED && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(waited < limit, "join_after_reset", $sformatf("no JOIN and JOIN_ACK within %0d cycles of the reset", limit));
+  endtask
+
+  task automatic wait_acknowledged(int index, int unsigned limit, string name);
+    int unsigned waited;
+    waited = 0;
+    while (!shootdowns[index].acked && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(shootdowns[index].acked, name, $sformatf("shootdown id %02h not acknowledged within %0d cycles", shootdowns[index].id, limit));
+  endtask
+
+  task automatic wait_all_acknowledged(int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (unacked_shootdowns() != 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(unacked_shootdowns() == 0, "shootdown_acknowledged", $sformatf("%0d shootdowns never acknowledged", unacked_shootdowns()));
+  endtask
+
+  // configuration access
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    u_ahb.read(address, value, error);
+    check(!error, "register_access", $sformatf("read of 0x%03h gave ERROR", address));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    bit error;
+    u_ahb.write(address, value, error);
+    check(!error, "register_access", $sformatf("write of 0x%03h gave ERROR", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    check((value & mask) == expected, name, $sformatf("register 0x%03h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
+  task automatic set_timeout(int unsigned cycles);
+    reg_write(REG_TIMEOUT, cycles);
+    u_agent.timeout_cycles = cycles;
+  endtask
+
+  task automatic set_retry(int unsigned limit, int unsigned backoff);
+    reg_write(REG_RETRY, (backoff << 8) | limit);
+    u_agent.backoff_cycles = backoff;
+  endtask
+
+  task automatic clear_counters();
+    for (logic [11:0] address = REG_HIT_COUNT; address <= REG_SHOOTDOWN_COUNT; address += 12'd4) begin
+      reg_write(address, 32'h0);
+    end
+  endtask
+
+  // traffic sources
+
+  // keeps both lanes busy with pages from a hot set, lane 0 in bank 0 and lane 1 in bank 1
+  task automatic feed_hot(logic [15:0] context_id, logic [44:0] pages[2][$], int unsigned fresh_percent);
+    while (feeding) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int unsigned depth;
+        depth = lane == 0 ? u_req0.queued() : u_req1.queued();
+        if (depth < 6) begin
+          if ($urandom_range(99) < fresh_percent) begin
+            void'(send(lane, context_id, fresh_page(context_id, lane)));
+          end
+          else begin
+            void'(send(lane, context_id, pages[lane][$urandom_range(pages[lane].size() - 1)]));
+          end
+        end
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic make_hot_set(logic [15:0] context_id, logic [44:0] base, int count, output logic [44:0] pages[2][$]);
+    pages[0].delete();
+    pages[1].delete();
+    for (int i = 0; i < count; i++) begin
+      logic [44:0] vpn;
+      vpn = base + 45'(2 * i);
+      if (bank_of(context_id, vpn) == 0) begin
+        pages[0].push_back(vpn);
+        pages[1].push_back(vpn + 45'd1);
+      end
+      else begin
+        pages[1].push_back(vpn);
+        pages[0].push_back(vpn + 45'd1);
+      end
+    end
+  endtask
+
+  task automatic warm(logic [15:0] context_id, logic [44:0] pages[2][$]);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (pages[lane][i]) begin
+        void'(send(lane, context_id, pages[lane][i]));
+      end
+    end
+    wait_idle("no_loss", 20000);
+  endtask
+
+  // resets
+
+  task automatic start_up();
+    logic [31:0] value;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    u_agent.core_period = core_half * 2;
+    core_cycles(40);
+    rst_fab_n = 1'b1;
+    #(0.2ns);
+    rst_core_n = 1'b1;
+    wait_join(4000);
+    reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "register_id");
+    reg_read(REG_CAPABILITY, value);
+    mt_entries = {25'd0, value[6:0]};
+    check(mt_entries >= 16 && mt_entries <= 64, "capability_range", $sformatf("CAPABILITY gives %0d miss-table entries", mt_entries));
+    u_agent.entries_limit = mt_entries;
+  endtask
+
+  task automatic run_workload();
+    logic [15:0] context_id;
+    logic [44:0] pages[2][$];
+    int unsigned start_count;
+    int unsigned start_misses;
+    realtime start_time;
+    int unsigned count;
+    context_id = 16'h0102;
+    u_agent.round_trip = 200ns;
+    make_hot_set(context_id, 45'h4000, 64, pages);
+    warm(context_id, pages);
+
+    feeding = 1'b1;
+    fork
+      feed_hot(context_id, pages, 0);
+    join_none
+    core_cycles(300);
+
+    start_count = u_scoreboard.delivered_total;
+    start_misses = u_agent.misses;
+    start_time = $realtime;
+    core_cycles(5000);
+    count = u_scoreboard.delivered_total - start_count;
+    $display("FIGURE translations_per_kcycle %0d", count / 5);
+    $display("FIGURE workload_window_start_ns %0d", int'(start_time / 1ns));
+    $display("FIGURE workload_window_end_ns %0d", int'($realtime / 1ns));
+    check(u_agent.misses == start_misses, "workload_all_hits", $sformatf("%0d MISS messages in the hit window", u_agent.misses - start_misses));
+
+    feeding = 1'b0;
+    wait_idle("no_loss", 5000);
+    exercised = '{"workload_all_hits", "translated_mapping", "page_order"};
+  endtask
+
+  task automatic run_latency();
+    logic [255:0] cases[48];
+    int unsigned pair_latency;
+    $readmemh("tests/cases/latency.hex", cases);
+    u_agent.round_trip = 150ns;
+
+    // warm-up misses, one at a time
+    for (int i = 0; i < 16; i++) begin
+      send_case(cases[i]);
+      wait_idle("no_loss", 4000);
+    end
+
+    // single hits on either lane
+    u_scoreboard.measure_latency = 1'b1;
+    for (int i = 16; i < 32; i++) begin
+      send_case(cases[i]);
+      wait_idle("no_loss", 200);
+      core_cycles(10);
+    end
+
+    // pairs in different banks in the same cycle
+    for (int i = 32; i < 48; i += 2) begin
+      send_case(cases[i]);
+      send_case(cases[i + 1]);
+      wait_idle("no_loss", 200);
+      core_cycles(10);
+    end
+    u_scoreboard.measure_latency = 1'b0;
+
+    check(u_scoreboard.latency_samples == 32, "latency_samples", $sformatf("%0d hits measured", u_scoreboard.latency_samples));
+    $display("FIGURE hit_latency_cycles %0d", u_scoreboard.max_latency);
+    exercised = '{"python_reference", "page_table_agrees"};
+  endtask
+
+  function automatic void send_case(logic [255:0] line);
+    logic [127:0] request;
+    request = line[127:0];
+    u_scoreboard.expect_reference(request, line[255:128]);
+    if (request[127]) begin
+      u_req1.push(request);
+    end
+    else begin
+      u_req0.push(request);
+    end
+  endfunction
+
+  task automatic run_missrate();
+    logic [15:0] context_id;
+    logic [31:0] status;
+    int unsigned start_misses;
+    int unsigned count;
+    realtime start_time;
+    real rate;
+    context_id = 16'h0204;
+    u_agent.round_trip = 1000ns;
+    feeding = 1'b1;
+    fork
+      begin
+        while (feeding) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if ((lane == 0 ? u_req0.queued() : u_req1.queued()) < 4) begin
+              void'(send(lane, context_id, fresh_page(context_id, lane)));
+            end
+          end
+          @(posedge clk_core);
+        end
+      end
+    join_none
+
+    // misses leave in bursts of one table, so the rate is timed over whole tables from one MISS to a later one
+    #(3us);
+    reg_read(REG_STATUS, status);
+    check({25'd0, status[22:16]} <= mt_entries && status[22:16] != 0, "occupancy_within_capability",
+          $sformatf("occupancy %0d with %0d entries under a full miss load", status[22:16], mt_entries));
+    start_misses = u_agent.misses + 1;
+    while (u_agent.misses < start_misses) begin
+      @(posedge clk_core);
+    end
+    start_time = $realtime;
+    count = 10 * mt_entries;
+    while (u_agent.misses < start_misses + count) begin
+      @(posedge clk_core);
+    end
+    rate = count / (($realtime - start_time) / 1us);
+    $display("FIGURE misses_per_us %0.1f", rate);
+    $display("FIGURE miss_table_entries %0d", mt_entries);
+
+    feeding = 1'b0;
+    wait_idle("no_loss", 20000);
+    exercised = '{"occupancy_within_capability", "miss_entry_in_range"};
+  endtask
+
+  task automatic run_idle();
+    logic [15:0] context_id;
+    logic [44:0] pages[2][$];
+    realtime start_time;
+    int unsigned busy;
+    context_id = 16'h0306;
+    u_agent.round_trip = 150ns;
+    make_hot_set(context_id, 45'h7000, 8, pages);
+    warm(context_id, pages);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (pages[lane][i]) begin
+        void'(send(lane, context_id, pages[lane][i]));
+      end
+    end
+    wait_idle("no_loss", 2000);
+    while (u_agent.pending_answers() != 0) begin
+      core_cycles(10);
+    end
+    reg_expect(REG_STATUS, 32'h00ff_0000, 32'h0, "idle_nothing_outstanding");
+    core_cycles(200);
+
+    start_time = $realtime;
+    busy = 0;
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (xlate0_valid || xlate1_valid || fab_tx_valid) begin
+        busy++;
+      end
+    end
+    check(busy == 0, "idle_quiet", $sformatf("%0d busy cycles in the idle window", busy));
+    $display("FIGURE idle_window_start_ns %0d", int'(start_time / 1ns));
+    $display("FIGURE idle_window_end_ns %0d", int'($realtime / 1ns));
+    exercised = '{"idle_quiet", "idle_nothing_outstanding"};
+  endtask
+
+  task automatic run_merge();
+    logic [15:0] context_id;
+    logic [44:0] first[4];
+    logic [44:0] second[4];
+    logic [44:0] page_a;
+    logic [44:0] page_b;
+    logic [31:0] status;
+    longint unsigned start;
+    int unsigned base;
+    int unsigned zero_seen;
+    context_id = 16'h0410;
+    u_agent.round_trip = 300ns;
+
+    // consecutive misses to one page on one lane merge
+    for (int round = 0; round < 4; round++) begin
+      first[round] = fresh_page(context_id, round % 2);
+      for (int i = 0; i < 6; i++) begin
+        void'(send(round % 2, context_id, first[round]));
+      end
+    end
+    wait_idle("no_loss", 6000);
+    for (int round = 0; round < 4; round++) begin
+      check(misses_of(context_id, first[round]) == 1, "same_page_merge",
+            $sformatf("page %011h sent %0d MISS messages for six consecutive requests", first[round], misses_of(context_id, first[round])));
+    end
+
+    // two merges in every cycle, one per bank
+    for (int round = 0; round < 4; round++) begin
+      first[round] = fresh_page(context_id, 0);
+      second[round] = fresh_page(context_id, 1);
+      for (int i = 0; i < 8; i++) begin
+        void'(send(0, context_id, first[round]));
+        void'(send(1, context_id, second[round]));
+      end
+    end
+    wait_idle("no_loss", 6000);
+    for (int round = 0; round < 4; round++) begin
+      check(misses_of(context_id, first[round]) == 1 && misses_of(context_id, second[round]) == 1, "two_parks_one_cycle",
+            $sformatf("pages %011h and %011h sent %0d and %0d MISS messages", first[round], second[round],
+                      misses_of(context_id, first[round]), misses_of(context_id, second[round])));
+    end
+
+    // park and replay rates, one lane alone and then both lanes, against one park and one replay per cycle
+    u_agent.round_trip = 600ns;
+    for (int lanes = 1; lanes <= 2; lanes++) begin
+      longint unsigned total;
+      page_a = fresh_page(context_id, 0);
+      page_b = fresh_page(context_id, 1);
+      total = 200 * lanes;
+      base = u_req0.accepted + u_req1.accepted;
+      for (int i = 0; i < 200; i++) begin
+        void'(send(0, context_id, page_a));
+        if (lanes == 2) begin
+          void'(send(1, context_id, page_b));
+        end
+      end
+      while (u_req0.accepted + u_req1.accepted == base) begin
+        @(posedge clk_core);
+      end
+      start = u_scoreboard.cycle;
+      while (u_req0.accepted + u_req1.accepted < base + 32'(total)) begin
+        @(posedge clk_core);
+      end
+      check(u_scoreboard.cycle - start <= total + total / 10, "park_rate",
+            $sformatf("%0d parks on %0d lanes took %0d cycles", total, lanes, u_scoreboard.cycle - start));
+      base = u_scoreboard.delivered_total;
+      while (u_scoreboard.delivered_total == base) begin
+        @(posedge clk_core);
+      end
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.delivered_total < base + 32'(total) && u_scoreboard.cycle - start < 4000) begin
+        @(posedge clk_core);
+      end
+      check(u_scoreboard.cycle - start <= total + total / 10, "replay_rate",
+            $sformatf("%0d replays on %0d ports took %0d cycles", total, lanes, u_scoreboard.cycle - start));
+      wait_idle("no_loss", 4000);
+    end
+
+    // a page streamed at one request per cycle must free its entry and turn to hits
+    u_agent.round_trip = 300ns;
+    page_a = fresh_page(context_id, 0);
+    for (int i = 0; i < 2400; i++) begin
+      void'(send(0, context_id, page_a));
+    end
+    core_cycles(1200);
+    zero_seen = 0;
+    while (u_req0.queued() > 200) begin
+      reg_read(REG_STATUS, status);
+      if (status[22:16] == 0) begin
+        zero_seen++;
+      end
+    end
+    check(zero_seen != 0, "streamed_page_frees_entry", "the entry of a streamed page never returned to FREE");
+    wait_idle("no_loss", 4000);
+
+    // both lanes streaming one page contend for its bank
+    page_b = fresh_page(context_id, 1);
+    for (int i = 0; i < 600; i++) begin
+      void'(send(0, context_id, page_b));
+      void'(send(1, context_id, page_b));
+    end
+    wait_idle("no_loss", 6000);
+
+    reused_key_cases(context_id);
+    exercised = '{"same_page_merge", "two_parks_one_cycle", "park_rate", "replay_rate", "streamed_page_frees_entry", "reused_entry_key", "page_order"};
+  endtask
+
+  // a request to P one cycle behind a request to Q that allocates the FREE entry still holding P's key
+  task automatic reused_key_cases(logic [15:0] context_id);
+    logic [15:0] held_context;
+    int reached;
+    reached = 0;
+    held_context = 16'h0412;
+    set_timeout(32'hfffff);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [44:0] page_p;
+      logic [44:0] page_q;
+      int entry_p;
+      int held;
+      int index;
+
+      // in the last two trials every entry but two is held busy
+      held = 0;
+      if (trial >= 2) begin
+        int unsigned misses_before;
+        misses_before = u_agent.misses;
+        u_agent.hold_answers = 1'b1;
+        for (int i = 0; i < int'(mt_entries) - 2; i++) begin
+          void'(send(i % 2, held_context, fresh_page(held_context, i % 2)));
+        end
+        held = mt_entries - 2;
+        while (u_agent.misses < misses_before + held) begin
+          @(posedge clk_core);
+        end
+        u_agent.hold_answers = 1'b0;
+      end
+
+      page_p = fresh_page(context_id, trial % 2);
+      void'(send(0, context_id, page_p));
+      while (u_scoreboard.pending() + queued() > held) begin
+        @(posedge clk_core);
+      end
+      core_cycles(40);
+      entry_p = {26'd0, u_agent.page_entry[page_key(context_id, page_p)]};
+      index = u_agent.shootdown(SCOPE_PAGE, context_id, page_p);
+      wait_acknowledged(index, 4000, "shootdown_acknowledged");
+
+      page_q = fresh_page(context_id, (trial + 1) % 2);
+      if (trial % 2 == 0) begin
+        void'(send(0, context_id, page_q));
+        void'(send(0, context_id, page_p));
+      end
+      else begin
+        void'(send(0, context_id, page_q));
+        while (u_req0.queued() != 0) begin
+          @(posedge clk_core);
+        end
+        void'(send(1, context_id, page_p));
+      end
+      while (u_scoreboard.pending() + queued() > held) begin
+        @(posedge clk_core);
+      end
+      if (u_agent.page_entry[page_key(context_id, page_q)] == entry_p[5:0]) begin
+        reached++;
+      end
+      check(misses_of(context_id, page_p) == 2 && misses_of(context_id, page_q) == 1, "reused_entry_key",
+            $sformatf("P sent %0d and Q %0d MISS messages, expected 2 and 1", misses_of(context_id, page_p), misses_of(context_id, page_q)));
+
+      u_agent.release_due(1'b1);
+      wait_idle("no_loss", 6000);
+    end
+    $display("NOTE reused_entry_key: Q took the entry that held P's key in %0d of 4 trials", reached);
+    set_timeout(4096);
+  endtask
+
+  task automatic run_backpressure();
+    logic [15:0] context_id;
+    logic [44:0] pages[2][$];
+    logic [44:0] page_l;
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
+    logic [44:0] missed[8];
+    int index;
+    context_id = 16'h0500;
+    u_agent.round_trip = 200ns;
+    make_hot_set(context_id, 45'h9000, 32, pages);
+    warm(context_id, pages);
+
+    // random and patterned ready on the translated ports
+    u_sink0.mode = u_sink0.READY_RANDOM;
+    u_sink0.ready_percent = 50;
+    u_sink1.mode = u_sink1.READY_PATTERN;
+    u_sink1.pattern_period = 4;
+    u_sink1.pattern_low = 3;
+    feeding = 1'b1;
+    fork
+      feed_hot(context_id, pages, 25);
+    join_none
+    core_cycles(3000);
+
+    // long stalls on one port while both lanes keep going
+    u_sink0.mode = u_sink0.READY_LOW;
+    u_sink1.mode = u_sink1.READY_ALWAYS;
+    core_cycles(400);
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    u_sink1.mode = u_sink1.READY_LOW;
+    core_cycles(400);
+    u_sink1.mode = u_sink1.READY_ALWAYS;
+    feeding = 1'b0;
+    wait_idle("no_loss", 6000);
+
+    // a list longer than the pending store behind a stalled port
+    u_sink0.mode = u_sink0.READY_LOW;
+    page_l = fresh_page(context_id, 0);
+    for (int i = 0; i < 600; i++) begin
+      void'(send(0, context_id, page_l));
+      if (i % 4 == 0) begin
+        void'(send(1, context_id, pages[1][i % pages[1].size()]));
+      end
+    end
+    core_cycles(2500);
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    wait_idle("full_list_completes", 8000);
+
+    // back-pressure on the fabric in both directions
+    u_agent.tx_ready_percent = 20;
+    u_agent.rx_valid_percent = 40;
+    feeding = 1'b1;
+    fork
+      feed_hot(context_id, pages, 30);
+    join_none
+    core_cycles(2500);
+    u_agent.tx_ready_percent = 100;
+    u_agent.rx_valid_percent = 100;
+    u_agent.tx_hold = 1'b1;
+    core_cycles(1500);
+    u_agent.tx_hold = 1'b0;
+    feeding = 1'b0;
+    wait_idle("no_loss", 8000);
+
+    // a shootdown held by a stalled port holds the FILLs behind it, and no timer may run meanwhile
+    set_timeout(400);
+    reg_read(REG_TIMEOUT_COUNT, timeouts_before);
+    u_agent.round_trip = 100ns;
+    u_sink0.mode = u_sink0.READY_LOW;
+    for (int i = 0; i < 4; i++) begin
+      void'(send(0, context_id, pages[0][i]));
+    end
+    core_cycles(30);
+    for (int i = 0; i < 8; i++) begin
+      missed[i] = fresh_page(context_id, i % 2);
+      void'(send(1, context_id, missed[i]));
+    end
+    core_cycles(30);
+    index = u_agent.shootdown(SCOPE_PAGE, context_id, pages[1][5]);
+    core_cycles(2000);
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    wait_idle("no_loss", 4000);
+    wait_acknowledged(index, 4000, "shootdown_acknowledged");
+    reg_read(REG_TIMEOUT_COUNT, timeouts_after);
+    check(timeouts_after == timeouts_before, "timer_stops_with_rx_words", $sformatf("%0d timeouts while FILLs waited behind a shootdown", timeouts_after - timeouts_before));
+    foreach (missed[i]) begin
+      check(misses_of(context_id, missed[i]) == 1, "timer_stops_with_rx_words", $sformatf("page %011h sent %0d MISS messages", missed[i], misses_of(context_id, missed[i])));
+    end
+    set_timeout(4096);
+
+    exercised = '{"full_list_completes", "timer_stops_with_rx_words", "page_order"};
+  endtask
+
+  // a shootdown while the last replay of a page waits on a stalled port must not hang the lane
+  task automatic last_replay_shootdown(logic [15:0] context_id);
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [44:0] page_r;
+      int parked;
+      int index;
+      int unsigned base;
+      parked = trial < 2 ? 3 : 1;
+      page_r = fresh_page(context_id, trial % 2);
+      u_sink0.mode = u_sink0.READY_LOW;
+      u_sink0.release_count = 0;
+      base = u_scoreboard.delivered[0];
+      for (int i = 0; i < parked; i++) begin
+        void'(send(0, context_id, page_r));
+      end
+      while (!xlate0_valid) begin
+        @(posedge clk_core);
+      end
+      for (int i = 1; i < parked; i++) begin
+        u_sink0.release_count = 1;
+        while (u_scoreboard.delivered[0] < base + i) begin
+          @(posedge clk_core);
+        end
+      end
+      while (!xlate0_valid) begin
+        @(posedge clk_core);
+      end
+      index = u_agent.shootdown(trial % 2 == 0 ? SCOPE_PAGE : SCOPE_CONTEXT, context_id, page_r);
+      core_cycles(300);
+      u_sink0.mode = u_sink0.READY_ALWAYS;
+      wait_acknowledged(index, 4000, "shootdown_acknowledged");
+      for (int i = 0; i < 4; i++) begin
+        void'(send(0, context_id, page_r));
+        void'(send(1, context_id, page_r));
+      end
+      wait_idle("shootdown_last_replay", 4000);
+    end
+  endtask
+
+  task automatic run_shootdown();
+    logic [15:0] context_a;
+    logic [15:0] context_b;
+    logic [44:0] pages_a[2][$];
+    logic [44:0] pages_b[2][$];
+    int index;
+    int scope;
+    context_a = 16'h0600;
+    context_b = 16'h0703;
+    u_agent.round_trip = 200ns;
+    make_hot_set(context_a, 45'hA000, 8, pages_a);
+    make_hot_set(context_b, 45'hB000, 4, pages_b);
+    warm(context_a, pages_a);
+    warm(context_b, pages_b);
+
+    // while idle, each scope, then the pages again
+    for (int s = 0; s < 3; s++) begin
+      core_cycles(200);
+      index = u_agent.shootdown(s[1:0], context_a, pages_a[0][3]);
+      wait_acknowledged(index, 3000, "shootdown_acknowledged");
+      if (s == 0) begin
+        check(u_agent.shootdown_ack_latency.exists(index) && u_agent.shootdown_ack_latency[index] < 200 * core_half * 2,
+              "page_shootdown_quick", "a page shootdown while idle took longer than 200 cycles to acknowledge");
+      end
+      warm(context_a, pages_a);
+      warm(context_b, pages_b);
+    end
+
+    // page scope during hits must stall lookups only briefly
+    feeding = 1'b1;
+    fork
+      feed_hot(context_a, pages_a, 0);
+    join_none
+    core_cycles(200);
+    for (int i = 0; i < 3; i++) begin
+      u_scoreboard.longest_gap[0] = 0;
+      u_scoreboard.longest_gap[1] = 0;
+      u_scoreboard.gap_window = 1'b1;
+      index = u_agent.shootdown(SCOPE_PAGE, context_a, pages_a[i % 2][i]);
+      wait_acknowledged(index, 3000, "shootdown_acknowledged");
+      core_cycles(20);
+      u_scoreboard.gap_window = 1'b0;
+      check(u_scoreboard.longest_gap[0] < 64 && u_scoreboard.longest_gap[1] < 64, "page_shootdown_short_stall",
+            $sformatf("a page shootdown stalled the ports for %0d and %0d cycles", u_scoreboard.longest_gap[0], u_scoreboard.longest_gap[1]));
+      core_cycles(200);
+    end
+    feeding = 1'b0;
+    wait_idle("no_loss", 4000);
+
+    // every scope during mixed traffic, some back to back
+    feeding = 1'b1;
+    fork
+      feed_hot(context_a, pages_a, 15);
+    join_none
+    for (int i = 0; i < 9; i++) begin
+      core_cycles($urandom_range(500, 200));
+      scope = i % 3;
+      index = u_agent.shootdown(scope[1:0], i % 2 == 0 ? context_a : context_b, pages_a[i % 2][i]);
+      if (i % 4 == 3) begin
+        index = u_agent.shootdown(SCOPE_PAGE, context_a, pages_a[0][0]);
+        index = u_agent.shootdown(SCOPE_CONTEXT, context_b, '0);
+      end
+
+      // scope 3 is taken as all
+      if (i == 5) begin
+        index = u_agent.shootdown(2'd3, '0, '0);
+      end
+    end
+    core_cycles(500);
+    feeding = 1'b0;
+    wait_idle("no_loss", 6000);
+    wait_all_acknowledged(6000);
+
+    // six pages of one set force replacement of valid ways
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        logic [44:0] vpn;
+        vpn = 45'h4_0000 ^ 45'(k << 9) ^ 45'(k << 17);
+        void'(send(k % 2, context_a, vpn));
+        void'(send((k + 1) % 2, context_a, vpn));
+      end
+      if (round == 2) begin
+        index = u_agent.shootdown(SCOPE_PAGE, context_a, 45'h4_0000 ^ 45'(3 << 9) ^ 45'(3 << 17));
+      end
+      wait_idle("set_conflict", 4000);
+    end
+    wait_all_acknowledged(4000);
+
+    last_replay_shootdown(context_b);
+    exercised = '{"set_conflict", "shootdown_last_replay", "page_shootdown_quick", "page_shootdown_short_stall", "shootdown_respected", "shootdown_ack_order"};
+  endtask
+
+  task automatic run_retry();
+    logic [15:0] context_id;
+    logic [15:0] nack_context;
+    logic [15:0] silent_context;
+    logic [15:0] fault_context;
+    logic [44:0] late_pages[24];
+    logic [44:0] vpn;
+    logic [31:0] timeouts;
+    int unsigned denied;
+    context_id = 16'h0800;
+    nack_context = 16'hE100;
+    silent_context = 16'hD200;
+    fault_context = 16'hF300;
+    u_agent.round_trip = 100ns;
+    set_timeout(600);
+    set_retry(4, 16);
+    clear_counters();
+
+    // answers to the first attempt arrive just after the timeout, the second promptly
+    u_agent.failure_budget = 1;
+    u_agent.late_percent = 100;
+    u_agent.late_delay = 620 * core_half * 2;
+    for (int i = 0; i < 12; i++) begin
+      late_pages[i] = fresh_page(context_id, i % 2);
+      void'(send(i % 2, context_id, late_pages[i]));
+      void'(send(i % 2, context_id, late_pages[i]));
+    end
+    wait_idle("no_loss", 8000);
+
+    // the late answer arrives after the entry has finished and been taken again
+    u_agent.late_delay = 900 * core_half * 2;
+    for (int i = 12; i < 24; i++) begin
+      late_pages[i] = fresh_page(context_id, i % 2);
+      void'(send(i % 2, context_id, late_pages[i]));
+      core_cycles(40);
+    end
+    wait_idle("no_loss", 8000);
+    core_cycles(800);
+    u_agent.late_percent = 0;
+    foreach (late_pages[i]) begin
+      check(misses_of(context_id, late_pages[i]) == 2, "old_tag_answer_dropped",
+            $sformatf("page %011h with a late first answer sent %0d MISS messages", late_pages[i], misses_of(context_id, late_pages[i])));
+    end
+    reg_read(REG_TIMEOUT_COUNT, timeouts);
+    check(timeouts == 24, "timeout_counter", $sformatf("TIMEOUT counter %0d after 24 timeouts", timeouts));
+
+    // always NACKed pages end at the retry limit after limit + 1 attempts
+    for (int i = 0; i < 4; i++) begin
+      vpn = fresh_page(nack_context, i % 2);
+      void'(send(i % 2, nack_context, vpn));
+      if (i == 0) begin
+        void'(send(0, nack_context, vpn));
+        void'(send(0, nack_context, vpn));
+      end
+      wait_idle("no_loss", 8000);
+      check(misses_of(nack_context, vpn) == 5, "retry_limit_attempts", $sformatf("NACKed page sent %0d MISS messages with a limit of 4", misses_of(nack_context, vpn)));
+    end
+    set_retry(2, 16);
+    vpn = fresh_page(nack_context, 1);
+    void'(send(1, nack_context, vpn));
+    wait_idle("no_loss", 8000);
+    check(misses_of(nack_context, vpn) == 3, "retry_limit_attempts", $sformatf("NACKed page sent %0d MISS messages with a limit of 2", misses_of(nack_context, vpn)));
+    set_retry(4, 16);
+
+    // unanswered pages time out to the limit
+    for (int i = 0; i < 2; i++) begin
+      vpn = fresh_page(silent_context, i);
+      void'(send(i, silent_context, vpn));
+      wait_idle("no_loss", 8000);
+      check(misses_of(silent_context, vpn) == 5, "retry_limit_attempts", $sformatf("silent page sent %0d MISS messages", misses_of(silent_context, vpn)));
+    end
+
+    // fault answers are not cached
+    for (int i = 0; i < 4; i++) begin
+      vpn = fresh_page(fault_context, i % 2);
+      void'(send(i % 2, fault_context, vpn));
+      wait_idle("no_loss", 4000);
+      void'(send(i % 2, fault_context, vpn));
+      wait_idle("no_loss", 4000);
+      check(misses_of(fault_context, vpn) == 2, "fault_not_cached", $sformatf("fault page sent %0d MISS messages for two requests", misses_of(fault_context, vpn)));
+    end
+
+    // permission denied, from pages whose mapping lacks the bit asked for
+    denied = u_scoreboard.status_count[XL_PERMISSION];
+    vpn = 45'h3_0000;
+    for (int found = 0; found < 4; vpn++) begin
+      logic [1:0] perm;
+      perm = page_perm(context_id, vpn, version_now(context_id, vpn));
+      if (perm != 2'b11) begin
+        logic [127:0] word;
+        word = request_word(next_tag(found % 2), perm[0], context_id, vpn, 12'h5A5);
+        if (found % 2 == 0) begin
+          u_req0.push(word);
+        end
+        else begin
+          u_req1.push(word);
+        end
+        found++;
+      end
+    end
+    wait_idle("no_loss", 4000);
+    check(u_scoreboard.status_count[XL_PERMISSION] >= denied + 4, "permission_status",
+          $sformatf("%0d permission faults for 4 denied requests", u_scoreboard.status_count[XL_PERMISSION] - denied));
+
+    // NACK, stale epoch and old tags mixed into ordinary traffic
+    u_agent.failure_budget = 2;
+    u_agent.nack_percent = 25;
+    u_agent.stale_percent = 25;
+    u_agent.old_tag_percent = 50;
+    for (int i = 0; i < 240; i++) begin
+      void'(send(i % 2, context_id, 45'h5_0000 + 45'($urandom_range(39))));
+      if (i % 8 == 7) begin
+        core_cycles($urandom_range(60));
+      end
+    end
+    wait_idle("no_loss", 20000);
+    u_agent.nack_percent = 0;
+    u_agent.stale_percent = 0;
+    u_agent.old_tag_percent = 0;
+    set_timeout(4096);
+    exercised = '{"old_tag_answer_dropped", "retry_limit_attempts", "nack_backoff", "timeout_not_early", "fault_not_cached", "permission_status", "timeout_counter"};
+  endtask
+
+  task automatic run_reset_core();
+    logic [15:0] context_id;
+    logic [44:0] pages[2][$];
+    logic [31:0] value;
+    bit error;
+    int taken;
+    int unsigned joins;
+    context_id = 16'h0900;
+    u_agent.round_trip = 200ns;
+    make_hot_set(context_id, 45'hC000, 16, pages);
+    warm(context_id, pages);
+
+    for (int round = 0; round < 2; round++) begin
+      set_timeout(32'h1234);
+      reg_write(REG_CONTROL, 32'h00C5);
+      u_agent.change_node(16'h00C5);
+      u_agent.round_trip = 800ns;
+      u_agent.poison_before_join_ack = 1'b1;
+      joins = u_agent.joins;
+
+      feeding = 1'b1;
+      fork
+        feed_hot(context_id, pages, round == 0 ? 30 : 80);
+      join_none
+      core_cycles(1500);
+
+      // one shootdown held by a stalled port and one behind it in the receive FIFO
+      if (round == 0) begin
+        u_sink0.mode = u_sink0.READY_LOW;
+        core_cycles(20);
+        taken = u_agent.shootdowns_taken;
+        void'(u_agent.shootdown(SCOPE_PAGE, context_id, pages[0][1]));
+        void'(u_agent.shootdown(SCOPE_CONTEXT, context_id, '0));
+        while (u_agent.shootdowns_taken < taken + 2) begin
+          @(posedge clk_core);
+        end
+        core_cycles(10);
+      end
+
+      // the fabric side sees the core reset within 16 of its cycles, so the read waits longer
+      #(0.13ns);
+      rst_core_n = 1'b0;
+      fab_cycles(20);
+      u_ahb.read(REG_ID, value, error);
+      check(error, "ahb_error_in_core_reset", $sformatf("read in core reset gave OKAY with %08h", value));
+      u_sink0.mode = u_sink0.READY_ALWAYS;
+      fab_cycles(20);
+      u_agent.change_node(16'h0000);
+      @(posedge clk_fab);
+      #(0.05ns);
+      rst_core_n = 1'b1;
+
+      // an access in the first fabric cycle after the reset
+      u_ahb.read(REG_ID, value, error);
+      check(error || value == ID_VALUE, "ahb_first_cycle_after_reset", $sformatf("first read after the core reset gave %08h", value));
+      error = 1'b1;
+      for (int attempt = 0; attempt < 200 && error; attempt++) begin
+        u_ahb.read(REG_TIMEOUT, value, error);
+      end
+      check(!error && value == 4096, "config_defaults_after_core_reset", $sformatf("TIMEOUT reads %08h after the core reset", value));
+      reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0, "config_defaults_after_core_reset");
+      u_agent.timeout_cycles = 4096;
+      wait_join(4000);
+      check(u_agent.joins == joins + 1, "join_after_reset", $sformatf("%0d JOIN messages after one core reset", u_agent.joins - joins));
+      check(unacked_shootdowns() == 0, "reset_shootdown_ack", $sformatf("%0d shootdowns from before the core reset not acknowledged by its JOIN", unacked_shootdowns()));
+      core_cycles(50);
+      reg_expect(REG_DROP_COUNT, 32'hffff_ffff, u_agent.dropped_before_join, "drop_counter");
+      u_agent.poison_before_join_ack = 1'b0;
+      u_agent.round_trip = 200ns;
+      core_cycles(1500);
+      feeding = 1'b0;
+      wait_idle("no_loss", 8000);
+    end
+    wait_all_acknowledged(4000);
+
+    // a second reset before the JOIN_ACK of the first, whose late JOIN_ACK must not count for the second
+    joins = u_agent.joins;
+    feeding = 1'b1;
+    fork
+      feed_hot(context_id, pages, 50);
+    join_none
+    core_cycles(500);
+    u_agent.rx_hold = 1'b1;
+    rst_core_n = 1'b0;
+    fab_cycles(24);
+    rst_core_n = 1'b1;
+    while (u_agent.joins < joins + 1) begin
+      core_cycles(10);
+    end
+    fab_cycles(40);
+    rst_core_n = 1'b0;
+    fab_cycles(24);
+    rst_core_n = 1'b1;
+    while (u_agent.joins < joins + 2) begin
+      core_cycles(10);
+    end
+    u_agent.rx_hold = 1'b0;
+    wait_join(4000);
+    check(u_agent.joins == joins + 2, "second_reset_before_join_ack", $sformatf("%0d JOIN messages for two resets", u_agent.joins - joins));
+    core_cycles(50);
+    reg_expect(REG_DROP_COUNT, 32'hffff_ffff, u_agent.dropped_before_join, "drop_counter");
+    core_cycles(1000);
+    feeding = 1'b0;
+    wait_idle("no_loss", 8000);
+    exercised = '{"second_reset_before_join_ack", "reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ports_idle_in_core_reset", "ahb_error_in_core_reset", "no_miss_before_join_ack", "fabric_idle_in_reset", "config_defaults_after_core_reset", "join_after_reset"};
+  endtask
+
+  task automatic run_reset_fab();
+    logic [15:0] context_id;
+    logic [44:0] pages[2][$];
+    logic [31:0] value;
+    logic [31:0] drops;
+    bit held;
+    logic [53:0] held_tag;
+    bit error;
+    int taken;
+    int unsigned joins;
+    context_id = 16'h0A00;
+    u_agent.round_trip = 400ns;
+    make_hot_set(context_id, 45'hD000, 16, pages);
+    warm(context_id, pages);
+    set_timeout(32'h2345);
+
+    for (int round = 0; round < 2; round++) begin
+      joins = u_agent.joins;
+      reg_read(REG_DROP_COUNT, drops);
+      // the first round keeps the miss table from filling, so hits reach the stalled port
+      u_agent.round_trip = round == 0 ? 200ns : 1000ns;
+      feeding = 1'b1;
+      fork
+        feed_hot(context_id, pages, round == 0 ? 5 : 80);
+      join_none
+      core_cycles(1200);
+
+      if (round == 0) begin
+        u_sink0.mode = u_sink0.READY_LOW;
+        core_cycles(20);
+        taken = u_agent.shootdowns_taken;
+        void'(u_agent.shootdown(SCOPE_PAGE, context_id, pages[0][2]));
+        void'(u_agent.shootdown(SCOPE_ALL, '0, '0));
+        while (u_agent.shootdowns_taken < taken + 2) begin
+          @(posedge clk_core);
+        end
+        core_cycles(10);
+        for (int waited = 0; waited < 400 && !xlate0_valid; waited++) begin
+          @(posedge clk_core);
+        end
+        held = xlate0_valid;
+        held_tag = xlate0_data[REQ_TAG_LSB +: 54];
+      end
+
+      // the two rounds move the reset edges against both clocks
+      @(posedge clk_fab);
+      if (round == 0) begin
+        #(0.07ns);
+      end
+      else begin
+        #(0.19ns);
+      end
+      rst_fab_n = 1'b0;
+      fab_cycles(24);
+      if (round == 0) begin
+        #(0.05ns);
+      end
+      else begin
+        #(0.21ns);
+      end
+      rst_fab_n = 1'b1;
+
+      // an access in the first fabric cycle after the reset
+      u_ahb.read(REG_ID, value, error);
+      check(error || value == ID_VALUE, "ahb_first_cycle_after_reset", $sformatf("first read after the fabric reset gave %08h", value));
+      error = 1'b1;
+      for (int attempt = 0; attempt < 200 && error; attempt++) begin
+        u_ahb.read(REG_TIMEOUT, value, error);
+      end
+      check(!error && value == 32'h2345, "config_kept_after_fabric_reset", $sformatf("TIMEOUT reads %08h after the fabric reset", value));
+
+      // a translation presented before the reset still waits on the stalled port, so JOIN must wait too
+      if (round == 0) begin
+        for (int waited = 0; waited < 1200 && u_agent.joins == joins; waited++) begin
+          @(posedge clk_core);
+        end
+        check(held, "join_waits_for_old_translations", "no translation was waiting on the stalled port at the fabric reset");
+        if (held) begin
+          check(u_agent.joins == joins || !u_scoreboard.outstanding.exists(held_tag), "join_waits_for_old_translations",
+                $sformatf("JOIN sent while tag %014h, presented on port 0 before the fabric reset, had not left", held_tag));
+        end
+        u_sink0.mode = u_sink0.READY_ALWAYS;
+      end
+      wait_join(4000);
+      check(u_agent.joins == joins + 1, "join_after_reset", $sformatf("%0d JOIN messages after one fabric reset", u_agent.joins - joins));
+      check(unacked_shootdowns() == 0, "reset_shootdown_ack", $sformatf("%0d shootdowns from before the fabric reset not acknowledged by its JOIN", unacked_shootdowns()));
+      core_cycles(50);
+      reg_read(REG_DROP_COUNT, value);
+      check(value - drops == u_agent.dropped_before_join, "drop_counter", $sformatf("DROP_COUNT rose by %0d for %0d words before JOIN_ACK", value - drops, u_agent.dropped_before_join));
+      core_cycles(1500);
+      feeding = 1'b0;
+      wait_idle("no_loss_across_fabric_reset", 10000);
+    end
+    wait_all_acknowledged(4000);
+    set_timeout(4096);
+    exercised = '{"reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ahb_idle_in_fabric_reset", "fabric_idle_in_reset", "no_miss_before_join_ack", "config_kept_after_fabric_reset", "join_after_reset", "no_loss_across_fabric_reset",
+                  "shootdown_respected", "join_waits_for_old_translations"};
+  endtask
+
+  task automatic run_config();
+    logic [15:0] context_id;
+    logic [44:0] pages[2][$];
+    logic [44:0] fresh[4];
+    logic [31:0] value;
+    logic [11:0] holes[5];
+    int unsigned errors_before;
+    bit error;
+    int index;
+    context_id = 16'h0B00;
+    holes = '{12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    u_agent.round_trip = 200ns;
+
+    // reset values
+    reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0, "register_defaults");
+    reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd4096, "register_defaults");
+    reg_expect(REG_RETRY, 32'hffff_ffff, 32'h0000_2004, "register_defaults");
+    reg_expect(REG_STATUS, 32'h00ff_ff01, {8'h00, 1'b0, 7'd0, u_agent.epoch, 8'h01}, "status_register");
+
+    // writable fields
+    reg_write(REG_CONTROL, 32'hffff_ffff);
+    reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0000_ffff, "register_write_mask");
+    reg_write(REG_TIMEOUT, 32'hffff_ffff);
+    reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'h000f_ffff, "register_write_mask");
+    reg_write(REG_RETRY, 32'hffff_ffff);
+    reg_expect(REG_RETRY, 32'hffff_ffff, 32'h0000_ff0f, "register_write_mask");
+    reg_write(REG_CONTROL, 32'h0);
+    set_timeout(4096);
+    set_retry(4, 32);
+
+    // read-only registers keep their value
+    u_ahb.write(REG_ID, 32'h1234_5678, error);
+    check(!error, "read_only_registers", "write to ID gave ERROR");
+    reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "read_only_registers");
+    u_ahb.write(REG_CAPABILITY, 32'h0, error);
+    check(!error, "read_only_registers", "write to CAPABILITY gave ERROR");
+    reg_expect(REG_CAPABILITY, 32'h0000_007f, mt_entries, "read_only_registers");
+    u_ahb.write(REG_STATUS, 32'h0, error);
+    check(!error, "read_only_registers", "write to STATUS gave ERROR");
+
+    // sizes, alignment and holes give the two-cycle ERROR
+    u_ahb.transfer(REG_CONTROL, 1'b1, 3'd0, 32'h0000_00AA, value, error);
+    check(error, "ahb_errors", "byte write gave OKAY");
+    u_ahb.transfer(REG_CONTROL, 1'b1, 3'd1, 32'h0000_AAAA, value, error);
+    check(error, "ahb_errors", "halfword write gave OKAY");
+    reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0, "ahb_errors");
+    u_ahb.transfer(REG_ID, 1'b0, 3'd0, 32'h0, value, error);
+    check(error, "ahb_errors", "byte read gave OKAY");
+    u_ahb.transfer(12'h006, 1'b0, 3'd2, 32'h0, value, error);
+    check(error, "ahb_errors", "unaligned read gave OKAY");
+    u_ahb.transfer(12'h005, 1'b1, 3'd2, 32'h0000_0055, value, error);
+    check(error, "ahb_errors", "unaligned write gave OKAY");
+    foreach (holes[i]) begin
+      logic [11:0] hole;
+      hole = holes[i];
+      u_ahb.read(hole, value, error);
+      check(error, "ahb_errors", $sformatf("read of unmapped 0x%03h gave OKAY", hole));
+      u_ahb.write(hole, 32'hffff_ffff, error);
+      check(error, "ahb_errors", $sformatf("write of unmapped 0x%03h gave OKAY", hole));
+    end
+    u_ahb.transfer(REG_TIMEOUT, 1'b1, 3'd3, 32'h0000_0100, value, error);
+    check(error, "ahb_errors", "doubleword write gave OKAY");
+    reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd4096, "ahb_errors");
+
+    // event counters from a known sequence
+    clear_counters();
+    errors_before = u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3];
+    for (int i = 0; i < 4; i++) begin
+      fresh[i] = fresh_page(context_id, i % 2);
+      void'(send(i % 2, context_id, fresh[i]));
+      void'(send(i % 2, context_id, fresh[i]));
+    end
+    wait_idle("no_loss", 4000);
+    core_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      void'(send(i % 2, context_id, fresh[i]));
+    end
+    wait_idle("no_loss", 4000);
+    core_cycles(20);
+    reg_expect(REG_HIT_COUNT, 32'hffff_ffff, 32'd4, "event_counters");
+    reg_expect(REG_MISS_COUNT, 32'hffff_ffff, 32'd4, "event_counters");
+    reg_expect(REG_MERGE_COUNT, 32'hffff_ffff, 32'd4, "event_counters");
+    reg_expect(REG_FILL_COUNT, 32'hffff_ffff, 32'd4, "event_counters");
+
+    // unknown opcodes are dropped and counted
+    u_agent.send_word({4'h4, 124'h5A5A});
+    u_agent.send_word({4'h7, 124'h0});
+    u_agent.send_word({4'hF, 124'hFFFF_0000});
+    core_cycles(100);
+    reg_expect(REG_DROP_COUNT, 32'hffff_ffff, 32'd3, "drop_counter");
+
+    // one NACKed page at a limit of 1
+    set_retry(1, 8);
+    void'(send(0, 16'hE0B0, fresh_page(16'hE0B0, 0)));
+    wait_idle("no_loss", 4000);
+    reg_expect(REG_NACK_COUNT, 32'hffff_ffff, 32'd2, "nack_counter");
+
+    // one silent page at a short timeout
+    set_timeout(300);
+    void'(send(1, 16'hD0B0, fresh_page(16'hD0B0, 1)));
+    wait_idle("no_loss", 4000);
+    reg_expect(REG_TIMEOUT_COUNT, 32'hffff_ffff, 32'd2, "timeout_counter");
+    set_timeout(4096);
+    set_retry(4, 32);
+
+    reg_expect(REG_ERROR_COUNT, 32'hffff_ffff,
+               u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3] - errors_before, "error_counter");
+
+    // shootdowns are counted and move the epoch
+    index = u_agent.shootdown(SCOPE_PAGE, context_id, fresh[0]);
+    wait_acknowledged(index, 3000, "shootdown_acknowledged");
+    reg_expect(REG_SHOOTDOWN_COUNT, 32'hffff_ffff, 32'd1, "shootdown_counter");
+    reg_expect(REG_STATUS, 32'h0000_ff01, {16'h0, u_agent.epoch, 8'h01}, "status_register");
+
+    // a write clears only its own counter
+    reg_write(REG_HIT_COUNT, 32'h0);
+    reg_expect(REG_HIT_COUNT, 32'hffff_ffff, 32'd0, "counter_clear");
+    reg_expect(REG_MISS_COUNT, 32'hffff_ffff, 32'd6, "counter_clear");
+
+    // node id in the messages, and configuration writes during traffic
+    reg_write(REG_CONTROL, 32'h5A3C);
+    u_agent.change_node(16'h5A3C);
+    make_hot_set(context_id, 45'hE000, 16, pages);
+    feeding = 1'b1;
+    fork
+      feed_hot(context_id, pages, 20);
+    join_none
+    core_cycles(800);
+    reg_write(REG_TIMEOUT, 3000);
+    u_agent.timeout_cycles = 3000;
+    reg_write(REG_RETRY, 32'h0000_1003);
+    u_agent.backoff_cycles = 16;
+    reg_write(REG_CONTROL, 32'h0101);
+    u_agent.change_node(16'h0101);
+    core_cycles(800);
+    reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0101, "config_write_in_traffic");
+    reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd3000, "config_write_in_traffic");
+    feeding = 1'b0;
+    wait_idle("no_loss", 4000);
+    exercised = '{"register_id", "register_defaults", "register_write_mask", "read_only_registers", "ahb_errors", "ahb_error_response",
+                  "event_counters", "error_counter", "drop_counter", "nack_counter", "timeout_counter", "shootdown_counter", "counter_clear",
+                  "node_id_in_messages", "config_write_in_traffic", "status_register"};
+  endtask
+
+  task automatic run_random();
+    logic [15:0] contexts[4];
+    logic [44:0] pools[4][$];
+    int scope;
+    contexts = '{16'h0C00, 16'h0C01, 16'h0D12, 16'hF0C0};
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 24; i++) begin
+        pools[c].push_back(45'h2_0000 + 45'(c * 64 + i));
+      end
+    end
+    u_agent.failure_budget = 2;
+
+    feeding = 1'b1;
+    fork
+      begin
+        while (feeding) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if ((lane == 0 ? u_req0.queued() : u_req1.queued()) < 4) begin
+              int c;
+              c = $urandom_range(99) < 4 ? 3 : $urandom_range(2);
+              if ($urandom_range(99) < 10) begin
+                void'(send(lane, contexts[c], fresh_page(contexts[c], $urandom_range(1))));
+              end
+              else begin
+                void'(send(lane, contexts[c], pools[c][$urandom_range(pools[c].size() - 1)]));
+              end
+            end
+          end
+          @(posedge clk_core);
+        end
+      end
+    join_none
+
+    for (int phase = 0; phase < 12; phase++) begin
+      u_agent.round_trip = $urandom_range(400, 80) * 1ns;
+      u_agent.nack_percent = $urandom_range(15);
+      u_agent.stale_percent = $urandom_range(15);
+      u_agent.old_tag_percent = $urandom_range(30);
+      u_agent.rx_valid_percent = $urandom_range(100, 50);
+      u_agent.tx_ready_percent = $urandom_range(100, 50);
+      u_req0.valid_percent = $urandom_range(100, 40);
+      u_req1.valid_percent = $urandom_range(100, 40);
+      u_sink0.mode = $urandom_range(1) != 0 ? u_sink0.READY_RANDOM : u_sink0.READY_ALWAYS;
+      u_sink0.ready_percent = $urandom_range(100, 30);
+      u_sink1.mode = $urandom_range(1) != 0 ? u_sink1.READY_RANDOM : u_sink1.READY_ALWAYS;
+      u_sink1.ready_percent = $urandom_range(100, 30);
+      core_cycles($urandom_range(600, 300));
+      scope = $urandom_range(2);
+      void'(u_agent.shootdown(scope[1:0], contexts[$urandom_range(2)], pools[0][$urandom_range(23)]));
+      core_cycles($urandom_range(600, 300));
+      if (phase == 5) begin
+        reg_write(REG_TIMEOUT, 2500);
+        u_agent.timeout_cycles = 2500;
+      end
+    end
+    feeding = 1'b0;
+    u_req0.valid_percent = 100;
+    u_req1.valid_percent = 100;
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    u_sink1.mode = u_sink1.READY_ALWAYS;
+    u_agent.rx_valid_percent = 100;
+    u_agent.tx_ready_percent = 100;
+    wait_idle("no_loss", 20000);
+    wait_all_acknowledged(6000);
+    exercised = '{"translated_mapping", "shootdown_respected", "page_order"};
+  endtask
+
+  // the page-table function must agree with the reference model's table
+  task automatic check_page_table();
+    logic [127:0] table_lines[64];
+    $readmemh("tests/cases/page_table.hex", table_lines);
+    foreach (table_lines[i]) begin
+      logic [15:0] context_id;
+      logic [44:0] vpn;
+      int unsigned version;
+      context_id = table_lines[i][127:112];
+      vpn = table_lines[i][108:64];
+      version = {16'd0, table_lines[i][63:48]};
+      check(page_ppn(context_id, vpn, version) == table_lines[i][41:2] && page_perm(context_id, vpn, version) == table_lines[i][1:0],
+            "page_table_agrees", $sformatf("page %04h:%011h version %0d differs from the reference table", context_id, vpn, version));
+    end
+  endtask
+
+  // so must the message builders
+  task automatic check_messages();
+    logic [127:0] words[32];
+    logic [127:0] built[32];
+    $readmemh("tests/cases/messages.hex", words);
+    for (int i = 0; i < 8; i++) begin
+      built[i] = fill_word(6'((i * 7) % 64), 4'(i), 8'(8'h40 + i), 2'(i % 4), page_ppn(16'(16'h0100 + i), 45'(45'h1000 + i), i), 2'(i % 4));
+      built[8 + i] = nack_word(6'((i * 5) % 64), 4'(15 - i), 8'(8'h80 + i));
+      built[16 + i] = shootdown_word(8'(8'h10 + i), 2'(i % 4), 8'(8'h41 + i), 16'(16'h0200 + i), 45'(45'h2000 + 3 * i));
+      built[24 + i] = join_ack_word(8'(i + 1), 8'(8'h40 + 2 * i));
+    end
+    foreach (words[i]) begin
+      check(words[i] == built[i], "message_builders_agree", $sformatf("message %0d is %032h, the reference model has %032h", i, built[i], words[i]));
+    end
+  endtask
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    foreach (exercised[i]) begin
+      expect_exercised(exercised[i]);
+    end
+    $display("RESULT test=%s seed=%0d accepted=%0d/%0d delivered=%0d/%0d misses=%0d shootdowns=%0d joins=%0d",
+             test_name, seed, u_scoreboard.accepted[0], u_scoreboard.accepted[1], u_scoreboard.delivered[0], u_scoreboard.delivered[1],
+             u_agent.misses, shootdowns.size(), u_agent.joins);
+    foreach (pass_counts[name]) begin
+      $display("CHECK %s passed %0d failed %0d", name, pass_counts[name], fail_counts.exists(name) ? fail_counts[name] : 0);
+    end
+    foreach (fail_counts[name]) begin
+      if (!pass_counts.exists(name)) begin
+        $display("CHECK %s passed 0 failed %0d", name, fail_counts[name]);
+      end
+    end
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d failed checks", fail_count);
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    u_agent.trace = $test$plusargs("trace");
+    u_scoreboard.trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    case (test_name)
+      "missrate", "random": run_limit = 200us;
+      default: run_limit = 120us;
+    endcase
+
+    check_page_table();
+    check_messages();
+    start_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "missrate": run_missrate();
+      "idle": run_idle();
+      "merge": run_merge();
+      "backpressure": run_backpressure();
+      "shootdown": run_shootdown();
+      "retry": run_retry();
+      "reset_core": run_reset_core();
+      "reset_fab": run_reset_fab();
+      "config": run_config();
+      "random": run_random();
+      default: fail("bench_usage", $sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("no_loss", 20000);
+    wait_all_acknowledged(6000);
+    check(u_agent.join_state == u_agent.JOINED, "join_after_reset", "the run ended between JOIN and JOIN_ACK");
+    core_cycles(50);
+    finish_run();
+  end
+
+endmodule
