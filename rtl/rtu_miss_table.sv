@@ -87,13 +87,14 @@ module rtu_miss_table
     return index;
   endfunction
 
+  // a prefix OR in log steps, so the pick is six gate levels deep rather than a chain
   function automatic logic [N-1:0] lowest(input logic [N-1:0] request);
-    logic [N-1:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < N; i++) begin
-      below[i] = below[i-1] | request[i-1];
+    logic [N-1:0] seen;
+    seen = request;
+    for (int step = 1; step < N; step = step * 2) begin
+      seen = seen | (seen << step);
     end
-    return request & ~below;
+    return request & ~(seen << 1);
   endfunction
 
   function automatic logic [N-1:0] decode(input logic [ENTRY_W-1:0] index);
@@ -135,12 +136,15 @@ module rtu_miss_table
   // a shootdown mark borrows the bank 0 compare in a cycle without a bank 0 lookup
   logic                         mark_wait;
   logic                         mark_compare;
+  logic                         mark_select;
   logic                         mark_apply;
+  logic [1:0]                   mark_scope;
+  logic [N-1:0]                 mark_vector;
   logic                         mark_load;
   logic [N-1:0]                 e3_context;
 
   assign mark_load = (sd_mark || mark_wait) && !lookup_valid[0];
-  assign mark_busy = mark_wait || mark_compare || mark_apply;
+  assign mark_busy = mark_wait || mark_compare || mark_select || mark_apply;
 
   always_ff @(posedge mt_clk) begin
     if (reset) begin
@@ -148,6 +152,7 @@ module rtu_miss_table
       e3_valid <= '0;
       mark_wait <= 1'b0;
       mark_compare <= 1'b0;
+      mark_select <= 1'b0;
       mark_apply <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -156,7 +161,8 @@ module rtu_miss_table
       end
       mark_wait <= (sd_mark || mark_wait) && !mark_load;
       mark_compare <= mark_load;
-      mark_apply <= mark_compare;
+      mark_select <= mark_compare;
+      mark_apply <= mark_select;
     end
   end
 
@@ -284,13 +290,24 @@ module rtu_miss_table
     end
     unread = list_unread | parked_now[0] | parked_now[1];
     for (int i = 0; i < N; i++) begin
-      logic in_scope;
-      case (sd_scope)
-        SCOPE_PAGE: in_scope = e3_match[0][i];
-        SCOPE_CONTEXT: in_scope = e3_context[i];
-        default: in_scope = 1'b1;
-      endcase
-      marked[i] = fab_reset_seen || (mark_apply && in_scope);
+      marked[i] = fab_reset_seen || (mark_apply && mark_vector[i]);
+    end
+  end
+
+  // the entries in scope are registered a cycle before the mark is applied, to keep the
+  // scope decode out of the state update
+  always_ff @(posedge mt_clk) begin
+    if (mark_load) begin
+      mark_scope <= sd_scope;
+    end
+    if (mark_select) begin
+      for (int i = 0; i < N; i++) begin
+        case (mark_scope)
+          SCOPE_PAGE: mark_vector[i] <= e3_match[0][i];
+          SCOPE_CONTEXT: mark_vector[i] <= e3_context[i];
+          default: mark_vector[i] <= 1'b1;
+        endcase
+      end
     end
   end
 
