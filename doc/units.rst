@@ -319,7 +319,7 @@ Signal                                        From          Meaning
 ``word_data``                                 pending       payload macro output
 ``word_lane``, ``word_last`` *reg*            pending       its lane, last word of the list
 ``word_credit`` *reg*                         replay        one cycle: a buffer place is free again,
-                                                            the pending lists start with four
+                                                            the pending lists start with six
 ============================================  ============  ======================================
 
 Counts and clock requests:
@@ -347,29 +347,64 @@ Pending macro accesses
 ----------------------
 
 Slot *s* lives at address *s*\ [8:1] of ``u_payload``\ *p* and ``u_link``\ *p*, where
-*p* is *s*\ [0]. The link word of a parked slot holds the next slot of its list in
-bits 8:0 and the lane of that next slot in bit 9. The link word of a free slot holds
-the next free slot in bits 18:10 and a valid bit in bit 19. Each entry keeps its head
-slot, the lane of the head and its tail slot in registers. A park therefore writes
-the new request into its own slot and the new link into the old tail, and a link is
-never read before it is written.
+*p* is *s*\ [0], the parity of the slot. The link word of a parked slot holds the next
+slot of its list in bits 8:0 and the lane of that next slot in bit 9. The link word of
+a free slot holds the next free slot of the same parity in bits 18:10 and a valid bit
+in bit 19. Each entry keeps its head slot, the lane of the head and its tail slot in
+registers. A park therefore writes the new request into its own slot and the new link
+into the old tail, and a link is never read before it is written.
 
-Free slots come from a pool of four in registers. The pool is refilled first from
-slots never used since reset, which needs no access, then from the free list. A slot
-read for replay returns to the pool, or onto the free list when the pool is full.
+The parity of a park is fixed as it enters the park queue: the opposite of the previous
+park of the same entry, so every list alternates between the two halves. A park of
+parity *p* writes ``u_payload``\ *p* and the link of its old tail in ``u_link``\ *~p*.
+A replay reads the link of one slot while it reads the payload of the slot before it,
+which has the other parity, so it also takes one payload macro and the link macro of
+the other parity. A park waits while the replay reads the payload macro of its parity;
+after that one cycle the two stay in step and share the four macros.
+
+Each parity has its own free slots: a pool of four in registers, the slots never used
+since reset, counted without any access, and a free list through its link macro. A
+slot returns to its pool in the cycle in which its payload is read. A pool that holds
+fewer than two slots is refilled from the never-used slots, else by a pop of its free
+list. A pool that holds more than two pushes one slot onto its free list. Pushes and
+pops use a link macro that the park and the replay leave idle. A pop reads the free
+head, puts it in the pool in the same cycle and takes the next head from the macro
+output, so pops can follow each other in every cycle. A park takes the other parity
+only when its own has no free slot left at all.
 
 ================================  =====================  ==========================  ==========
 Access                            Payload macro          Link macro                  Priority
 ================================  =====================  ==========================  ==========
-Park into slot *n*, tail *t*      write *n*              write *t*: next *n*, lane   1
+Park into slot *n*, tail *t*      write *n*              write *t*: next *n*, lane   payload 2,
+                                                                                     link 1
 Replay read of slot *s*           read *s*, a cycle      read *s* unless it is the   payload 1,
-                                  after its link read    tail                        link 3
-Free-list push of slot *r*                               write *r*: the free head    2
-Free-list pop                                            read the free head          4
+                                  after its link read    tail                        link 2
+Free of slot *s*                  none, *s* returns to   none                        none
+                                  its pool
+Refill from never-used slots      none                   none                        none
+Free-list push of slot *r*                               write *r*: the free head    3
+Free-list pop                                            read the free head          3
 ================================  =====================  ==========================  ==========
 
-The park takes a pool slot whose payload macro the replay does not read in that
-cycle, so the two payload macros carry one park and one replay a cycle. On a link
-macro the lower priority waits one cycle. The link read of the replay is issued from
-the link macro output of the previous read, so one list can be walked at one slot a
+On a macro the lower priority waits. The link read of the replay takes its address
+from the link macro output of the previous read, so one list is walked at one slot a
 cycle.
+The pools and the word credits set the other limits: a slot waits for a place in its
+pool, and the replay buffer holds six words, one more than the five cycles that a
+credit takes to come back.
+
+With a park of slot *n*\ :sub:`j` on entry A and a replay of slots *s*\ :sub:`k` of
+entry B in every cycle, even slots written as *e* and odd ones as *o*:
+
+=========  =========================  =========================  =========================  =========================
+Cycle      ``u_payload0``             ``u_payload1``             ``u_link0``                ``u_link1``
+=========  =========================  =========================  =========================  =========================
+*c*        read *s*\ :sub:`1` (*e*)   write *n*\ :sub:`2` (*o*)  write *n*\ :sub:`1` (*e*)  read *s*\ :sub:`2` (*o*)
+*c* + 1    write *n*\ :sub:`3` (*e*)  read *s*\ :sub:`2` (*o*)   read *s*\ :sub:`3` (*e*)   write *n*\ :sub:`2` (*o*)
+*c* + 2    read *s*\ :sub:`3` (*e*)   write *n*\ :sub:`4` (*o*)  write *n*\ :sub:`3` (*e*)  read *s*\ :sub:`4` (*o*)
+=========  =========================  =========================  =========================  =========================
+
+Slot *s*\ :sub:`1` enters the even pool in cycle *c* while the park takes an odd slot,
+and the other way round in the next cycle. Parks alone leave the link macro of their
+own parity idle, which a pop of that parity uses, and replays alone leave the link
+macro of the slot just read idle, which a push of that parity uses.
