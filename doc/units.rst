@@ -97,14 +97,14 @@ queue, writes them to the payload and link macros, and keeps the list of each en
 the fill data that the miss table gives with the drain. A translated word leaves
 through one port:
 
-===========================  ============  ======================================
-Signal                       From          Meaning
-===========================  ============  ======================================
-``replay_valid`` *reg*       replay        a translated word for ``replay_lane``
-``replay_lane``, ``replay_word``  replay   lane and translated word
-``replay_ready``             output        taken this cycle
-``replay_busy``              replay        a replay word read but not yet taken
-===========================  ============  ======================================
+================================  ============  ======================================
+Signal                            From          Meaning
+================================  ============  ======================================
+``replay_valid`` *reg*            replay        a translated word for ``replay_lane``
+``replay_lane``, ``replay_word``  replay        lane and translated word
+``replay_ready``                  output        taken this cycle
+``replay_busy``                   replay        a replay word read but not yet taken
+================================  ============  ======================================
 
 The miss table asks for cache fills through the intake, which gives them an I1 slot
 in their bank. The bank reads the set first, picks an invalid way or else the way of
@@ -181,8 +181,8 @@ is loaded on the edge that raises ``ack_q``. A FIFO pointer jumps to zero only w
 other side holds, as the handshake above ensures, so the Gray codes change one bit at a
 time whenever they are read.
 
-The pins ``rst_core_n`` and ``rst_fab_n`` enter at ``u_core_reset_sync/u_pin_sync/stage0_q``
-and ``u_fab_reset_sync/u_pin_sync/stage0_q``. They are asynchronous to every clock and are
+The pins ``rst_core_n`` and ``rst_fab_n`` enter at ``u_core_reset/u_pin_sync/stage0_q``
+and ``u_fab_reset/u_pin_sync/stage0_q``. They are asynchronous to every clock and are
 not paths between the two domains.
 
 Lookup path internals

@@ -1,7 +1,7 @@
 module boleite_rtu
   import rtu_pkg::*;
 #(
-  parameter int MT_ENTRIES = 48
+  parameter int MT_ENTRIES = 26
 ) (
   input  logic         clk_core,
   input  logic         clk_fab,
@@ -649,7 +649,9 @@ module boleite_rtu
     .rd_nonempty     (rx_nonempty)
   );
 
-  rtu_config u_config (
+  rtu_config #(
+    .MT_ENTRIES (MT_ENTRIES)
+  ) u_config (
     .fab_clk         (fab_clk),
     .fab_reset       (fab_reset),
     .core_busy_fab   (core_busy_fab),
