@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log"
+  fi
+}
+
+# verdict of a sign-off run: OPEN and PARTIAL leave only listed items, FAIL and ERROR do not
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' _ "$@"
+}
+
+# specification and models
+step documents make docs
+step reference_model python3 tests/cases/generate.py --check
+step unit_tests make unit
+
+# function: design, bench and mutants on the RTL
+signoff_step signoff_function signoff/boleite_rtu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
+
+# flow at full size, as far as it goes
+step flow make place
+step floorplan_check make check-floorplan
+step floorplan_check_refuses make check-floorplan-bad
+signoff_step signoff_early signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4
+step equivalence make equivalence
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
