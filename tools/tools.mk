@@ -1,0 +1,14 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+THREADS ?= 6
+
+SYNTH = $(GATESYN) tools/synth.tcl
+LAYOUT = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+SIMULATE = $(POPPY) sim
+EQUIVALENCE = $(EQCHECK) --config
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version)
+EQUIVALENCE_RUN = bash tools/equivalence.sh
