@@ -1,0 +1,43 @@
+set stage_input 6_stitch
+source flow/open.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair before the tree, so that weak cells on long wires to the macros are sized up while there is room
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+# slack by path group, worst paths in full
+set endpoints $::env(BUILD)/7_dplace_endpoints.rpt
+report_checks -path_delay max -group_path_count 1000000 -format end > $endpoints
+set group ""
+set worst {}
+set total {}
+set file [open $endpoints]
+while {[gets $file line] >= 0} {
+  if {[regexp {^max_delay/setup group (.+)$} $line -> group]} {
+    dict set worst $group 1e9
+    dict set total $group 0.0
+  } elseif {$group ne "" && [regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
+    dict set worst $group [expr {min([dict get $worst $group], $slack)}]
+    dict set total $group [expr {[dict get $total $group] + min(0.0, $slack)}]
+  }
+}
+close $file
+dict for {group slack} $worst {
+  puts [format "path group %-10s  wns %8.1f ps  tns %10.1f ps" $group $slack [dict get $total $group]]
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(BUILD)/7_dplace_paths.rpt
+
+write_db $::env(BUILD)/7_dplace.odb
+write_def $::env(BUILD)/7_dplace.def

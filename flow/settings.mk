@@ -1,0 +1,57 @@
+export DESIGN = boleite_rtu
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export BUILD = build/flow
+
+# libraries
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS = RVT LVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+slow_libs = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_2111*.lib.gz $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_2201*.lib.gz)) \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+export SYNTH_LIBS = $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
+export MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
+export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SITE = asap7sc7p5t
+
+# synthesis
+# flops without a scan twin are barred, since every register becomes a scan flop after the floorplan
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+export SYNTH_EFFORT = medium
+export SYNTH_SDC = constraints/func.sdc
+export SYNTH_DIR = build/synth
+
+# floorplan
+export CORE_UTILIZATION = 62
+export ASPECT_RATIO = 1.5
+export CORE_MARGIN = 2.16
+# tree, repair and tap cells on top of the scan netlist, as a share of its cell area
+export CELL_GROWTH = 0.12
+export MACRO_CHANNEL = 15
+export SOUTH_CHANNEL = 8
+export MACRO_HALO = 1.0
+export ROW_MIN_WIDTH = 10
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# power grid
+export SUPPLY_PIN_LAYER = M7
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+
+# scan
+export SCAN_CHAINS_CORE = 14
+export SCAN_CHAINS_FAB = 2
+export SCAN_ENABLE_FANOUT = 24
+
+# placement
+export PLACE_DENSITY = 0.66
+export PLACE_SEED = 1
+export SETUP_MARGIN = 0
