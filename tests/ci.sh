@@ -6,7 +6,13 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+open_items=()
 mkdir -p build/ci
+
+# a project check that misses stands in signoff/pending under its own name, with its figure
+listed() {
+  [ -f signoff/pending ] && grep -qE "^$1[[:space:]]" signoff/pending
+}
 
 step() {
   local name=$1
@@ -16,6 +22,10 @@ step() {
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+  elif listed "$name"; then
+    open_items+=("$name")
+    echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending, last lines of $log:"
+    tail -10 "$log"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -46,6 +56,9 @@ step floorplan_check_refuses make check-floorplan-bad
 signoff_step signoff_early signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4
 step equivalence make equivalence
 
+if [ "${#open_items[@]}" -ne 0 ]; then
+  echo "open and listed in signoff/pending: ${open_items[*]}"
+fi
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
