@@ -190,10 +190,12 @@ current tag and epoch are those of the entry and of the block when the word is r
 | Parity error or unknown opcode | Dropped                           | DROP_COUNT      |
 +--------------------------------+-----------------------------------+-----------------+
 | FILL or NACK before the        | Dropped, no state changes and the | DROP_COUNT      |
-| JOIN_ACK, with an entry beyond | timer runs on                     |                 |
-| ``MT_ENTRIES``, with an old    |                                   |                 |
-| attempt tag, or to an entry    |                                   |                 |
-| not in WAIT                    |                                   |                 |
+| JOIN_ACK                       | timer runs on                     |                 |
++--------------------------------+-----------------------------------+-----------------+
+| FILL or NACK with an entry     | Dropped, no state changes and the | not counted     |
+| beyond ``MT_ENTRIES``, with an | timer runs on                     |                 |
+| old attempt tag, or to an      |                                   |                 |
+| entry not in WAIT              |                                   |                 |
 +--------------------------------+-----------------------------------+-----------------+
 | FILL or NACK with the current  | Entry to RETRY, counted against   | NACK_COUNT      |
 | tag and a stale epoch, or NACK | the retry limit                   |                 |
@@ -212,9 +214,9 @@ current tag and epoch are those of the entry and of the block when the word is r
 | Any other JOIN_ACK             | Dropped                           | DROP_COUNT      |
 +--------------------------------+-----------------------------------+-----------------+
 
-A word whose parity fails in the transmit FIFO is dropped and counted in
-DROP_COUNT. The first word that the block sends after a reset of either domain is
-JOIN.
+The transmit FIFO generates and checks its parity too, but a word whose parity fails
+there is sent as it was read, and the failure is not reported. The first word that
+the block sends after a reset of either domain is JOIN.
 
 Configuration registers
 -----------------------
@@ -355,8 +357,8 @@ JOIN_ACK or FILL during a reset   Not taken, because ``fab_rx_ready`` is low. On
                                   taken, a FILL or NACK is dropped until the JOIN_ACK of
                                   the latest JOIN, and a JOIN_ACK of an earlier JOIN is
                                   dropped.
-Answer with an old attempt tag    Dropped and counted in DROP_COUNT. The entry, its
-                                  timer and its retry count are unchanged.
+Answer with an old attempt tag    Dropped without a count. The entry, its timer and
+                                  its retry count are unchanged.
 Current tag, stale epoch          The entry goes to RETRY, the retry count advances, and
                                   the MISS is sent again with a new attempt tag after
                                   the backoff.

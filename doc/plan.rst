@@ -337,8 +337,9 @@ A cache word holds a valid bit, the context (16 bits), the virtual page (45 bits
 a 57-bit address with 4 KiB pages), the physical page (40 bits of a 52-bit address)
 and two permission bits. A FIFO word is 138 bits: the 128-bit message, eight parity
 bits (even parity over each 16-bit group) and two zero bits, spread over three
-macros. Parity is written with the word and checked when it is read, and a word that
-fails is dropped and counted in DROP_COUNT.
+macros. Parity is written with the word and checked when it is read. A received
+word that fails is dropped and counted in DROP_COUNT. A transmitted word that fails
+is sent as read, because the fabric side has no path to report it.
 
 The macros have a typical view only, so their timing arcs are derated by 10% and
 the figures that rest on them are estimates. The kit's models of the fakeram
@@ -580,11 +581,13 @@ Sizing parameter
 ----------------
 
 The miss-table depth ``MT_ENTRIES`` sets the size of the block more than any other
-choice. It is planned at 48 and accepted from 16 to 64, and an entry costs about 470
-cells (estimate). It is set after the first synthesis to bring the cell count nearest
-78,000, and it is read from CAPABILITY. The miss-rate limit is stated for each entry,
-so it holds at any depth in the range. The chosen value and the cell counts come
-from the first synthesis run, recorded in runs/.
+choice. It was planned at 48 and is accepted from 16 to 64, and it is read from
+CAPABILITY. The first synthesis of the full RTL gave 96,035 cells at 48 entries, and
+an entry costs about 830 cells, against the 470 of the plan, because each entry
+keeps its key, a deadline, an attempt count and its state beside its own match and
+timer compares. ``MT_ENTRIES`` is therefore 26, which gives 78,386 cells, nearest
+the 78,000 of the plan. The miss-rate limit is stated for each entry, so it holds at
+any depth in the range. The synthesis runs are recorded in runs/.
 
 Figures
 -------
