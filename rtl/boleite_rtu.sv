@@ -214,7 +214,9 @@ module boleite_rtu
   logic                        count_fill;
   logic                        count_nack;
   logic                        count_timeout;
-  logic                        count_error;
+  logic                        count_replay_error;
+  logic [1:0]                  count_hit_error;
+  logic [1:0]                  count_error;
   logic                        count_drop;
   logic                        count_shootdown;
 
@@ -232,7 +234,7 @@ module boleite_rtu
     .core_reset  (core_reset),
     .bank0_wake  (intake_bank_wake[0] | bank0_busy_wake | shootdown_bank_wake),
     .bank1_wake  (intake_bank_wake[1] | bank1_busy_wake | shootdown_bank_wake),
-    .mt_wake     (intake_mt_wake | table_mt_wake | shootdown_mt_wake),
+    .mt_wake     (intake_mt_wake | table_mt_wake | shootdown_mt_wake | answer_valid),
     .pend_wake   (pending_wake | table_pend_wake),
     .replay_wake (replay_path_wake | table_replay_wake),
     .core_clk    (core_clk),
@@ -442,6 +444,8 @@ module boleite_rtu
     .count_miss     (count_miss),
     .count_merge    (count_merge),
     .count_timeout  (count_timeout),
+    .count_fill     (count_fill),
+    .count_nack     (count_nack),
     .mt_wake        (table_mt_wake),
     .mt_pend_wake   (table_pend_wake),
     .mt_replay_wake (table_replay_wake)
@@ -499,7 +503,7 @@ module boleite_rtu
     .replay_busy  (replay_busy),
     .free_valid   (free_valid),
     .free_entry   (free_entry),
-    .count_error  (count_error),
+    .count_error  (count_replay_error),
     .replay_wake  (replay_path_wake)
   );
 
@@ -522,6 +526,7 @@ module boleite_rtu
     .drain_mark    (drain_mark),
     .drain_pending (drain_pending),
     .count_hit     (count_hit),
+    .count_hit_error (count_hit_error),
     .xlate0_valid  (xlate0_valid),
     .xlate0_ready  (xlate0_ready),
     .xlate0_data   (xlate0_data),
@@ -572,8 +577,6 @@ module boleite_rtu
     .node_id         (node_id),
     .joined          (joined),
     .epoch           (epoch),
-    .count_fill      (count_fill),
-    .count_nack      (count_nack),
     .count_drop      (count_drop),
     .count_shootdown (count_shootdown)
   );
@@ -648,6 +651,9 @@ module boleite_rtu
     .rd_parity_error (rx_parity_error),
     .rd_nonempty     (rx_nonempty)
   );
+
+  // a hit and a replay can both complete with an error status in one cycle
+  assign count_error = count_hit_error + {1'b0, count_replay_error};
 
   rtu_config #(
     .MT_ENTRIES (MT_ENTRIES)

@@ -31,7 +31,7 @@ module rtu_config
   input  logic        count_fill,
   input  logic        count_nack,
   input  logic        count_timeout,
-  input  logic        count_error,
+  input  logic [1:0]  count_error,
   input  logic        count_drop,
   input  logic        count_shootdown,
   output logic [15:0] node_id,
@@ -246,7 +246,7 @@ module rtu_config
   assign increment[3] = {1'b0, count_fill};
   assign increment[4] = {1'b0, count_nack};
   assign increment[5] = {1'b0, count_timeout};
-  assign increment[6] = {1'b0, count_error};
+  assign increment[6] = count_error;
   assign increment[7] = {1'b0, count_drop};
   assign increment[8] = {1'b0, count_shootdown};
 

@@ -48,8 +48,6 @@ module rtu_fabric
   input  logic [15:0]                    node_id,
   output logic                           joined,
   output logic [EPOCH_W-1:0]             epoch,
-  output logic                           count_fill,
-  output logic                           count_nack,
   output logic                           count_drop,
   output logic                           count_shootdown
 );
@@ -325,13 +323,9 @@ module rtu_fabric
   // counts
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      count_fill <= 1'b0;
-      count_nack <= 1'b0;
       count_drop <= 1'b0;
       count_shootdown <= 1'b0;
     end else begin
-      count_fill <= take_answer && (word_op == OP_FILL);
-      count_nack <= take_answer && (word_op == OP_NACK);
       count_drop <= drop;
       count_shootdown <= take_shootdown;
     end

@@ -66,6 +66,8 @@ module rtu_miss_table
   output logic [1:0]                     count_miss,
   output logic [1:0]                     count_merge,
   output logic                           count_timeout,
+  output logic                           count_fill,
+  output logic                           count_nack,
 
   output logic                           mt_wake,
   output logic                           mt_pend_wake,
@@ -591,10 +593,14 @@ module rtu_miss_table
       free_entries <= 7'(N);
       mt_occupancy <= '0;
       count_timeout <= 1'b0;
+      count_fill <= 1'b0;
+      count_nack <= 1'b0;
     end else begin
       free_entries <= free_entries - 7'(alloc_count) + 7'(|free_event);
       mt_occupancy <= mt_occupancy + 7'(alloc_count) - 7'(|free_event);
       count_timeout <= timeout_take;
+      count_fill <= answer_take && answer_current && !answer_fail;
+      count_nack <= answer_take && answer_current && answer_fail;
     end
   end
 

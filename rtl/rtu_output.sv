@@ -23,6 +23,7 @@ module rtu_output
   input  logic                   drain_mark,
   output logic                   drain_pending,
   output logic [1:0]             count_hit,
+  output logic [1:0]             count_hit_error,
 
   output logic                   xlate0_valid,
   input  logic                   xlate0_ready,
@@ -72,8 +73,10 @@ module rtu_output
   always_ff @(posedge clk) begin
     if (reset) begin
       count_hit <= '0;
+      count_hit_error <= '0;
     end else begin
       count_hit <= 2'(bank_hit[0]) + 2'(bank_hit[1]);
+      count_hit_error <= 2'(hit_valid[0] && hit_word[0][XL_STATUS_LSB +: 2] != XL_OK) + 2'(hit_valid[1] && hit_word[1][XL_STATUS_LSB +: 2] != XL_OK);
     end
   end
 

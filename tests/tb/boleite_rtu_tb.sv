@@ -894,6 +894,157 @@ module boleite_rtu_tb;
     end
   endtask
 
+  // tree pseudo-LRU in one set of bank 1, then a fill that must take an invalid way
+  task automatic replacement_and_way_choice(logic [15:0] context_id);
+    logic [44:0] set_pages[5];
+    logic [44:0] full_pages[4];
+    int index;
+
+    // pages that share one set, and four of another set
+    for (int k = 0; k < 5; k++) begin
+      set_pages[k] = 45'h6_0001 ^ 45'(k << 9) ^ 45'(k << 17);
+    end
+    for (int k = 0; k < 4; k++) begin
+      full_pages[k] = 45'h6_0003 ^ 45'((k + 1) << 9) ^ 45'((k + 1) << 17);
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(send(1, context_id, set_pages[k]));
+      wait_idle("no_loss", 4000);
+      void'(send(1, context_id, full_pages[k]));
+      wait_idle("no_loss", 4000);
+    end
+
+    // touch ways 1 to 3, so the fifth page replaces way 0
+    for (int k = 1; k < 4; k++) begin
+      void'(send(1, context_id, set_pages[k]));
+      wait_idle("no_loss", 4000);
+    end
+    void'(send(1, context_id, set_pages[4]));
+    wait_idle("no_loss", 4000);
+    for (int k = 1; k < 4; k++) begin
+      void'(send(1, context_id, set_pages[k]));
+      wait_idle("no_loss", 4000);
+    end
+    void'(send(1, context_id, set_pages[0]));
+    wait_idle("no_loss", 4000);
+    check(misses_of(context_id, set_pages[0]) == 2 && misses_of(context_id, set_pages[1]) == 1 && misses_of(context_id, set_pages[2]) == 1
+          && misses_of(context_id, set_pages[3]) == 1, "replacement_order",
+          $sformatf("MISS messages %0d %0d %0d %0d for the four pages of a set after a fifth replaced the least recent",
+                    misses_of(context_id, set_pages[0]), misses_of(context_id, set_pages[1]), misses_of(context_id, set_pages[2]), misses_of(context_id, set_pages[3])));
+
+    // with ways 2 and 3 invalid and the replacement state at way 1, a new page takes way 2,
+    // also with a hit in a full set between its lookup and its fill
+    void'(send(1, context_id, set_pages[2]));
+    wait_idle("no_loss", 4000);
+    index = u_agent.shootdown(SCOPE_PAGE, context_id, set_pages[2]);
+    wait_acknowledged(index, 3000, "shootdown_acknowledged");
+    index = u_agent.shootdown(SCOPE_PAGE, context_id, set_pages[3]);
+    wait_acknowledged(index, 3000, "shootdown_acknowledged");
+    void'(send(1, context_id, set_pages[4]));
+    core_cycles(40);
+    void'(send(1, context_id, full_pages[0]));
+    wait_idle("no_loss", 4000);
+    void'(send(1, context_id, set_pages[0]));
+    void'(send(1, context_id, set_pages[1]));
+    wait_idle("no_loss", 4000);
+    check(misses_of(context_id, set_pages[0]) == 2 && misses_of(context_id, set_pages[1]) == 1 && misses_of(context_id, full_pages[0]) == 1,
+          "fill_takes_invalid_way", $sformatf("a fill with two ways invalid replaced a valid page: MISS messages %0d and %0d",
+                                              misses_of(context_id, set_pages[0]) - 1, misses_of(context_id, set_pages[1])));
+  endtask
+
+  // a context shootdown sends the waiting MISS of its own context again, and of no other;
+  // the two contexts differ in bit 0 alone and take turns over the entries
+  task automatic context_scope_in_flight(logic [15:0] context_id);
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] target;
+      logic [15:0] contexts[$];
+      logic [44:0] pages[$];
+      int unsigned resent;
+      int unsigned wrong;
+      int index;
+
+      target = context_id ^ 16'(round);
+      u_agent.hold_answers = 1'b1;
+      for (int i = 0; i < int'(mt_entries) - 2; i++) begin
+        int unsigned misses_before;
+        contexts.push_back((i + round) % 2 == 0 ? context_id : context_id ^ 16'h0001);
+        pages.push_back(fresh_page(contexts[i], i % 2));
+        misses_before = u_agent.misses;
+        void'(send(i % 2, contexts[i], pages[i]));
+        while (u_agent.misses == misses_before) begin
+          @(posedge clk_core);
+        end
+      end
+      index = u_agent.shootdown(SCOPE_CONTEXT, target, '0);
+      wait_acknowledged(index, 3000, "shootdown_acknowledged");
+      core_cycles(300);
+
+      resent = 0;
+      wrong = 0;
+      foreach (pages[i]) begin
+        if (misses_of(contexts[i], pages[i]) != (contexts[i] == target ? 2 : 1)) begin
+          wrong++;
+        end
+        if (contexts[i] == target) begin
+          resent++;
+        end
+      end
+      check(wrong == 0, "context_scope_in_flight",
+            $sformatf("context %04h shot down over %0d of its misses in flight and %0d of context %04h: %0d pages sent the wrong number of MISS messages",
+                      target, resent, pages.size() - resent, target ^ 16'h0001, wrong));
+      u_agent.hold_answers = 1'b0;
+      u_agent.release_due(1'b1);
+      wait_idle("no_loss", 4000);
+    end
+  endtask
+
+  // a page shootdown while a long list replays behind a stalled port: the entry goes back
+  // to RETRY, and the rest of the list leaves once, after the new FILL; the list takes
+  // each entry in turn, the lower ones held by misses whose answers wait
+  task automatic long_replay_shootdown(logic [15:0] context_id);
+    for (int held = 0; held < int'(mt_entries) - 1; held++) begin
+      logic [44:0] page_r;
+      int lane;
+      int index;
+      lane = held % 2;
+
+      u_agent.hold_answers = 1'b1;
+      for (int i = 0; i < held; i++) begin
+        int unsigned misses_before;
+        misses_before = u_agent.misses;
+        void'(send(1 - lane, context_id, fresh_page(context_id, i % 2)));
+        while (u_agent.misses == misses_before) begin
+          @(posedge clk_core);
+        end
+      end
+      u_agent.hold_answers = 1'b0;
+
+      page_r = fresh_page(context_id, lane);
+      if (lane == 0) begin
+        u_sink0.mode = u_sink0.READY_LOW;
+      end
+      else begin
+        u_sink1.mode = u_sink1.READY_LOW;
+      end
+      for (int i = 0; i < 24; i++) begin
+        void'(send(lane, context_id, page_r));
+      end
+      while (!(lane == 0 ? xlate0_valid : xlate1_valid)) begin
+        @(posedge clk_core);
+      end
+      core_cycles(40);
+      index = u_agent.shootdown(SCOPE_PAGE, context_id, page_r);
+      core_cycles(200);
+      u_sink0.mode = u_sink0.READY_ALWAYS;
+      u_sink1.mode = u_sink1.READY_ALWAYS;
+      wait_acknowledged(index, 4000, "shootdown_acknowledged");
+      u_agent.release_due(1'b1);
+      wait_idle("shootdown_long_replay", 6000);
+      check(misses_of(context_id, page_r) == 2, "shootdown_long_replay",
+            $sformatf("page %011h sent %0d MISS messages for a list recalled by a shootdown", page_r, misses_of(context_id, page_r)));
+    end
+  endtask
+
   task automatic run_shootdown();
     logic [15:0] context_a;
     logic [15:0] context_b;
@@ -909,8 +1060,10 @@ module boleite_rtu_tb;
     warm(context_a, pages_a);
     warm(context_b, pages_b);
 
-    // while idle, each scope, then the pages again
+    // while idle, each scope, then the pages again, of which only those in scope miss
     for (int s = 0; s < 3; s++) begin
+      int unsigned misses_a;
+      int unsigned misses_b;
       core_cycles(200);
       index = u_agent.shootdown(s[1:0], context_a, pages_a[0][3]);
       wait_acknowledged(index, 3000, "shootdown_acknowledged");
@@ -918,9 +1071,22 @@ module boleite_rtu_tb;
         check(u_agent.shootdown_ack_latency.exists(index) && u_agent.shootdown_ack_latency[index] < 200 * core_half * 2,
               "page_shootdown_quick", "a page shootdown while idle took longer than 200 cycles to acknowledge");
       end
+      misses_a = u_agent.misses;
       warm(context_a, pages_a);
+      misses_a = u_agent.misses - misses_a;
+      misses_b = u_agent.misses;
       warm(context_b, pages_b);
+      misses_b = u_agent.misses - misses_b;
+      if (s == 0) begin
+        check(misses_a == 1 && misses_b == 0, "shootdown_scope_kept", $sformatf("page scope, then %0d and %0d MISS messages for the two hot sets", misses_a, misses_b));
+      end
+      if (s == 1) begin
+        check(misses_a == 16 && misses_b == 0, "shootdown_scope_kept", $sformatf("context scope, then %0d and %0d MISS messages for the two hot sets", misses_a, misses_b));
+      end
     end
+
+    replacement_and_way_choice(context_a);
+    context_scope_in_flight(context_b);
 
     // page scope during hits must stall lookups only briefly
     feeding = 1'b1;
@@ -940,6 +1106,20 @@ module boleite_rtu_tb;
             $sformatf("a page shootdown stalled the ports for %0d and %0d cycles", u_scoreboard.longest_gap[0], u_scoreboard.longest_gap[1]));
       core_cycles(200);
     end
+
+    // the same with both ports taking words at random, so the ports hold words from before each shootdown
+    u_sink0.mode = u_sink0.READY_RANDOM;
+    u_sink0.ready_percent = 50;
+    u_sink1.mode = u_sink1.READY_RANDOM;
+    u_sink1.ready_percent = 50;
+    core_cycles(200);
+    for (int i = 0; i < 4; i++) begin
+      index = u_agent.shootdown(SCOPE_PAGE, context_a, pages_a[i % 2][i + 3]);
+      wait_acknowledged(index, 400, "shootdown_ack_under_backpressure");
+      core_cycles(100);
+    end
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    u_sink1.mode = u_sink1.READY_ALWAYS;
     feeding = 1'b0;
     wait_idle("no_loss", 4000);
 
@@ -983,7 +1163,9 @@ module boleite_rtu_tb;
     wait_all_acknowledged(4000);
 
     last_replay_shootdown(context_b);
-    exercised = '{"set_conflict", "shootdown_last_replay", "page_shootdown_quick", "page_shootdown_short_stall", "shootdown_respected", "shootdown_ack_order"};
+    long_replay_shootdown(context_b);
+    exercised = '{"shootdown_long_replay", "set_conflict", "shootdown_last_replay", "page_shootdown_quick", "page_shootdown_short_stall", "shootdown_respected", "shootdown_ack_order",
+                  "shootdown_scope_kept", "replacement_order", "fill_takes_invalid_way", "context_scope_in_flight", "shootdown_ack_under_backpressure"};
   endtask
 
   task automatic run_retry();
@@ -1116,6 +1298,7 @@ module boleite_rtu_tb;
     bit error;
     int taken;
     int unsigned joins;
+    int unsigned fills_base;
     context_id = 16'h0900;
     u_agent.round_trip = 200ns;
     make_hot_set(context_id, 45'hC000, 16, pages);
@@ -1151,6 +1334,7 @@ module boleite_rtu_tb;
       // the fabric side sees the core reset within 16 of its cycles, so the read waits longer
       #(0.13ns);
       rst_core_n = 1'b0;
+      fills_base = u_agent.current_fills;
       fab_cycles(20);
       u_ahb.read(REG_ID, value, error);
       check(error, "ahb_error_in_core_reset", $sformatf("read in core reset gave OKAY with %08h", value));
@@ -1181,6 +1365,7 @@ module boleite_rtu_tb;
       core_cycles(1500);
       feeding = 1'b0;
       wait_idle("no_loss", 8000);
+      expect_fill_count(fills_base);
     end
     wait_all_acknowledged(4000);
 
@@ -1195,6 +1380,7 @@ module boleite_rtu_tb;
     rst_core_n = 1'b0;
     fab_cycles(24);
     rst_core_n = 1'b1;
+    fills_base = u_agent.current_fills;
     while (u_agent.joins < joins + 1) begin
       core_cycles(10);
     end
@@ -1213,7 +1399,17 @@ module boleite_rtu_tb;
     core_cycles(1000);
     feeding = 1'b0;
     wait_idle("no_loss", 8000);
-    exercised = '{"second_reset_before_join_ack", "reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ports_idle_in_core_reset", "ahb_error_in_core_reset", "no_miss_before_join_ack", "fabric_idle_in_reset", "config_defaults_after_core_reset", "join_after_reset"};
+    expect_fill_count(fills_base);
+    exercised = '{"second_reset_before_join_ack", "reset_shootdown_ack", "drop_counter", "fill_counter_after_join", "join_first_after_reset", "ports_idle_in_core_reset", "ahb_error_in_core_reset", "no_miss_before_join_ack", "fabric_idle_in_reset", "config_defaults_after_core_reset", "join_after_reset"};
+  endtask
+
+  // only FILLs with the current tag and epoch after the JOIN_ACK count, so none of those dropped before it
+  task automatic expect_fill_count(int unsigned fills_base);
+    while (u_agent.pending_answers() != 0) begin
+      core_cycles(10);
+    end
+    core_cycles(50);
+    reg_expect(REG_FILL_COUNT, 32'hffff_ffff, u_agent.current_fills - fills_base, "fill_counter_after_join");
   endtask
 
   task automatic run_reset_fab();
@@ -1309,6 +1505,42 @@ module boleite_rtu_tb;
       feeding = 1'b0;
       wait_idle("no_loss_across_fabric_reset", 10000);
     end
+
+    // two fabric resets of eight cycles each, the second soon after the first; the agent
+    // offers its words only from the second release, so every one of them is read and dropped
+    for (int spacing = 2; spacing <= 14; spacing += 4) begin
+      joins = u_agent.joins;
+      reg_read(REG_DROP_COUNT, drops);
+      u_agent.round_trip = 1000ns;
+      feeding = 1'b1;
+      fork
+        feed_hot(context_id, pages, 80);
+      join_none
+      core_cycles(600);
+      u_agent.rx_hold = 1'b1;
+      while (u_agent.presenting) begin
+        @(posedge clk_fab);
+      end
+      @(posedge clk_fab);
+      #(0.07ns);
+      rst_fab_n = 1'b0;
+      fab_cycles(8);
+      rst_fab_n = 1'b1;
+      fab_cycles(spacing);
+      rst_fab_n = 1'b0;
+      fab_cycles(8);
+      rst_fab_n = 1'b1;
+      u_agent.rx_hold = 1'b0;
+      wait_join(4000);
+      check(u_agent.joins == joins + 1, "join_after_reset", $sformatf("%0d JOIN messages after two close fabric resets", u_agent.joins - joins));
+      core_cycles(50);
+      reg_read(REG_DROP_COUNT, value);
+      check(value - drops == u_agent.dropped_before_join, "drop_counter",
+            $sformatf("DROP_COUNT rose by %0d for %0d words offered after two close fabric resets", value - drops, u_agent.dropped_before_join));
+      core_cycles(300);
+      feeding = 1'b0;
+      wait_idle("no_loss_across_fabric_reset", 10000);
+    end
     wait_all_acknowledged(4000);
     set_timeout(4096);
     exercised = '{"reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ahb_idle_in_fabric_reset", "fabric_idle_in_reset", "no_miss_before_join_ack", "config_kept_after_fabric_reset", "join_after_reset", "no_loss_across_fabric_reset",
@@ -1379,6 +1611,26 @@ module boleite_rtu_tb;
     check(error, "ahb_errors", "doubleword write gave OKAY");
     reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd4096, "ahb_errors");
 
+    // a put to a read-only page ends with status 3, first by replay and then as a hit
+    begin
+      logic [44:0] read_only;
+      logic [31:0] errors_then;
+      logic [31:0] errors_now;
+      read_only = fresh_page(16'h40C0, 0);
+      while (page_perm(16'h40C0, read_only, 0) != 2'b01) begin
+        read_only = fresh_page(16'h40C0, 0);
+      end
+      reg_read(REG_ERROR_COUNT, errors_then);
+      u_req0.push(request_word(next_tag(0), 1'b1, 16'h40C0, read_only, 12'h0));
+      wait_idle("no_loss", 4000);
+      u_req0.push(request_word(next_tag(0), 1'b1, 16'h40C0, read_only, 12'h0));
+      wait_idle("no_loss", 4000);
+      reg_read(REG_ERROR_COUNT, errors_now);
+      check(errors_now - errors_then == 32'd2, "error_counter_hit",
+            $sformatf("ERROR_COUNT rose by %0d for a refused put by replay and a refused put as a hit", errors_now - errors_then));
+    end
+
+
     // event counters from a known sequence
     clear_counters();
     errors_before = u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3];
@@ -1434,6 +1686,24 @@ module boleite_rtu_tb;
     reg_expect(REG_HIT_COUNT, 32'hffff_ffff, 32'd0, "counter_clear");
     reg_expect(REG_MISS_COUNT, 32'hffff_ffff, 32'd6, "counter_clear");
 
+    // every entry used once and freed, then each taken again by a page whose second request merges
+    clear_counters();
+    for (int round = 0; round < 2; round++) begin
+      logic [44:0] reuse_pages[$];
+      for (int i = 0; i < int'(mt_entries) - 2; i++) begin
+        reuse_pages.push_back(fresh_page(context_id, i % 2));
+        void'(send(i % 2, context_id, reuse_pages[i]));
+        if (round == 1) begin
+          void'(send(i % 2, context_id, reuse_pages[i]));
+        end
+      end
+      wait_idle("no_loss", 6000);
+    end
+    core_cycles(20);
+    reg_expect(REG_MISS_COUNT, 32'hffff_ffff, 2 * (mt_entries - 2), "merge_into_reused_entry");
+    reg_expect(REG_MERGE_COUNT, 32'hffff_ffff, mt_entries - 2, "merge_into_reused_entry");
+    reg_expect(REG_HIT_COUNT, 32'hffff_ffff, 32'd0, "merge_into_reused_entry");
+
     // node id in the messages, and configuration writes during traffic
     reg_write(REG_CONTROL, 32'h5A3C);
     u_agent.change_node(16'h5A3C);
@@ -1455,8 +1725,8 @@ module boleite_rtu_tb;
     feeding = 1'b0;
     wait_idle("no_loss", 4000);
     exercised = '{"register_id", "register_defaults", "register_write_mask", "read_only_registers", "ahb_errors", "ahb_error_response",
-                  "event_counters", "error_counter", "drop_counter", "nack_counter", "timeout_counter", "shootdown_counter", "counter_clear",
-                  "node_id_in_messages", "config_write_in_traffic", "status_register"};
+                  "event_counters", "error_counter", "error_counter_hit", "drop_counter", "nack_counter", "timeout_counter", "shootdown_counter", "counter_clear",
+                  "node_id_in_messages", "config_write_in_traffic", "status_register", "merge_into_reused_entry"};
   endtask
 
   task automatic run_random();

@@ -90,6 +90,8 @@ module rtu_fabric_agent (
   int unsigned fills_sent = 0;
   int unsigned nacks_sent = 0;
   int unsigned words_taken = 0;
+  int unsigned current_fills = 0;
+  logic [7:0] block_epoch = 8'h00;
   int unsigned shootdowns_taken = 0;
   realtime last_shootdown_taken = -1ns;
   realtime shootdown_taken_time[int];
@@ -281,6 +283,13 @@ module rtu_fabric_agent (
     entry_answered[entry] = 1'b1;
   endfunction
 
+  // a FILL that answers the latest MISS of its entry with the epoch that the block holds
+  function automatic bit fill_is_current(logic [127:0] word);
+    logic [5:0] entry;
+    entry = word[MSG_ENTRY_LSB +: 6];
+    return entry_valid[entry] && entry_attempt[entry] == word[MSG_ATTEMPT_LSB +: 4] && word[MSG_EPOCH_LSB +: 8] == block_epoch;
+  endfunction
+
   // messages from the block
 
   function automatic void take_miss(logic [127:0] word);
@@ -453,12 +462,16 @@ module rtu_fabric_agent (
       if (join_state != JOINED && !in_reset() && (current.word[MSG_OP_LSB +: 4] == OP_FILL || current.word[MSG_OP_LSB +: 4] == OP_NACK)) begin
         dropped_before_join++;
       end
+      if (join_state == JOINED && !in_reset() && current.word[MSG_OP_LSB +: 4] == OP_FILL && fill_is_current(current.word)) begin
+        current_fills++;
+      end
       case (current.word[MSG_OP_LSB +: 4])
 
         // a JOIN_ACK left over from an earlier JOIN is dropped by the block
         OP_JOIN_ACK: begin
           if (join_state == JOIN_ACK_QUEUED && current.word[MSG_SD_ID_LSB +: 8] == join_number) begin
             join_state = JOINED;
+            block_epoch = current.word[MSG_EPOCH_LSB +: 8];
           end
           else if (!in_reset()) begin
             dropped_before_join++;
@@ -472,6 +485,7 @@ module rtu_fabric_agent (
         end
         OP_SHOOTDOWN: begin
           shootdowns_taken++;
+          block_epoch = current.word[MSG_EPOCH_LSB +: 8];
           last_shootdown_taken = $realtime;
           shootdown_taken_time[current.shootdown_index] = $realtime;
         end

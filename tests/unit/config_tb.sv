@@ -85,7 +85,7 @@ module config_tb;
     .count_fill      (count_single[0]),
     .count_nack      (count_single[1]),
     .count_timeout   (count_single[2]),
-    .count_error     (count_single[3]),
+    .count_error     ({1'b0, count_single[3]}),
     .count_drop      (count_single[4]),
     .count_shootdown (count_single[5]),
     .node_id         (node_id),
