@@ -28,7 +28,7 @@ verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [clk_core, clk_fab, scan_clk]
 constants: {scan_en: 0, test_mode: 0}
