@@ -3,7 +3,7 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-THREADS ?= 6
+THREADS ?= 8
 
 SYNTH = $(GATESYN) tools/synth.tcl
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
