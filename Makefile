@@ -22,7 +22,7 @@ STAGE_SETTINGS = flow/settings.mk $(SETTINGS)
 # its database, and an unchanged stage only has its date renewed.
 define stage
 	@mkdir -p $(dir $(1))
-	@sum=$$( { sha256sum $(2) $(STAGE_SETTINGS); echo '$(MAKEOVERRIDES)'; } | sha256sum | cut -c1-64); \
+	@sum=$$( { sha256sum $(2) $(STAGE_SETTINGS); echo '$(filter-out THREADS=%,$(MAKEOVERRIDES))'; } | sha256sum | cut -c1-64); \
 	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1) is up to date"; touch $(1); \
 	else \
@@ -34,7 +34,7 @@ define stage
 	fi
 endef
 
-.PHONY: netlist equivalence ci layout-script synth floorplan pdn scan gplace stitch place check-floorplan check-floorplan-bad picture early versions clean-flow
+.PHONY: netlist equivalence ci layout-script synth floorplan pdn scan gplace stitch place cts grt route final clock-report check-floorplan check-floorplan-bad picture early versions clean-flow
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -43,6 +43,10 @@ scan: $(BUILD)/4_scan.odb
 gplace: $(BUILD)/5_gplace.odb
 stitch: $(BUILD)/6_stitch.odb
 place: $(BUILD)/7_dplace.odb
+cts: $(BUILD)/8_cts.odb
+grt: $(BUILD)/9_grt.odb
+route: $(BUILD)/10_route.odb
+final: $(BUILD)/11_final.odb
 
 $(NETLIST): $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(STAGE_SETTINGS)
 	$(call stage,$@,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(SYNTH))
@@ -68,6 +72,23 @@ $(BUILD)/6_stitch.odb: $(BUILD)/5_gplace.odb flow/6_stitch.tcl flow/open.tcl $(S
 $(BUILD)/7_dplace.odb: $(BUILD)/6_stitch.odb flow/7_dplace.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
 	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/7_dplace.tcl)
 
+$(BUILD)/8_cts.odb: $(BUILD)/7_dplace.odb flow/8_cts.tcl flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
+	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/8_cts.tcl)
+
+$(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb flow/9_grt.tcl flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
+	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/9_grt.tcl)
+
+$(BUILD)/10_route.odb: $(BUILD)/9_grt.odb flow/10_route.tcl flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
+	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/10_route.tcl)
+
+$(BUILD)/11_final.odb: $(BUILD)/10_route.odb flow/11_final.tcl flow/gds.py flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
+	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/11_final.tcl && $(PYTHON_EXE) flow/gds.py)
+
+# the tree's latency at the slow corner, by region and domain, of a saved stage
+CLOCK_STAGE ?= 8_cts
+clock-report: $(BUILD)/$(CLOCK_STAGE).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl
+
 check-floorplan: $(BUILD)/7_dplace.odb
 	$(OPENROAD) -python -exit flow/check_floorplan.py
 
@@ -79,9 +100,12 @@ check-floorplan-bad: $(BUILD)/7_dplace.odb
 	@grep "MISS" $(BUILD)/check_floorplan_bad.log
 	@echo "the check refused the bad setting, as it should"
 
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_routed.png
 doc/layout_placed.png: $(BUILD)/7_dplace.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py
+
+doc/layout_routed.png: $(BUILD)/11_final.odb flow/picture.py
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(PYTHON_EXE) flow/picture.py
 
 build/pictures/%.png: $(BUILD)/%.def flow/picture.py
 	@mkdir -p $(dir $@)

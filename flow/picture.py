@@ -27,6 +27,8 @@ layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds, 1)
 canvas.shapes(layers["die"]).insert(db.Box(*die))
 macros = set(env["MACROS"].split())
 for master, x, y, orientation in re.findall(pattern, components):
+    if master.startswith("FILLER"):
+        continue
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width

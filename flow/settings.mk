@@ -9,6 +9,10 @@ vt_tag = $(patsubst %VT,%,$(1))
 slow_libs = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_2111*.lib.gz $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_2201*.lib.gz)) \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 export SYNTH_LIBS = $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
+# the fast corner, for hold from the clock tree on
+fast_libs = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_FF_nldm_2111*.lib.gz $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_FF_nldm_2201*.lib.gz)) \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
+export FAST_LIBS = $(foreach vt,$(VT_FLAVOURS),$(call fast_libs,$(vt)))
 export MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
 export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -55,3 +59,20 @@ export SCAN_ENABLE_FANOUT = 24
 export PLACE_DENSITY = 0.66
 export PLACE_SEED = 1
 export SETUP_MARGIN = 0
+
+# clock tree
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_MAX_SKEW = 45
+export HOLD_MARGIN = 5
+
+# global route
+export ROUTING_ADJUSTMENT = 0.25
+
+# detailed route
+export ROUTER_ITERATIONS = 64
+
+# final
+export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+export GDS_ALLOW_EMPTY = fake.*

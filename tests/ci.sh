@@ -56,6 +56,11 @@ step floorplan_check_refuses make check-floorplan-bad
 signoff_step signoff_early signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4
 step equivalence make equivalence
 
+# clock tree, routing and GDS
+step route make final
+step routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
+step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
+
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"
 fi

@@ -1,0 +1,14 @@
+set stage_input 10_route
+source flow/open_corners.tcl
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD)/11_final.odb
+write_def $::env(BUILD)/final.def
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set report_stage 11_final
+source flow/stage_report.tcl
+source flow/clock_report.tcl
