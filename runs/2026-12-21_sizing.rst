@@ -24,3 +24,6 @@ the limit of 0.9.
 The 48-entry count comes from the flow's synthesis of the RTL before the pending
 lists were reworked to one park and one replay a cycle. The 32 and 26 counts come
 from the current RTL, synthesized into build/lead, and are repeated by ``make synth``.
+
+The counters were later corrected (refused hits in ERROR_COUNT, FILL and NACK counted by
+the miss table), and the same synthesis now gives 77,906 cells and 17,921 registers.

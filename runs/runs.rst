@@ -15,8 +15,13 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-21  placement_first        placed   -65 / -84    not kept     not run       n/a     not run   not kept    96,035 cells, no setup repair
 2026-12-21  placement_first        placed   +15.5 / +71  0 / 0        not run       n/a     not run   31,193      same netlist, setup repair
 2026-12-21  placement_first        placed   +22.0 / +97  0 / 0        not run       n/a     not run   28,448      26 entries, 78,386 cells
+2026-12-21  route_first            tree     +2.2 / +29   0 / 0        +5.3 / +5.1   n/a     n/a       not kept    memories on leaves, skew 123
+2026-12-21  route_first            tree     +3.4 / +39   0 / 0        +5.5 / +5.0   n/a     n/a       not kept    a buffer per memory, skew 15
+2026-12-21  route_first            routed   +9.1 / +17   0 / 0        +4.3 / +10.6  0       0         not kept    four slew misses on FIFO pins
+2026-12-21  route_first            routed   +12.4 / +43  0 / 0        +6.6 / +6.8   0       0         13,154      repair after global route
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
-Area is the placed standard-cell and macro area that the layout tool reports.
-Hold, overflow and DRC come with clock tree synthesis and routing, which no run has
-reached yet.
+Area is the placed standard-cell and macro area that the layout tool reports for the
+placed runs, and the standard-cell area without taps and fill for the routed ones.
+Hold is the worst of clk_core and clk_fab at FF. Overflow is global-route overflow
+against the real capacity, and DRC the router's count.

@@ -60,6 +60,10 @@ step equivalence make equivalence
 step route make final
 step routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
 step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
+step clock_tree python3 flow/check_clocks.py build/flow/10_route.log 380 60
+step clock_tree_refuses bash -c '! python3 flow/check_clocks.py build/flow/10_route.log 250 60'
+step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
+step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"
