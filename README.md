@@ -29,8 +29,10 @@ that only it measures is open.
 | Hit latency, uncontended | at most 6 cycles | 6 | bench `latency`, `043f71e` |
 | Distinct-page misses at a 1.0 us round trip | at least 0.9 per us per entry | 25.5 per us with 26 entries (0.98) | bench `missrate`, `043f71e` |
 | Cells at synthesis | about 78,000 | 77,906 (17,921 registers) | `make synth`, `043f71e` |
-| Setup at SS, 5% OCV, routed | slack at least 0 | clk_core +12.4 ps, clk_fab +42.7 ps, crossings +90.4 ps | `make final`, flow estimate, `99db1fb` |
-| Hold at SS and FF, routed | slack at least 0 | SS +21.2 / +25.4 ps, FF +6.6 / +6.8 ps (core / fab) | `make final`, flow estimate, `99db1fb` |
+| Setup at SS, 5% OCV, routed, functional mode | slack at least 0 | +19.3 ps by the sign-off command (flow: clk_core +12.4, clk_fab +42.7, crossings +90.4) | `signoff run --only slack,electrical,clocks`, `99db1fb` |
+| Hold at SS and FF, routed, functional mode | slack at least 0 | +21.2 ps at SS, +3.1 ps at FF by the sign-off command | same run |
+| Hold, shift mode | slack at least 0 | **-53 ps** at SS and FF on 105 endpoints, open | same run, `runs/signoff_timing_first.rst` |
+| A buffer on every port | every switching port | **290 ports** without one, open | same run |
 | Router DRC | none | 0 violations | `make route`, `99db1fb` |
 | Insertion delay, clk_core (all regions) / clk_fab | at most 380 ps | 282.5 / 165.4 ps at SS | clock table of `make route`, `99db1fb` |
 | Skew, clk_core (all regions together) / clk_fab | at most 60 ps | 21.3 / 12.5 ps at SS; per region 6.8 to 20.3 ps | clock table of `make route`, `99db1fb` |
@@ -42,9 +44,11 @@ that only it measures is open.
 | Equivalence, placed netlist against the RTL | proved | proved in functional mode, scan held off | `make equivalence`, `043f71e` |
 | Mutation check | 26 of 30 and 14 of 20 caught | 26 of 30 and 15 of 20 | `signoff run --only bench,mutants`, testbench before `043f71e` |
 
-Timing, insertion and skew above are the flow's own reports (the router's extraction,
-the SS and FF libraries, the macros derated 10% for their typical-only view), not the
-sign-off command's, and figures on the macros are estimates. The clock table is measured
+Timing marked as the sign-off command's comes from its slack check alone, with its own
+extraction; the other timing, insertion and skew figures are the flow's own reports (the
+router's extraction, the SS and FF libraries). The macros are derated 10% for their
+typical-only view, so every figure on a path through them is an estimate. signoff/pending
+lists the open sign-off items with their figures. The clock table is measured
 at SS only; the other corners come with the full sign-off run. The design is one flat
 level, so flat timing across a hierarchy does not apply.
 
