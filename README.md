@@ -19,7 +19,8 @@ on the south edge, the logic band below the macro row).
 
 The design is **not signed off**. The RTL, the testbench and the flow to a routed
 database and GDS are complete at full size, and the figures below come from the
-project's own flow reports. The whole `signoff run` (extracted parasitics at every
+testbench, the flow's own reports and one sign-off run of the timing checks alone. The
+whole `signoff run` (extracted parasitics at every
 corner, both modes, power, IR drop, DRC and LVS) has not been run yet, so every figure
 that only it measures is open.
 
