@@ -124,12 +124,12 @@ clean-flow:
 layout-script:
 	$(LAYOUT) $(SCRIPT)
 
-# netlist of the placed design, and its proof against the RTL
-netlist: $(BUILD)/7_dplace_netlist.v
-$(BUILD)/7_dplace_netlist.v: $(BUILD)/7_dplace.odb flow/write_netlist.tcl
-	$(call stage,$@,$<.sha256 flow/write_netlist.tcl,$(LAYOUT) flow/write_netlist.tcl)
+# netlists of the placed and the routed design, and the proof of the routed one against the RTL
+netlist: $(BUILD)/7_dplace_netlist.v $(BUILD)/11_final_netlist.v
+$(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/write_netlist.tcl
+	$(call stage,$@,$<.sha256 flow/write_netlist.tcl,NETLIST_STAGE=$* $(LAYOUT) flow/write_netlist.tcl)
 
-equivalence: $(BUILD)/7_dplace_netlist.v
+equivalence: $(BUILD)/11_final_netlist.v
 	$(EQUIVALENCE_RUN) $<
 
 include tests/tests.mk
@@ -137,3 +137,35 @@ include tests/tests.mk
 # the test command of the README, as CI runs it
 ci:
 	bash tests/ci.sh
+
+# outline and utilization of the routed design
+check-outline: $(BUILD)/11_final.odb
+	$(OPENROAD) -python -exit flow/check_outline.py $(BUILD)/final.def $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_WIDTH) $(CORE_HEIGHT)
+
+# a core other than the fixed outline must be refused
+check-outline-bad: $(BUILD)/11_final.odb
+	@if $(OPENROAD) -python -exit flow/check_outline.py $(BUILD)/final.def 70 $(ASPECT_RATIO) 266.76 177.93 > $(BUILD)/check_outline_bad.log 2>&1; then \
+	  cat $(BUILD)/check_outline_bad.log; echo "the check passed a wrong outline"; exit 1; \
+	fi
+	@grep "MISS" $(BUILD)/check_outline_bad.log
+	@echo "the check refused the wrong outline, as it should"
+
+# insertion delay and skew of each domain and clk_core region, one corner a session
+CLOCK_CORNERS = SS TT FF
+clock-corners: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_$(corner).txt)
+	$(PYTHON) flow/check_clocks.py 380 60 $^
+
+clock-corners-bad: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_$(corner).txt)
+	@if $(PYTHON) flow/check_clocks.py 250 60 $^ > $(BUILD)/clock_corners_bad.log 2>&1; then \
+	  cat $(BUILD)/clock_corners_bad.log; echo "the check passed an insertion limit that the tree exceeds"; exit 1; \
+	fi
+	@grep "MISS" $(BUILD)/clock_corners_bad.log | head -3
+	@echo "the check refused the tighter limit, as it should"
+
+$(BUILD)/clock_%.txt: $(BUILD)/11_final.odb flow/clock_corners.tcl flow/clock_report.tcl
+	CLOCK_CORNER=$* $(LAYOUT) flow/clock_corners.tcl > $@
+
+# the routed design from this checkout, the sign-off command and the project's own checks
+.PHONY: signoff check-outline check-outline-bad clock-corners clock-corners-bad
+signoff:
+	bash tests/signoff.sh

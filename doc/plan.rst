@@ -451,8 +451,28 @@ about 43,650 um2  Core at 62% utilization
 ================  ======================================================================
 
 At 3:2 the core is about 256 um wide and 171 um high. These figures set the first
-floorplan. The outline is fixed at RTL freeze from the routed run, and from then
-on it is one of the specification's limits.
+floorplan.
+
+The outline was fixed at RTL freeze from the first routed run (runs table, route
+first), whose cells and macros occupy the area below. The die is at 3:2, and the
+core is inset by 2.16 um (eight rows) on every side.
+
+==============  ===================================================================
+Area            Item
+==============  ===================================================================
+13,153.7 um2    Standard cells of the routed design, fill left out
+201.1 um2       Tap cells
+15,359.9 um2    The 18 macros
+28,714.6 um2    Sum
+46,314 um2      Core at 62% utilization
+46,294.2 um2    Core of 264.60 x 174.96 um, on the site and row grid (62.03%)
+48,212.0 um2    Die of 268.92 x 179.28 um, width over height 1.500
+==============  ===================================================================
+
+The core height is 648 rows of 0.27 um and the width 4,900 sites of 0.054 um. From
+then on the outline is one of the specification's limits, held by the goal
+``die_area_um2`` of at most 48,212.0 um2 and by the outline check, which also
+requires the routed utilization to stay within one point of 62%.
 
 The ten tall macros stand in one row along the north edge of the core, flush with
 it. From west to east they are the four ways of bank 0, the four ways of bank 1 and

@@ -1,6 +1,8 @@
 set stage_input 6_stitch
 source flow/open.tcl
 
+# a buffer at every port, so that the outside load and drive meet one cell and not the logic behind it
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

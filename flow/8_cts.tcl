@@ -122,15 +122,14 @@ detailed_placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(SYNTH_SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 
 estimate_parasitics -placement
 source flow/clock_report.tcl
 report_worst_slack -max
 report_worst_slack -min
 
-# setup at the slow corner, hold at both
+# setup at the slow corner, hold at both, in both modes
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

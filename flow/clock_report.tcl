@@ -58,7 +58,10 @@ foreach clock {clk_core clk_fab} {
   }
 }
 
-puts "clock latency at the slow corner (ps), late arrival at the clock pins"
+if {![info exists clock_corner]} {
+  set clock_corner SS
+}
+puts "clock latency at $clock_corner (ps), late arrival at the clock pins"
 puts [format "%-9s %-10s %-10s %6s %9s %9s %9s %6s" clock group sinks count earliest mean latest skew]
 foreach key [lsort [dict keys $latencies]] {
   set times [dict get $latencies $key]

@@ -13,6 +13,10 @@ export SYNTH_LIBS = $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
 fast_libs = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_FF_nldm_2111*.lib.gz $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_FF_nldm_2201*.lib.gz)) \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
 export FAST_LIBS = $(foreach vt,$(VT_FLAVOURS),$(call fast_libs,$(vt)))
+# the typical corner, for the clock tables of every corner
+typical_libs = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_TT_nldm_2111*.lib.gz $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_TT_nldm_2201*.lib.gz)) \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib
+export TYPICAL_LIBS = $(foreach vt,$(VT_FLAVOURS),$(call typical_libs,$(vt)))
 export MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
 export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -25,14 +29,16 @@ export SITE = asap7sc7p5t
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 export SYNTH_EFFORT = medium
 export SYNTH_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
 export SYNTH_DIR = build/synth
 
 # floorplan
+# the outline of the specification's 62% at 3:2, derived from the first routed run (plan, floorplan section)
+export CORE_WIDTH = 264.600
+export CORE_HEIGHT = 174.960
+export CORE_MARGIN = 2.16
 export CORE_UTILIZATION = 62
 export ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2.16
-# tree, repair and tap cells on top of the scan netlist, as a share of its cell area
-export CELL_GROWTH = 0.12
 export MACRO_CHANNEL = 15
 export SOUTH_CHANNEL = 8
 export MACRO_HALO = 1.0

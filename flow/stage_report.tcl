@@ -27,18 +27,20 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set setup_endpoints $::env(BUILD)/${report_stage}_setup.rpt
-report_checks -path_delay max -scenes slow -group_path_count 1000000 -format end > $setup_endpoints
 set summary {}
 lappend summary "$report_stage: $cells cells, [format %.1f $area] um2 of standard cells, taps and fill left out"
-dict for {group slacks} [group_slacks $setup_endpoints] {
-  lappend summary [format "setup at slow  %-10s  wns %8.1f ps  tns %10.1f ps" $group {*}$slacks]
+foreach scene {func_slow shift_slow} {
+  set setup_endpoints $::env(BUILD)/${report_stage}_setup_$scene.rpt
+  report_checks -path_delay max -scenes $scene -group_path_count 1000000 -format end > $setup_endpoints
+  dict for {group slacks} [group_slacks $setup_endpoints] {
+    lappend summary [format "setup at %-10s %-10s  wns %8.1f ps  tns %10.1f ps" $scene $group {*}$slacks]
+  }
 }
-foreach scene {slow fast} {
+foreach scene {func_slow func_fast shift_slow shift_fast} {
   set hold_endpoints $::env(BUILD)/${report_stage}_hold_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 1000000 -format end > $hold_endpoints
   dict for {group slacks} [group_slacks $hold_endpoints] {
-    lappend summary [format "hold at %-6s %-10s  wns %8.1f ps  tns %10.1f ps" $scene $group {*}$slacks]
+    lappend summary [format "hold at %-10s  %-10s  wns %8.1f ps  tns %10.1f ps" $scene $group {*}$slacks]
   }
 }
 foreach line $summary {
@@ -48,6 +50,6 @@ set summary_file [open $::env(BUILD)/${report_stage}_summary.txt w]
 puts $summary_file [join $summary \n]
 close $summary_file
 
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(BUILD)/${report_stage}_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(BUILD)/${report_stage}_paths.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(BUILD)/${report_stage}_paths.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(BUILD)/${report_stage}_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD)/${report_stage}_limits.rpt

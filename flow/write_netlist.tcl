@@ -1,5 +1,6 @@
-set stage_input 7_dplace
+set stage_input $::env(NETLIST_STAGE)
 set without_constraints 1
 source flow/open.tcl
 
-write_verilog $::env(BUILD)/7_dplace_netlist.v
+# fill and tap cells have no function and no ports
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD)/$::env(NETLIST_STAGE)_netlist.v

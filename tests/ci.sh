@@ -54,16 +54,16 @@ step flow make place
 step floorplan_check make check-floorplan
 step floorplan_check_refuses make check-floorplan-bad
 signoff_step signoff_early signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4
-step equivalence make equivalence
 
 # clock tree, routing and GDS
 step route make final
 step routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
 step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
-step clock_tree python3 flow/check_clocks.py build/flow/10_route.log 380 60
-step clock_tree_refuses bash -c '! python3 flow/check_clocks.py build/flow/10_route.log 250 60'
+step clock_tree python3 flow/check_clocks.py 380 60 build/flow/10_route.log
+step clock_tree_refuses bash -c '! python3 flow/check_clocks.py 250 60 build/flow/10_route.log'
 step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
 step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
+step equivalence make equivalence
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"
