@@ -12,3 +12,4 @@ EQUIVALENCE = $(EQCHECK) --config
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version)
 EQUIVALENCE_RUN = bash tools/equivalence.sh
+RESET_CHECK = POPPY=$(POPPY) bash tools/reset_check.sh
