@@ -133,6 +133,7 @@ equivalence: $(BUILD)/11_final_netlist.v
 	$(EQUIVALENCE_RUN) $<
 
 include tests/tests.mk
+include tests/reset/reset.mk
 
 # the test command of the README, as CI runs it
 ci:
