@@ -1,7 +1,7 @@
 module boleite_rtu
   import rtu_pkg::*;
 #(
-  parameter int MT_ENTRIES = 26
+  parameter int MT_ENTRIES = 52
 ) (
   input  logic         clk_core,
   input  logic         clk_fab,
@@ -280,6 +280,7 @@ module boleite_rtu
   ) u_intake (
     .clk            (core_clk),
     .reset          (core_reset),
+    .test_mode      (test_mode),
     .req0_valid     (req0_valid),
     .req0_ready     (req0_ready),
     .req0_data      (req0_data),
@@ -510,6 +511,7 @@ module boleite_rtu
   rtu_output u_output (
     .clk           (core_clk),
     .reset         (core_reset),
+    .test_mode     (test_mode),
     .st_valid      (st_valid),
     .st_lane       (st_lane),
     .st_word       (st_word),
@@ -619,6 +621,7 @@ module boleite_rtu
   );
 
   rtu_fabric_fifo u_fab_tx (
+    .test_mode       (test_mode),
     .wr_clk          (core_clk),
     .wr_hold         (core_link_hold),
     .wr_reset        (core_link_reset),
@@ -636,6 +639,7 @@ module boleite_rtu
   );
 
   rtu_fabric_fifo u_fab_rx (
+    .test_mode       (test_mode),
     .wr_clk          (fab_clk),
     .wr_hold         (fab_link_hold),
     .wr_reset        (fab_link_reset),
@@ -658,6 +662,7 @@ module boleite_rtu
   rtu_config #(
     .MT_ENTRIES (MT_ENTRIES)
   ) u_config (
+    .test_mode       (test_mode),
     .fab_clk         (fab_clk),
     .fab_reset       (fab_reset),
     .core_busy_fab   (core_busy_fab),

@@ -278,7 +278,7 @@ module rtu_fabric
   end
 
   always_ff @(posedge core_clk) begin
-    if (tx_free) begin
+    if (tx_free && (join_load || ack_load || miss_load)) begin
       tx_data <= '0;
       tx_data[MSG_NODE_LSB +: 16] <= node_id;
       if (join_load) begin

@@ -1,4 +1,6 @@
 module rtu_fabric_fifo (
+  input  logic         test_mode,
+
   input  logic         wr_clk,
   input  logic         wr_hold,
   input  logic         wr_reset,
@@ -41,6 +43,7 @@ module rtu_fabric_fifo (
 
   logic                 in_valid_q;
   logic [127:0]         in_data_q;
+  logic                 in_clk;
   logic                 wr_ready_q;
   logic [POINTER_W-1:0] wr_pointer_q;
   logic [POINTER_W-1:0] wr_gray_q;
@@ -64,6 +67,14 @@ module rtu_fabric_fifo (
   logic                 valid0_q;
   logic                 valid1_q;
   logic                 valid2_q;
+  logic                 shift0;
+  logic                 shift1;
+  logic                 load0;
+  logic                 load1;
+  logic                 load2;
+  logic                 stage0_clk;
+  logic                 stage1_clk;
+  logic                 stage2_clk;
   logic [127:0]         data0_q;
   logic [127:0]         data1_q;
   logic [127:0]         data2_q;
@@ -76,9 +87,16 @@ module rtu_fabric_fifo (
   assign wr_pointer_next = wr_pointer_q + POINTER_W'(in_valid_q);
   assign wr_committed = wr_pointer_next + POINTER_W'(accept) - binary_of(rd_gray_synced);
 
-  always_ff @(posedge wr_clk) begin
-    if (accept)
-      in_data_q <= wr_data;
+  // the wide words are clocked only when they load, to keep the idle clock power low
+  rtu_clock_gate u_in_gate (
+    .clk         (wr_clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data_q <= wr_data;
   end
 
   // A word is taken only while a place is certain for it, counted against the last
@@ -183,31 +201,47 @@ module rtu_fabric_fifo (
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (pop & valid1_q) begin
-      data0_q <= data1_q;
-      error0_q <= error1_q;
-    end else if ((pop | ~valid0_q) & fetch_q) begin
-      data0_q <= fetched_data;
-      error0_q <= fetched_error;
-    end
+  // output stages, each clocked only when it loads
+  assign shift0 = pop & valid1_q;
+  assign load0 = shift0 | ((pop | ~valid0_q) & fetch_q);
+  assign shift1 = pop & valid2_q;
+  assign load1 = shift1 | (fetch_q & (pop ? valid1_q : (valid0_q & ~valid1_q)));
+  assign load2 = fetch_q & (pop ? valid2_q : (valid1_q & ~valid2_q));
+
+  rtu_clock_gate u_stage0_gate (
+    .clk         (rd_clk),
+    .enable      (load0),
+    .test_enable (test_mode),
+    .gated_clk   (stage0_clk)
+  );
+
+  rtu_clock_gate u_stage1_gate (
+    .clk         (rd_clk),
+    .enable      (load1),
+    .test_enable (test_mode),
+    .gated_clk   (stage1_clk)
+  );
+
+  rtu_clock_gate u_stage2_gate (
+    .clk         (rd_clk),
+    .enable      (load2),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage0_clk) begin
+    data0_q <= shift0 ? data1_q : fetched_data;
+    error0_q <= shift0 ? error1_q : fetched_error;
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (pop & valid2_q) begin
-      data1_q <= data2_q;
-      error1_q <= error2_q;
-    end else if (fetch_q & (pop ? valid1_q : (valid0_q & ~valid1_q))) begin
-      data1_q <= fetched_data;
-      error1_q <= fetched_error;
-    end
+  always_ff @(posedge stage1_clk) begin
+    data1_q <= shift1 ? data2_q : fetched_data;
+    error1_q <= shift1 ? error2_q : fetched_error;
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (fetch_q & (pop ? valid2_q : (valid1_q & ~valid2_q))) begin
-      data2_q <= fetched_data;
-      error2_q <= fetched_error;
-    end
+  always_ff @(posedge stage2_clk) begin
+    data2_q <= fetched_data;
+    error2_q <= fetched_error;
   end
 
   assign rd_valid = valid0_q;

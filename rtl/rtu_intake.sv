@@ -5,6 +5,7 @@ module rtu_intake
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        test_mode,
 
   input  logic                        req0_valid,
   output logic                        req0_ready,
@@ -75,6 +76,7 @@ module rtu_intake
 
   logic [1:0]                 port_valid;
   logic [127:0]               port_word [2];
+  logic [1:0]                 port_clk;
   logic [SET_W-1:0]           port_set [2];
 
   logic [127:0]               queue_word [2][DEPTH];
@@ -149,10 +151,17 @@ module rtu_intake
     assign port_valid_next[l] = request_valid[l] & ready_q[l];
     assign port_set[l] = set_hash(port_word[l][REQ_CONTEXT_LSB +: CONTEXT_W], port_word[l][REQ_VPN_LSB +: VPN_W]);
 
-    always_ff @(posedge clk) begin
-      if (ready_q[l]) begin
-        port_word[l] <= request_data[l];
-      end
+    // The port word is clocked only when a request is taken, to keep the idle clock
+    // power low. The enable comes from the request valid, well inside the period.
+    rtu_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_valid_next[l]),
+      .test_enable (test_mode),
+      .gated_clk   (port_clk[l])
+    );
+
+    always_ff @(posedge port_clk[l]) begin
+      port_word[l] <= request_data[l];
     end
   end
 

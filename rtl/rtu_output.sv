@@ -3,6 +3,7 @@ module rtu_output
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   test_mode,
 
   input  logic [1:0]             st_valid,
   input  logic [1:0]             st_lane,
@@ -64,6 +65,8 @@ module rtu_output
   logic [1:0]             taken;
   logic [1:0]             port_load;
   logic [1:0]             skid_load;
+  logic [1:0]             port_clk;
+  logic [1:0]             skid_clk;
 
   // hits at the decision stage
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -150,13 +153,27 @@ module rtu_output
     assign port_load[l] = (!port_valid[l] || taken[l]) && (skid_valid[l] || pop[l]);
     assign skid_load[l] = port_valid[l] && !taken[l] && pop[l];
 
-    always_ff @(posedge clk) begin
-      if (port_load[l]) begin
-        port_word[l] <= skid_valid[l] ? skid_word[l] : buffer[l][read_ptr[l][2:0]];
-      end
-      if (skid_load[l]) begin
-        skid_word[l] <= buffer[l][read_ptr[l][2:0]];
-      end
+    // the port and skid words are clocked only when they load
+    rtu_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_load[l]),
+      .test_enable (test_mode),
+      .gated_clk   (port_clk[l])
+    );
+
+    rtu_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[l]),
+      .test_enable (test_mode),
+      .gated_clk   (skid_clk[l])
+    );
+
+    always_ff @(posedge port_clk[l]) begin
+      port_word[l] <= skid_valid[l] ? skid_word[l] : buffer[l][read_ptr[l][2:0]];
+    end
+
+    always_ff @(posedge skid_clk[l]) begin
+      skid_word[l] <= buffer[l][read_ptr[l][2:0]];
     end
 
     always_ff @(posedge clk) begin

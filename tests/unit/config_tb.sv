@@ -59,6 +59,7 @@ module config_tb;
   );
 
   rtu_config u_config (
+    .test_mode       (1'b0),
     .fab_clk         (fab_clk),
     .fab_reset       (fab_reset),
     .core_busy_fab   (core_busy_fab),

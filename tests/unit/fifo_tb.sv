@@ -73,6 +73,7 @@ module fifo_tb;
   );
 
   rtu_fabric_fifo u_tx (
+    .test_mode       (1'b0),
     .wr_clk          (core_clk),
     .wr_hold         (core_link_hold),
     .wr_reset        (core_link_reset),
@@ -90,6 +91,7 @@ module fifo_tb;
   );
 
   rtu_fabric_fifo u_rx (
+    .test_mode       (1'b0),
     .wr_clk          (fab_clk),
     .wr_hold         (fab_link_hold),
     .wr_reset        (fab_link_reset),

@@ -88,6 +88,7 @@ module intake_tb;
   ) dut (
     .clk            (clk),
     .reset          (reset),
+    .test_mode      (1'b0),
     .req0_valid     (req_valid[0]),
     .req0_ready     (req_ready[0]),
     .req0_data      (req_data[0]),
