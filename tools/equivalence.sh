@@ -17,7 +17,7 @@ gatesyn ref --top "$DESIGN" "${libs[@]}" --remove-port scan_out --threads "${THR
 
 # the scan outputs exist only in the netlist, so the copy drops them as the reference does
 python3 tools/drop_port.py scan_out "$netlist" "$work/in/netlist.v"
-cp -r "$SYNTH_DIR/stages" "$work/in/stages"
+cp -r "$SYNTH_DIR/hints" "$work/in/hints"
 
 liberty=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
 cat > "$work/job.yaml" <<JOB
@@ -34,7 +34,8 @@ clock: [clk_core, clk_fab, scan_clk]
 constants: {scan_en: 0, test_mode: 0}
 reset: {rst_core_n: 0, rst_fab_n: 0}
 reset_cycles: 8
-hints: ['in/stages']
+hints: ['in/hints']
+clock_gates: as_enables
 control_rule: off
 threads: ${THREADS:-4}
 budget_wall_s: 1800

@@ -32,6 +32,9 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# fine gates on the register enables, so that registers that hold are not clocked
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results
@@ -41,3 +44,4 @@ report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
 write_netlist $out_dir/$::env(DESIGN).v
+write_hints $out_dir/hints

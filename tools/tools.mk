@@ -8,6 +8,7 @@ THREADS ?= 8
 SYNTH = $(GATESYN) tools/synth.tcl
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 SIMULATE = $(POPPY) sim
+VERILATE = $(POPPY) verilate
 EQUIVALENCE = $(EQCHECK) --config
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version)
