@@ -134,6 +134,8 @@ equivalence: $(BUILD)/11_final_netlist.v
 
 include tests/tests.mk
 include tests/reset/reset.mk
+include tests/scan/scan.mk
+include tests/power/power.mk
 
 # the test command of the README, as CI runs it
 ci:
