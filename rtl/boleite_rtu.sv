@@ -1,7 +1,7 @@
 module boleite_rtu
   import rtu_pkg::*;
 #(
-  parameter int MT_ENTRIES = 52
+  parameter int MT_ENTRIES = 40
 ) (
   input  logic         clk_core,
   input  logic         clk_fab,

@@ -77,9 +77,6 @@ module rtu_config
   logic [3:0]  retry_q;
   logic [7:0]  backoff_q;
   logic [31:0] counter_q [COUNTERS];
-  logic [COUNTERS-1:0] counter_clear;
-  logic [COUNTERS-1:0] counter_load;
-  logic [COUNTERS-1:0] counter_clk;
   logic [1:0]  increment [COUNTERS];
 
   // bus side
@@ -255,24 +252,13 @@ module rtu_config
   assign increment[8] = {1'b0, count_shootdown};
 
   // a write clears the counter but keeps the events of its own cycle
-  // each counter is clocked only when it counts, is cleared or is reset
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    assign counter_clear[index] = execute && write_q && register_index == 4'(index + 5);
-    assign counter_load[index] = core_reset || counter_clear[index] || increment[index] != '0;
-
-    rtu_clock_gate u_counter_gate (
-      .clk         (core_clk),
-      .enable      (counter_load[index]),
-      .test_enable (test_mode),
-      .gated_clk   (counter_clk[index])
-    );
-
-    always_ff @(posedge counter_clk[index]) begin
+    always_ff @(posedge core_clk) begin
       if (core_reset)
         counter_q[index] <= '0;
-      else if (counter_clear[index])
+      else if (execute && write_q && register_index == 4'(index + 5))
         counter_q[index] <= 32'(increment[index]);
-      else
+      else if (increment[index] != '0)
         counter_q[index] <= counter_q[index] + 32'(increment[index]);
     end
   end
