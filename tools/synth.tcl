@@ -33,7 +33,8 @@ if {[llength $gates]} {
 }
 
 # fine gates on the register enables, so that registers that hold are not clocked
-set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+  -except $::env(CLOCK_GATE_EXCEPT)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
