@@ -390,8 +390,11 @@ one for each register enable of at least four bits. Synthesis leaves a multiplex
 where an enable comes from an input port, which it judges too late for a gate, so
 the wide words of the always-on units have gates of their own in the RTL: the
 request port words (request valid), the translated port and skid words (load of
-each), the input word and the three output stages of each fabric FIFO, and the nine
-event counters (count, clear or reset). When the block is idle, with both clocks
+each), and the input word and the three output stages of each fabric FIFO. The
+miss table and the pending lists get no fine gates, because their enables come out
+of the one-cycle decision logic late in the cycle, while a gate is clocked about
+70 ps before its registers and needs about 80 ps of setup. Their regional gates
+close them when the block is idle. When the block is idle, with both clocks
 running, no traffic and no outstanding miss, all five regional gates are closed and
 under 10% of the registers are clocked. The test enable of every gate, the fine gates
 that synthesis adds included, is test_mode.
@@ -609,13 +612,14 @@ Sizing parameter
 
 The miss-table depth ``MT_ENTRIES`` sets the size of the block more than any other
 choice. It was planned at 48 and is accepted from 16 to 64, and it is read from
-CAPABILITY. The first synthesis of the full RTL gave 96,035 cells at 48 entries
-without fine clock gates, because every register with an enable kept a multiplexer,
-and the depth was first set to 26 (78,386 cells). With the fine clock gates of the
-clocking section in place, which the idle power limit needs, the same RTL gave
-60,154 cells at 26 entries and an entry costs about 750 cells. ``MT_ENTRIES`` is
-therefore 52, which gives 77,762 cells, nearest the 78,000 of the plan. The
-miss-rate limit is stated for each entry, so it holds at any depth in the range.
+CAPABILITY. The first synthesis of the full RTL gave 96,035 cells at 48 entries, and
+an entry costs about 830 cells, against the 470 of the plan, because each entry
+keeps its key, a deadline, an attempt count and its state beside its own match and
+timer compares, and every register with an enable keeps a multiplexer. The miss
+table and the pending lists get no fine clock gates (clocking section), so the cost
+of an entry stays. ``MT_ENTRIES`` is therefore 40, which gives 78,068 cells with the
+fine gates of the other units, nearest the 78,000 of the plan. The miss-rate limit is
+stated for each entry, so it holds at any depth in the range.
 The synthesis runs are recorded in runs/.
 
 Figures

@@ -20,8 +20,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # the macros' supply pins are M4 bars, reached from the core's M5 straps that run over them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACROS) -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(WIDE_MACROS) -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A FIFO macro is only 6 um wide, so one core strap crossed it and its current ran along the thin M4 bars to
+# the straps beside it (37 mV at 0.8 mW). Its own M5 straps feed the bars every 1.08 um.
+define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells $::env(NARROW_MACROS) -halo {0.2 0.2 0.2 0.2}
+add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

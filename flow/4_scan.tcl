@@ -44,5 +44,24 @@ if {[llength $kept]} {
   error "every register must be a scan flop"
 }
 
+# The fine gates that synthesis adds have their test enable tied off. In shift it must open them, as it
+# opens the regional gates, or the registers behind a closed gate would not shift.
+set test_mode [$block findNet test_mode]
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && $net eq $test_mode} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $test_mode
+  incr opened
+}
+puts "fine clock gates opened by test_mode in shift: $opened"
+
 global_connect
 write_db $::env(BUILD)/4_scan.odb

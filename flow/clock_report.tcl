@@ -16,7 +16,7 @@ if {![info exists stage_input]} {
   }
 }
 
-# registers behind each regional gate, through the buffers of its tree
+# registers behind each regional gate, through the buffers of its tree and the fine gates in it
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -24,8 +24,11 @@ proc clock_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
       lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
     } else {
       lappend sinks [$inst getName]
     }
@@ -42,6 +45,21 @@ foreach region {bank0 bank1 mt pend replay} {
 }
 
 # late arrival of the rising edge at each register's clock pin, with the late derate
+# A pin's arrival property is the latest over every scene, so with both modes loaded it would take the
+# scan clock's path. There the functional slow scene is read from its own report.
+proc late_arrival {pin clock} {
+  if {![info exists ::clock_scene]} {
+    return [get_property $pin arrival_max_rise]
+  }
+  with_output_to_variable text [list report_arrival -scene $::clock_scene -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $pin] in scene $::clock_scene"
+  }
+  return $late
+}
+
 set latencies {}
 foreach clock {clk_core clk_fab} {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -50,7 +68,7 @@ foreach clock {clk_core clk_fab} {
     set name [$inst getName]
     set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
     set group [expr {$clock eq "clk_core" ? ([dict exists $region_of $name] ? [dict get $region_of $name] : "always-on") : $clock}]
-    set time [get_property $pin arrival_max_rise]
+    set time [late_arrival $pin $clock]
     dict lappend latencies "$clock $group $kind" $time
     if {$kind eq "registers"} {
       dict lappend latencies "$clock all $kind" $time

@@ -23,6 +23,7 @@ proc read_mode_constraints {} {
   set_mode func
 }
 read_mode_constraints
+set clock_scene func_slow
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -31,11 +31,18 @@ export SYNTH_EFFORT = medium
 export SYNTH_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 export SYNTH_DIR = build/synth
+# fine clock gates on enables of at least this many register bits
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
+export CLOCK_GATE_MIN_BITS = 4
+# The enables of the miss table and the pending lists come out of the decision logic late in the
+# cycle, and a gate is clocked earlier than its registers and needs 80 ps of setup. Their regional
+# gates close them when the block is idle.
+export CLOCK_GATE_EXCEPT = u_miss_table.* u_pending.*
 
 # floorplan
 # the outline of the specification's 62% at 3:2, derived from the first routed run (plan, floorplan section)
-export CORE_WIDTH = 264.600
-export CORE_HEIGHT = 174.960
+export CORE_WIDTH = 267.408
+export CORE_HEIGHT = 176.850
 export CORE_MARGIN = 2.16
 export CORE_UTILIZATION = 62
 export ASPECT_RATIO = 1.5
@@ -50,6 +57,8 @@ export PIN_LAYER_VERTICAL = M5
 
 # power grid
 export SUPPLY_PIN_LAYER = M7
+export WIDE_MACROS = fakeram_256x128 fakeram7_256x32
+export NARROW_MACROS = fakeregfile_32x46
 
 # routing
 export MIN_ROUTING_LAYER = M2
