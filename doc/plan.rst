@@ -463,25 +463,25 @@ about 43,650 um2  Core at 62% utilization
 At 3:2 the core is about 256 um wide and 171 um high. These figures set the first
 floorplan.
 
-The outline was fixed at RTL freeze from the first routed run (runs table, route
-first), whose cells and macros occupy the area below. The die is at 3:2, and the
-core is inset by 2.16 um (eight rows) on every side.
+The outline was fixed at RTL freeze from the routed run of the frozen RTL on a trial
+outline of 267.408 x 176.850 um (runs table, clock gating, 62.81% there). The die is
+at 3:2, and the core is inset by 2.16 um (eight rows) on every side.
 
 ==============  ===================================================================
 Area            Item
 ==============  ===================================================================
-13,153.7 um2    Standard cells of the routed design, fill left out
-201.1 um2       Tap cells
+14,143.6 um2    Standard cells of the routed design, taps and fill left out
+200.3 um2       Tap cells
 15,359.9 um2    The 18 macros
-28,714.6 um2    Sum
-46,314 um2      Core at 62% utilization
-46,294.2 um2    Core of 264.60 x 174.96 um, on the site and row grid (62.03%)
-48,212.0 um2    Die of 268.92 x 179.28 um, width over height 1.500
+29,703.8 um2    Sum
+47,909 um2      Core at 62% utilization
+47,868.2 um2    Core of 269.028 x 177.930 um, on the site and row grid (62.05%)
+49,822.8 um2    Die of 273.376 x 182.250 um, width over height 1.500
 ==============  ===================================================================
 
-The core height is 648 rows of 0.27 um and the width 4,900 sites of 0.054 um. From
+The core height is 659 rows of 0.27 um and the width 4,982 sites of 0.054 um. From
 then on the outline is one of the specification's limits, held by the goal
-``die_area_um2`` of at most 48,212.0 um2 and by the outline check, which also
+``die_area_um2`` of at most 49,822.8 um2 and by the outline check, which also
 requires the routed utilization to stay within one point of 62%.
 
 The ten tall macros stand in one row along the north edge of the core, flush with
@@ -621,6 +621,14 @@ of an entry stays. ``MT_ENTRIES`` is therefore 40, which gives 78,068 cells with
 fine gates of the other units, nearest the 78,000 of the plan. The miss-rate limit is
 stated for each entry, so it holds at any depth in the range.
 The synthesis runs are recorded in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7d72caf`` (40 entries, fine clock gates outside the
+miss table and the pending lists). The outline of the floorplan section was fixed
+from a routed run of that RTL. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is recorded in runs/.
 
 Figures
 -------

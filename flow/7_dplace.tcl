@@ -3,6 +3,12 @@ source flow/open.tcl
 
 # a buffer at every port, so that the outside load and drive meet one cell and not the logic behind it
 buffer_ports -inputs -outputs
+# buffer_ports passes over inputs under case analysis, which the test pins are in both modes
+# and repair would take a plain buffer out again
+foreach port {test_mode scan_en} {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port]
+  set_dont_touch $buffer
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

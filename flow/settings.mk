@@ -40,9 +40,9 @@ export CLOCK_GATE_MIN_BITS = 4
 export CLOCK_GATE_EXCEPT = u_miss_table.* u_pending.*
 
 # floorplan
-# the outline of the specification's 62% at 3:2, derived from the first routed run (plan, floorplan section)
-export CORE_WIDTH = 267.408
-export CORE_HEIGHT = 176.850
+# the outline of the specification's 62% at 3:2, fixed at RTL freeze from a routed run (plan, floorplan section)
+export CORE_WIDTH = 269.028
+export CORE_HEIGHT = 177.930
 export CORE_MARGIN = 2.16
 export CORE_UTILIZATION = 62
 export ASPECT_RATIO = 1.5

@@ -19,6 +19,10 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-21  route_first            tree     +3.4 / +39   0 / 0        +5.5 / +5.0   n/a     n/a       not kept    a buffer per memory, skew 15
 2026-12-21  route_first            routed   +9.1 / +17   0 / 0        +4.3 / +10.6  0       0         not kept    four slew misses on FIFO pins
 2026-12-21  route_first            routed   +12.4 / +43  0 / 0        +6.6 / +6.8   0       0         13,154      repair after global route
+2026-12-21  clock_gating           routed   +7.0 / +17   0 / 0        +7.0 / +12.0  5       0         13,157      both modes repaired, 26 entries
+2026-12-21  clock_gating           routed   -15.3 / +16  -406 / 0     +6.1 / +12.1  23      0         15,008      fine gates everywhere, 50
+2026-12-21  clock_gating           tree     -98 / +9.5   -9,631 / 0   +5.4 / +8.7   n/a     n/a       15,093      own gates, 52 entries
+2026-12-21  clock_gating           routed   +1.8 / +23   0 / 0        +5.5 / +12.3  2       0         14,144      no gates in miss table, 40
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
 Area is the placed standard-cell and macro area that the layout tool reports for the

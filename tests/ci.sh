@@ -47,7 +47,7 @@ step reference_model python3 tests/cases/generate.py --check
 step unit_tests make unit
 
 # function: design, bench and mutants on the RTL
-signoff_step signoff_function signoff/boleite_rtu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
+signoff_step signoff_function signoff/boleite_rtu.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
 
 # flow at full size, as far as it goes
 step flow make place
