@@ -10,10 +10,15 @@ header = re.sub(r"\s*\\?%s\b\s*,?" % re.escape(port), "", text[:header_end], cou
 header = re.sub(r",(\s*)$", r"\1", header)
 body = text[header_end:]
 
-# declarations and the assigns that drive it
-body = re.sub(r"^\s*output\s+(\[[^\]]+\]\s+)?%s\s*;\s*$\n" % re.escape(port), "", body, flags=re.M)
+# the declaration becomes a wire of another name, so that the port's buffers drive nothing that is compared
+declaration = re.search(r"^\s*output\s+(\[[^\]]+\]\s+)?%s\s*;\s*$\n" % re.escape(port), body, flags=re.M)
+if not declaration:
+    sys.exit("%s has no output declaration in the netlist" % port)
+unread = port + "_unread"
+if re.search(r"\b%s\b" % re.escape(unread), body):
+    sys.exit("%s is already a name in the netlist" % unread)
+body = body[:declaration.start()] + "\n wire %s%s;\n" % (declaration.group(1) or "", unread) + body[declaration.end():]
 body = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\s*$\n" % re.escape(port), "", body, flags=re.M)
-if re.search(r"\b%s\b" % re.escape(port), body):
-    sys.exit("%s is still named in the netlist body" % port)
+body = re.sub(r"\b%s\b" % re.escape(port), unread, body)
 
 open(target, "w").write(header + body)
