@@ -27,10 +27,10 @@ name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+reason = "scan chains are stitched after global placement, and scan_out is tied low in the RTL; the scan stage also ties the test enable of the clock gates that synthesis adds to test_mode, which synthesis leaves tied low"
 
 # activity from the steady window of the sustained workload
 [power]
