@@ -1,26 +1,29 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# proves the placed netlist equal to the RTL in functional mode, scan held off
+# Proves the routed netlist equal to the RTL in functional mode, scan and test mode held off, in two jobs:
+# the RTL against the synthesized netlist with the synthesis hints, then the synthesized netlist against the
+# routed one register by register, since layout keeps every register and clock gate under its name.
 netlist=$1
 work=$(readlink -f build)/equivalence
 rm -rf "$work"
-mkdir -p "$work/in"
+mkdir -p "$work/synthesis/in" "$work/layout/in"
 
 libs=()
 for lib in $SYNTH_LIBS $MACRO_LIBS; do
   libs+=(--lib "$lib")
 done
-
-gatesyn ref --top "$DESIGN" "${libs[@]}" --remove-port scan_out --threads "${THREADS:-4}" \
-  -o "$work/in/reference.v" --findings "$work/findings.txt" $RTL_FILES
-
-# the scan outputs exist only in the netlist, so the copy drops them as the reference does
-python3 tools/drop_port.py scan_out "$netlist" "$work/in/netlist.v"
-cp -r "$SYNTH_DIR/hints" "$work/in/hints"
-
 liberty=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
-cat > "$work/job.yaml" <<JOB
+
+# the scan outputs exist only in the netlists, so the copies drop them as the reference does
+gatesyn ref --top "$DESIGN" "${libs[@]}" --remove-port scan_out --threads "${THREADS:-4}" \
+  -o "$work/synthesis/in/reference.v" --findings "$work/findings.txt" $RTL_FILES
+python3 tools/drop_port.py scan_out "$SYNTH_DIR/$DESIGN.v" "$work/synthesis/in/netlist.v"
+cp "$work/synthesis/in/netlist.v" "$work/layout/in/synthesized.v"
+python3 tools/drop_port.py scan_out "$netlist" "$work/layout/in/routed.v"
+cp -r "$SYNTH_DIR/hints" "$work/synthesis/in/hints"
+
+cat > "$work/synthesis/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
@@ -38,10 +41,29 @@ hints: ['in/hints']
 clock_gates: as_enables
 control_rule: off
 threads: ${THREADS:-4}
+budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+cat > "$work/layout/job.yaml" <<JOB
+input_paths:
+  - ['in/synthesized.v']
+  - ['in/routed.v']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: [${liberty%, }]
+registers: paired
+clock: [clk_core, clk_fab, scan_clk]
+constants: {scan_en: 0, test_mode: 0}
+control_rule: off
+threads: ${THREADS:-4}
 budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
 JOB
 
-cd "$work"
+cd "$work/layout"
+eqcheck --config job.yaml
+cd "$work/synthesis"
 eqcheck --config job.yaml
