@@ -414,6 +414,24 @@ Fine gate                                                    40 ps
 Total                                                        375 ps
 ===========================================================  ======
 
+The measured tree of the routed design (commit ``fa7e1e9``, ``make clock-corners``,
+one corner a session with its own extraction) gives the latest arrival and the skew
+of the rising edge at the register clock pins, late derate included, as insertion /
+skew for each region and corner.
+
+========================  =========  ===============  ===============  ===============
+Domain and region         Registers  SS (ps)          TT (ps)          FF (ps)
+========================  =========  ===============  ===============  ===============
+clk_core all regions      18997      308.4 / 29.6     238.0 / 23.0     203.1 / 24.7
+clk_core always-on        7205       305.2 / 26.3     235.5 / 20.4     198.6 / 20.1
+clk_core bank 0           1489       301.5 / 18.8     231.8 / 14.2     197.0 / 14.7
+clk_core bank 1           1489       308.4 / 24.3     238.0 / 19.8     201.8 / 18.6
+clk_core miss table       4876       300.2 / 9.2      236.0 / 9.5      203.1 / 10.3
+clk_core pending lists    3224       299.2 / 11.7     232.5 / 10.2     198.0 / 9.8
+clk_core replay path      714        302.2 / 13.0     234.3 / 11.6     197.9 / 12.1
+clk_fab                   660        249.7 / 29.5     191.9 / 22.0     161.0 / 19.1
+========================  =========  ===============  ===============  ===============
+
 Clock buffers are SLVT, which costs a few hundred cells of the SLVT share. The skew
 limit of 60 ps holds between the earliest and the latest register of all clk_core
 regions together, not within each region alone. Insertion delay and skew are still
