@@ -172,3 +172,14 @@ $(BUILD)/clock_%.txt: $(BUILD)/11_final.odb flow/clock_corners.tcl flow/clock_re
 .PHONY: signoff check-outline check-outline-bad clock-corners clock-corners-bad
 signoff:
 	bash tests/signoff.sh
+
+# hand-off views: GDS, abstract, netlist, parasitics and timing views at each corner, constraints
+VIEW_CORNERS = SS TT FF
+.PHONY: views
+views: $(BUILD)/11_final_netlist.v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+	cp $(BUILD)/final.gds $(BUILD)/11_final_netlist.v constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+	ls -l $(BUILD)/views
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/11_final.odb flow/views.tcl
+	@mkdir -p $(dir $@)
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }
