@@ -179,6 +179,16 @@ module boleite_rtu_tb;
     end
   end
 
+  // scan_clk runs at its 4 ns period only in the runs that ask for it, and func mode must not depend on it
+  bit scan_clock_running = 1'b0;
+  initial begin
+    #(0.23ns);
+    forever begin
+      #(2ns);
+      scan_clk = scan_clock_running ? ~scan_clk : 1'b0;
+    end
+  end
+
   // watchdogs
 
   initial begin
@@ -810,6 +820,21 @@ module boleite_rtu_tb;
     u_sink0.mode = u_sink0.READY_ALWAYS;
     wait_idle("full_list_completes", 8000);
 
+    // hits fill the output buffer behind a stalled port, then a replay takes its last place
+    u_agent.round_trip = 1us;
+    for (int hits = 9; hits <= 12; hits += 3) begin
+      u_sink0.mode = u_sink0.READY_LOW;
+      page_l = fresh_page(context_id, 0);
+      void'(send(0, context_id, page_l));
+      for (int i = 0; i < hits; i++) begin
+        void'(send(0, context_id, pages[0][i]));
+      end
+      core_cycles(2500);
+      u_sink0.mode = u_sink0.READY_ALWAYS;
+      wait_idle("output_buffer_full", 4000);
+    end
+    u_agent.round_trip = 200ns;
+
     // back-pressure on the fabric in both directions
     u_agent.tx_ready_percent = 20;
     u_agent.rx_valid_percent = 40;
@@ -852,7 +877,7 @@ module boleite_rtu_tb;
     end
     set_timeout(4096);
 
-    exercised = '{"full_list_completes", "timer_stops_with_rx_words", "page_order"};
+    exercised = '{"full_list_completes", "output_buffer_full", "timer_stops_with_rx_words", "page_order"};
   endtask
 
   // a shootdown while the last replay of a page waits on a stalled port must not hang the lane
@@ -1225,6 +1250,15 @@ module boleite_rtu_tb;
       wait_idle("no_loss", 8000);
       check(misses_of(nack_context, vpn) == 5, "retry_limit_attempts", $sformatf("NACKed page sent %0d MISS messages with a limit of 4", misses_of(nack_context, vpn)));
     end
+
+    // sixteen attempts of one entry carry sixteen different tags
+    set_retry(15, 16);
+    vpn = fresh_page(nack_context, 0);
+    void'(send(0, nack_context, vpn));
+    wait_idle("no_loss", 8000);
+    check(misses_of(nack_context, vpn) == 16 && $countones(u_agent.attempt_tags[page_key(nack_context, vpn)]) == 16, "attempt_tags_distinct",
+          $sformatf("NACKed page sent %0d MISS messages with %0d different attempt tags at a limit of 15", misses_of(nack_context, vpn),
+                    $countones(u_agent.attempt_tags[page_key(nack_context, vpn)])));
     set_retry(2, 16);
     vpn = fresh_page(nack_context, 1);
     void'(send(1, nack_context, vpn));
@@ -1288,7 +1322,7 @@ module boleite_rtu_tb;
     u_agent.stale_percent = 0;
     u_agent.old_tag_percent = 0;
     set_timeout(4096);
-    exercised = '{"old_tag_answer_dropped", "retry_limit_attempts", "nack_backoff", "timeout_not_early", "fault_not_cached", "permission_status", "timeout_counter"};
+    exercised = '{"old_tag_answer_dropped", "retry_limit_attempts", "attempt_tags_distinct", "nack_backoff", "timeout_not_early", "fault_not_cached", "permission_status", "timeout_counter"};
   endtask
 
   task automatic run_reset_core();
@@ -1299,6 +1333,7 @@ module boleite_rtu_tb;
     int taken;
     int unsigned joins;
     int unsigned fills_base;
+    logic [44:0] vpn;
     context_id = 16'h0900;
     u_agent.round_trip = 200ns;
     make_hot_set(context_id, 45'hC000, 16, pages);
@@ -1400,7 +1435,38 @@ module boleite_rtu_tb;
     feeding = 1'b0;
     wait_idle("no_loss", 8000);
     expect_fill_count(fills_base);
-    exercised = '{"second_reset_before_join_ack", "reset_shootdown_ack", "drop_counter", "fill_counter_after_join", "join_first_after_reset", "ports_idle_in_core_reset", "ahb_error_in_core_reset", "no_miss_before_join_ack", "fabric_idle_in_reset", "config_defaults_after_core_reset", "join_after_reset"};
+
+    // a core reset cuts a replay that waits on a stalled port, and later misses still complete
+    u_agent.round_trip = 200ns;
+    u_sink0.mode = u_sink0.READY_LOW;
+    vpn = fresh_page(context_id, 0);
+    for (int i = 0; i < 40; i++) begin
+      void'(send(0, context_id, vpn));
+    end
+    core_cycles(1000);
+    rst_core_n = 1'b0;
+    fab_cycles(20);
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    rst_core_n = 1'b1;
+    wait_join(4000);
+    for (int i = 0; i < 16; i++) begin
+      void'(send(i % 2, context_id, fresh_page(context_id, i % 2)));
+      void'(send(i % 2, context_id, pages[i % 2][i]));
+    end
+    void'(send(0, context_id, vpn));
+    wait_idle("core_reset_in_replay", 8000);
+
+    // long core resets at several phases of the handshake; OKAY once 16 clk_fab cycles have passed
+    for (int length = 40; length < 64; length += 3) begin
+      rst_core_n = 1'b0;
+      fab_cycles(length);
+      rst_core_n = 1'b1;
+      fab_cycles(17);
+      u_ahb.read(REG_ID, value, error);
+      check(!error && value == ID_VALUE, "ahb_okay_after_core_reset", $sformatf("read 17 clk_fab cycles after a reset of %0d cycles gave %s", length, error ? "ERROR" : "a wrong ID"));
+      wait_join(4000);
+    end
+    exercised = '{"core_reset_in_replay", "ahb_okay_after_core_reset", "second_reset_before_join_ack", "reset_shootdown_ack", "drop_counter", "fill_counter_after_join", "join_first_after_reset", "ports_idle_in_core_reset", "ahb_error_in_core_reset", "no_miss_before_join_ack", "fabric_idle_in_reset", "config_defaults_after_core_reset", "join_after_reset"};
   endtask
 
   // only FILLs with the current tag and epoch after the JOIN_ACK count, so none of those dropped before it
@@ -1740,6 +1806,7 @@ module boleite_rtu_tb;
       end
     end
     u_agent.failure_budget = 2;
+    scan_clock_running = 1'b1;
 
     feeding = 1'b1;
     fork

@@ -97,6 +97,7 @@ module rtu_fabric_agent (
   realtime shootdown_taken_time[int];
   realtime shootdown_ack_latency[int];
   int unsigned miss_count[logic [60:0]];
+  logic [15:0] attempt_tags[logic [60:0]];
   int unsigned failures[logic [60:0]];
   logic [5:0] page_entry[logic [60:0]];
 
@@ -338,6 +339,10 @@ module rtu_fabric_agent (
     else begin
       miss_count[key] = 1;
     end
+    if (!attempt_tags.exists(key)) begin
+      attempt_tags[key] = '0;
+    end
+    attempt_tags[key][attempt] = 1'b1;
 
     answer_miss(entry, attempt, context_id, vpn);
   endfunction
