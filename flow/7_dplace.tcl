@@ -9,8 +9,12 @@ foreach port {test_mode scan_en} {
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port]
   set_dont_touch $buffer
 }
+# Repair passes over nets that case analysis holds, and the test pins are held in both modes, so their
+# fanout to every scan flop and clock gate kept its slew. Their case analysis is lifted while repair runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # setup repair before the tree, so that weak cells on long wires to the macros are sized up while there is room
