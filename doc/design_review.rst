@@ -37,4 +37,4 @@ specification*.
    17, "A shootdown arrives while the last replay of a DRAIN entry is in the output stage. The entry goes to RETRY with an empty list, is not freed again, and its lane stays blocked.", serious, "A shootdown or fabric reset moves a DRAIN entry to RETRY only when requests, queued parks included, are left to replay. Otherwise it stays in DRAIN and is freed when its last replay is accepted.", "``+test=shootdown``, check ``shootdown_last_replay``. The message model.", "Fixed in the RTL, the check passes (commit ff71003)"
    18, "A reset of one domain flushes a SHOOTDOWN or its pending ACK. The agent waits for an acknowledge that does not come.", serious, "JOIN acknowledges every shootdown that the agent sent before receiving it. JOIN is sent after the reset sweep, once no older translation remains in the pipeline, replay path or output stage.", "``+test=reset_core`` and ``+test=reset_fab``, check ``reset_shootdown_ack``. The message model.", "Fixed in the RTL, the check passes (commit ff71003)"
    19, "Misses in both banks in one cycle need two parks, but the pending macros take one park per cycle.", serious, "A park queue between DC and the pending macros. A place in it is part of the I1 credit, and a drain includes the queued parks of its entry.", "``+test=merge``, check ``two_parks_one_cycle``. The pipeline model.", "Fixed in the RTL, the check passes (commit ff71003)"
-   20, "Skew was held to 60 ps within each clk_core region, while the limit applies to the whole domain, so registers in two regions could differ by more.", serious, "60 ps held and checked across all clk_core regions together, the always-on branch matched to the gated ones, each region still reported.", "Clock-tree measurement run in runs/.", "Rule in the specification. Measured on the routed design of commit fa7e1e9 at SS, TT and FF: 29.6, 23.0 and 24.7 ps across all clk_core regions (``make clock-corners``)."
+   20, "Skew was held to 60 ps within each clk_core region, while the limit applies to the whole domain, so registers in two regions could differ by more.", serious, "60 ps held and checked across all clk_core regions together, the always-on branch matched to the gated ones, each region still reported.", "Clock-tree measurement run in runs/.", "Rule in the specification. Measured on the routed design of commit 68cd5de at SS, TT and FF: 34.2, 26.7 and 24.5 ps across all clk_core regions (``make clock-corners``)."

@@ -414,7 +414,7 @@ Fine gate                                                    40 ps
 Total                                                        375 ps
 ===========================================================  ======
 
-The measured tree of the routed design (commit ``fa7e1e9``, ``make clock-corners``,
+The measured tree of the routed design (commit ``68cd5de``, ``make clock-corners``,
 one corner a session with its own extraction) gives the latest arrival and the skew
 of the rising edge at the register clock pins, late derate included, as insertion /
 skew for each region and corner.
@@ -422,14 +422,14 @@ skew for each region and corner.
 ========================  =========  ===============  ===============  ===============
 Domain and region         Registers  SS (ps)          TT (ps)          FF (ps)
 ========================  =========  ===============  ===============  ===============
-clk_core all regions      18997      308.4 / 29.6     238.0 / 23.0     203.1 / 24.7
-clk_core always-on        7205       305.2 / 26.3     235.5 / 20.4     198.6 / 20.1
-clk_core bank 0           1489       301.5 / 18.8     231.8 / 14.2     197.0 / 14.7
-clk_core bank 1           1489       308.4 / 24.3     238.0 / 19.8     201.8 / 18.6
-clk_core miss table       4876       300.2 / 9.2      236.0 / 9.5      203.1 / 10.3
-clk_core pending lists    3224       299.2 / 11.7     232.5 / 10.2     198.0 / 9.8
-clk_core replay path      714        302.2 / 13.0     234.3 / 11.6     197.9 / 12.1
-clk_fab                   660        249.7 / 29.5     191.9 / 22.0     161.0 / 19.1
+clk_core all regions      18997      318.8 / 34.2     246.0 / 26.7     208.7 / 24.5
+clk_core always-on        7205       307.1 / 22.5     240.1 / 20.7     205.6 / 21.5
+clk_core bank 0           1489       309.7 / 20.8     241.6 / 15.0     206.7 / 14.7
+clk_core bank 1           1489       318.8 / 30.4     246.0 / 25.2     208.0 / 22.9
+clk_core miss table       4876       306.6 / 11.3     242.2 / 11.6     208.7 / 12.2
+clk_core pending lists    3224       305.4 / 14.2     238.5 / 12.9     203.6 / 12.4
+clk_core replay path      714        306.6 / 13.4     237.9 / 13.4     202.2 / 14.1
+clk_fab                   660        204.9 / 13.0     159.6 / 12.2     135.6 / 11.7
 ========================  =========  ===============  ===============  ===============
 
 Clock buffers are SLVT, which costs a few hundred cells of the SLVT share. The skew
