@@ -35,7 +35,7 @@ step() {
 }
 
 # the layout to GDS, and its netlist
-step layout make final netlist
+step layout make final netlist views
 
 # the sign-off command on the routed design, both modes, every corner
 step signoff bash -c 'signoff run signoff/boleite_rtu.toml -j 4 | tee build/signoff_checks/signoff_report.txt; exit ${PIPESTATUS[0]}'
