@@ -122,7 +122,7 @@ def loads(net, seen):
         inst = iterm.getInst()
         if not iterm.isInputSignal() or inst.getName() in seen:
             continue
-        if re.match(r"(BUF|HB|INV)", inst.getMaster().getName()):
+        if re.match(r"(BUF|HB|INV|CKINV)", inst.getMaster().getName()):
             seen.add(inst.getName())
             output = [out for out in inst.getITerms() if out.isOutputSignal()][0]
             if output.getNet():

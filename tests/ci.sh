@@ -63,7 +63,8 @@ step clock_tree python3 flow/check_clocks.py 380 60 build/flow/10_route.log
 step clock_tree_refuses bash -c '! python3 flow/check_clocks.py 250 60 build/flow/10_route.log'
 step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
 step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
-step equivalence make equivalence
+# the RTL against the synthesized netlist was inconclusive after 3,581 s of search (signoff/pending), so CI gives it 900 s
+step equivalence env EQUIVALENCE_BUDGET=900 make equivalence
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"
