@@ -7,7 +7,8 @@ for slew), as ``signoff run signoff/boleite_rtu.toml -j 4``. It took about 80 mi
 beside other runs.
 
 Passed: lock, size, design, structure, equiv, placement, crossings, lvs, grid,
-coverage, parasitics, electrical, slack, corners, power, macros, ir and routing.
+coverage, parasitics, electrical, slack, corners, power, macros, ir, routing, gatesim
+and drc.
 Timing in both modes at every corner, from the slack check's reports (ns)::
 
    func  SS setup 0.0208  hold 0.0203
@@ -32,4 +33,4 @@ period. It was given 4.0 ns in commit ``a70d156``, and the bench check of the CI
 that commit passes 17 of 17 items. The mutation check stays open with its survivors
 listed in the testbench README.
 
-The drc, rtl, clocks, sdc, constrained and exceptions checks were still running when this record was first written.
+The rtl, clocks, sdc, constrained and exceptions checks were still running when this record was written.

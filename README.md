@@ -36,7 +36,7 @@ of commit `68cd5de`, which `make final` rebuilds exactly at eight threads.
 | Hold at SS, TT and FF, both modes | slack at least 0 | +20.3, +12.6 and +6.9 ps in both modes | same run |
 | Slew, capacitance, a buffer at every port | within Liberty and SDC limits | 13 of 13 items pass | same run, electrical check |
 | Static IR drop | at most 2% per rail | 1.26% on VDD (8.8 mV), 1.19% on VSS (8.3 mV), at the FIFO macros (estimate, assumed macro power) | same run, ir check |
-| DRC, LVS | none beyond a stock block's | DRC still running at this commit of the README (it passed 3 of 3 on the layout of `99db1fb`); LVS 7 of 7 items pass | same run |
+| DRC, LVS | none beyond a stock block's | DRC 3 of 3 items pass; LVS 7 of 7 items pass | same run |
 | Clock-domain crossings | every crossing listed and built to its scheme | 9 of 9 items pass | same run |
 | Coverage | 90% of lines and branches | 3 of 3 items pass | same run |
 | Mutation check | 26 of 30 and 14 of 20 caught | **23 of 30 and 12 of 20**, open | `signoff run`, mutants check, `a70d156` (CI) and `68cd5de` |
