@@ -33,4 +33,21 @@ period. It was given 4.0 ns in commit ``a70d156``, and the bench check of the CI
 that commit passes 17 of 17 items. The mutation check stays open with its survivors
 listed in the testbench README.
 
-The rtl, clocks, sdc, constrained and exceptions checks were still running when this record was written.
+The run ended ``SIGNOFF FAIL boleite_rtu (not signed off): 21 passed; failed: bench,
+rtl, clocks, sdc, constrained, exceptions, record; open: mutants``. The other errors::
+
+   ERROR rtl          error run: read_slang: these cells are in no Liberty file and no
+                      [[macro]]: $mem_v2
+   ERROR sdc          error run: openroad had not finished after 60 minutes (patience = 3
+                      triples every time-out)
+   ERROR record       error run: runs/signoff.csv has no row for boleite_rtu
+
+Yosys's memory mapping, which the rtl check uses, refuses ``u_output.port_word`` and
+``u_output.skid_word`` ("write clock 1 is incompatible with other clocks"): each is an
+unpacked array of two lanes, and each lane is now written under its own clock gate. A
+packed declaration would avoid the memory, but it is an RTL change after freeze and was
+not made in this pass. The clocks, sdc, constrained and exceptions checks share one
+timing audit, which ran past its time-out with the CI run, the project's checks and an
+equivalence search on the machine at the same time; on the layout of ``99db1fb`` it
+passed within the run. ``patience = 3`` is now set, and a rerun of those four checks was
+started. The record item needs a whole run made with ``--record``.

@@ -1,5 +1,7 @@
 include = "signoff/boleite_rtu.limits.toml"
 design = "design.json"
+# the timing audits of 90,000 cells ran past the one-hour time-out on a loaded machine
+patience = 3
 
 [files]
 synth = "build/synth/boleite_rtu.v"

@@ -19,8 +19,13 @@ on the south edge, the logic band below the macro row).
 
 The design is **not signed off**. The whole sign-off command was run on the routed
 design of commit `68cd5de` (`signoff run signoff/boleite_rtu.toml -j 4`, both modes, SS, TT
-and FF, extracted parasitics); its verdict and the open items are below and in
-`runs/signoff_final.rst`. The items that fail stand in `signoff/pending` with their figures.
+and FF, extracted parasitics); its verdict was SIGNOFF FAIL with 21 checks passed. Failed: bench
+(scan_clk had no period in the design description, fixed in `a70d156`, whose CI bench check
+passes), rtl (the check's reader cannot map the output stage's two-lane word arrays, each
+lane written under its own gated clock), clocks, sdc, constrained and exceptions (their
+common timing audit ran past its 60-minute time-out while other runs loaded the machine;
+`patience = 3` is now set) and record; open: mutants. Each stands in `signoff/pending`
+with its figure, and `runs/signoff_final.rst` has the report's lines.
 
 The RTL is frozen at commit `7d72caf`; the outline was fixed from a routed run of that
 RTL (`doc/plan.rst`, floorplan section). Layout figures below are from the routed design
