@@ -115,3 +115,14 @@ max = 6
 figure = "misses_per_entry_us"
 value = "bench_misses_per_us / bench_miss_table_entries"
 min = 0.9
+
+# the outline fixed at RTL freeze: 3:2 at 62% utilization, die 273.376 x 182.250 um
+[[goal]]
+figure = "die_area_um2"
+max = 49823.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
