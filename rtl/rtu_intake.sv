@@ -75,7 +75,8 @@ module rtu_intake
   logic [1:0]                 ready_q;
 
   logic [1:0]                 port_valid;
-  logic [127:0]               port_word [2];
+  // packed: each lane is written under its own gated clock (see rtu_output)
+  logic [1:0][127:0]          port_word;
   logic [1:0]                 port_clk;
   logic [SET_W-1:0]           port_set [2];
 

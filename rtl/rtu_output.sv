@@ -57,10 +57,12 @@ module rtu_output
 
   logic [1:0]             port_ready;
   logic [1:0]             port_valid;
-  logic [127:0]           port_word [2];
+  // packed: each lane is written under its own gated clock, which an unpacked
+  // array would turn into one memory with two incompatible write clocks
+  logic [1:0][127:0]      port_word;
   logic [1:0]             port_older;
   logic [1:0]             skid_valid;
-  logic [127:0]           skid_word [2];
+  logic [1:0][127:0]      skid_word;
   logic [1:0]             skid_older;
   logic [1:0]             taken;
   logic [1:0]             port_load;
