@@ -648,6 +648,12 @@ miss table and the pending lists). The outline of the floorplan section was fixe
 from a routed run of that RTL. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is recorded in runs/.
 
+One change has been made since the freeze. Commit ``9d33f2f`` declares the port and
+skid words of the output stage and the port word of the intake packed
+(``logic [1:0][127:0]``), because the sign-off rtl check read the unpacked two-lane
+arrays, whose lanes are written under separate gated clocks, as memories and could
+not map them. Behaviour, cell count and register count are unchanged.
+
 Figures
 -------
 

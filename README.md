@@ -28,7 +28,9 @@ common timing audit ran past its 60-minute time-out while other runs loaded the 
 with its figure, and `runs/signoff_final.rst` has the report's lines.
 
 The RTL is frozen at commit `7d72caf`; the outline was fixed from a routed run of that
-RTL (`doc/plan.rst`, floorplan section). Layout figures below are from the routed design
+RTL (`doc/plan.rst`, floorplan section). One change followed the freeze: commit `9d33f2f`
+declares the per-lane gated port and skid words packed, because the sign-off rtl check
+could not map them as unpacked arrays (`doc/plan.rst`, RTL freeze). Layout figures below are from the routed design
 of commit `68cd5de`, which `make final` rebuilds exactly at eight threads.
 
 | Target | Specification | Measured | Run, commit |
