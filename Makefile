@@ -63,7 +63,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/3_pdn.tcl flow/open.tcl $(STAG
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/4_scan.tcl flow/open.tcl $(STAGE_SETTINGS)
 	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/4_scan.tcl)
 
-$(BUILD)/5_gplace.odb: $(BUILD)/4_scan.odb flow/5_gplace.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
+$(BUILD)/5_gplace.odb: $(BUILD)/4_scan.odb flow/5_gplace.tcl flow/spares.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
 	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/5_gplace.tcl)
 
 $(BUILD)/6_stitch.odb: $(BUILD)/5_gplace.odb flow/6_stitch.tcl flow/open.tcl $(STAGE_SETTINGS)
@@ -100,12 +100,17 @@ check-floorplan-bad: $(BUILD)/7_dplace.odb
 	@grep "MISS" $(BUILD)/check_floorplan_bad.log
 	@echo "the check refused the bad setting, as it should"
 
-picture: doc/layout_placed.png doc/layout_routed.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/congestion.png
 doc/layout_placed.png: $(BUILD)/7_dplace.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py
 
 doc/layout_routed.png: $(BUILD)/11_final.odb flow/picture.py
 	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(PYTHON_EXE) flow/picture.py
+
+# global-route demand against track capacity, beside the layout picture
+doc/congestion.png: $(BUILD)/9_grt.odb $(BUILD)/11_final.odb flow/write_guides.tcl flow/congestion.py
+	$(LAYOUT) flow/write_guides.tcl > $(BUILD)/9_grt_guide.log
+	$(PYTHON_EXE) flow/congestion.py $(BUILD)/9_grt.guide $(BUILD)/final.def $@ | tee $(BUILD)/congestion.txt
 
 build/pictures/%.png: $(BUILD)/%.def flow/picture.py
 	@mkdir -p $(dir $@)

@@ -9,4 +9,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+source flow/spares.tcl
+
 write_db $::env(BUILD)/5_gplace.odb

@@ -74,6 +74,8 @@ export SCAN_ENABLE_FANOUT = 24
 export PLACE_DENSITY = 0.66
 export PLACE_SEED = 1
 export SETUP_MARGIN = 0
+# spare logic cells for metal-only changes, as a share of the standard-cell area
+export SPARE_AREA_PCT = 0.5
 
 # clock tree
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

@@ -38,7 +38,8 @@ step() {
 step layout make final netlist views
 
 # the sign-off command on the routed design, both modes, every corner
-step signoff bash -c 'signoff run signoff/boleite_rtu.toml -j 4 | tee build/signoff_checks/signoff_report.txt; exit ${PIPESTATUS[0]}'
+# SIGNOFF_ARGS adds options such as --release or --record
+step signoff bash -c 'signoff run signoff/boleite_rtu.toml -j 4 ${SIGNOFF_ARGS:-} | tee build/signoff_checks/signoff_report.txt; exit ${PIPESTATUS[0]}'
 
 # targets that the command does not measure
 step clock_corners make clock-corners
