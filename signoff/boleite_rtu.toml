@@ -3,10 +3,15 @@ design = "design.json"
 # the timing audits of 90,000 cells ran past the one-hour time-out on a loaded machine
 patience = 3
 
+# the build folders, which a trial layout can override with -D
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/boleite_rtu.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synth/boleite_rtu.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
