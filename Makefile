@@ -81,7 +81,7 @@ $(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb flow/9_grt.tcl flow/open_corners.tcl flow
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb flow/10_route.tcl flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
 	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/10_route.tcl)
 
-$(BUILD)/11_final.odb: $(BUILD)/10_route.odb flow/11_final.tcl flow/gds.py flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
+$(BUILD)/11_final.odb: $(BUILD)/10_eco.odb flow/11_final.tcl flow/gds.py flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc) $(STAGE_SETTINGS)
 	$(call stage,$@,$<.sha256 $(filter-out $<,$^),$(LAYOUT) flow/11_final.tcl && $(PYTHON_EXE) flow/gds.py)
 
 # the tree's latency at the slow corner, by region and domain, of a saved stage
@@ -137,6 +137,8 @@ $(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/write_netlist.tcl
 equivalence: $(BUILD)/11_final_netlist.v
 	$(EQUIVALENCE_RUN) $<
 
+include flow/eco.mk
+include flow/views.mk
 include tests/tests.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
@@ -178,13 +180,3 @@ $(BUILD)/clock_%.txt: $(BUILD)/11_final.odb flow/clock_corners.tcl flow/clock_re
 signoff:
 	bash tests/signoff.sh
 
-# hand-off views: GDS, abstract, netlist, parasitics and timing views at each corner, constraints
-VIEW_CORNERS = SS TT FF
-.PHONY: views
-views: $(BUILD)/11_final_netlist.v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
-	cp $(BUILD)/final.gds $(BUILD)/11_final_netlist.v constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
-	ls -l $(BUILD)/views
-
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/11_final.odb flow/views.tcl
-	@mkdir -p $(dir $@)
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }

@@ -529,6 +529,26 @@ supply pins of the block. The static IR drop limit is 2% of 0.7 V, 14 mV per rai
 The analysis assumes 3 mW for each 256x128 macro, 1.5 mW for each 256x32 and 0.8 mW
 for each 32x46, 37.8 mW in all (estimates).
 
+Spare cells and ECO
+~~~~~~~~~~~~~~~~~~~
+
+Spare logic cells are placed for later metal-only changes. After global placement,
+83 groups are spread on a grid over the core at its aspect, and a group whose grid
+point falls on a macro moves beside it, so the macro channels get spares too. Each
+group holds a tie-low cell, INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1
+and OAI22x1 (RVT), named ``spare_<group>_<cell>``, with every input tied low. They are
+dont_touch, so repair keeps them. The 747 cells take 72.6 um2, 0.54% of the standard
+cells at global placement, and raise the routed utilization by 0.15 points. No spare
+flop is placed, because a flop outside the RTL would stand outside the scan chains and
+outside the register pairing of the equivalence proofs.
+
+The ECO stage runs on the routed database. It times all four scenes, a script turns
+the reports into edits (one Vt step faster on the cells of a failing setup path, delay
+cells ahead of a failing hold endpoint, and repair_design for slew and capacitance),
+and the edits are applied with an incremental global and detailed route. With nothing
+to fix, the routed database is carried over unchanged. ``make eco-case`` plants a hold
+miss on a copy of the routed design and shows the stage mend it.
+
 Sizes and margins
 -----------------
 

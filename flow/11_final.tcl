@@ -1,4 +1,4 @@
-set stage_input 10_route
+set stage_input 10_eco
 source flow/open_corners.tcl
 
 filler_placement $::env(FILL_CELLS)
