@@ -1,4 +1,4 @@
-# hand-off views of the routed design: one corner a session, so that each timing view holds its own delays
+# one corner a session, so that each timing view holds its own delays
 set corner $::env(VIEW_CORNER)
 set libs [dict get {SS SYNTH_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]
 foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
@@ -6,18 +6,23 @@ foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
 }
 read_db $::env(BUILD)/11_final.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(SYNTH_SDC)
+set views $::env(VIEWS)
+set name $::env(DESIGN)_$corner
+
+# parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/$name.spef
+# the timer sees no extracted wires until the file is read back
+read_spef $views/$name.spef
 
-set views $::env(BUILD)/views
-file mkdir $views
-write_spef $views/$::env(DESIGN)_$corner.spef
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+# timing view, from the functional constraints without port drivers and loads
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+write_timing_model -library_name $name $views/$name.lib
 
-# the abstract and the constraints once, with the slow corner
+# abstract and netlist once
 if {$corner eq "SS"} {
   write_abstract_lef $views/$::env(DESIGN).lef
-  write_sdc $views/$::env(DESIGN)_func.sdc
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views/$::env(DESIGN).v
 }

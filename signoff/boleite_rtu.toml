@@ -13,6 +13,19 @@ synth = "$synth/boleite_rtu.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
+# hand-off views, committed small, against the ones make views writes from the routed design
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/views/*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
