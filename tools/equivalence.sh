@@ -1,69 +1,124 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# Proves the routed netlist equal to the RTL in functional mode, scan and test mode held off, in two jobs:
-# the RTL against the synthesized netlist with the synthesis hints, then the synthesized netlist against the
-# routed one register by register, since layout keeps every register and clock gate under its name.
-netlist=$1
-work=$(readlink -f build)/equivalence
+routed=${1:-}
+gated_dir=$SYNTH_DIR
+ungated_dir=${SYNTH_NOGATE_DIR:-${SYNTH_DIR}_nogate}
+jobs=${EQUIVALENCE_JOBS:-rtl gating layout}
+threads=${THREADS:-4}
+work=$(readlink -f "${EQUIVALENCE_WORK:-build/equivalence}")
 rm -rf "$work"
-mkdir -p "$work/synthesis/in" "$work/layout/in"
 
+liberty=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
 libs=()
 for lib in $SYNTH_LIBS $MACRO_LIBS; do
   libs+=(--lib "$lib")
 done
-liberty=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
 
-# the scan outputs exist only in the netlists, so the copies drop them as the reference does
-gatesyn ref --top "$DESIGN" "${libs[@]}" --remove-port scan_out --threads "${THREADS:-4}" \
-  -o "$work/synthesis/in/reference.v" --findings "$work/findings.txt" $RTL_FILES
-python3 tools/drop_port.py scan_out "$SYNTH_DIR/$DESIGN.v" "$work/synthesis/in/netlist.v"
-cp "$work/synthesis/in/netlist.v" "$work/layout/in/synthesized.v"
-python3 tools/drop_port.py scan_out "$netlist" "$work/layout/in/routed.v"
-cp -r "$SYNTH_DIR/hints" "$work/synthesis/in/hints"
-
-cat > "$work/synthesis/job.yaml" <<JOB
-input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+# job file, common keys first
+job() {
+  local name=$1 budget=$2
+  mkdir -p "$work/$name/in"
+  {
+    cat <<JOB
 verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${liberty%, }]
+clock: [clk_core, clk_fab, scan_clk]
+constants: {scan_en: 0, test_mode: 0}
+control_rule: off
+threads: $threads
+budget_wall_s: $budget
+report_json: report.json
+log_file: eqcheck.log
+JOB
+    cat
+  } > "$work/$name/job.yaml"
+}
+
+# the scan outputs exist only in the netlists, so the copies drop them as the reference does
+netlist_copy() {
+  python3 tools/drop_port.py scan_out "$1" "$2"
+}
+
+# the RTL goes against the netlist without fine clock gates, because the stages that guide that job end
+# before synthesis puts the gates in. The gates are proved apart, with registers paired by name.
+for name in $jobs; do
+  case $name in
+    rtl)
+      job rtl "${EQUIVALENCE_BUDGET:-900}" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/ungated.v', 'in/reference.v.boxes']
 mode: replace
 golden_x: dont_care
 coarse_cells: true
-clock: [clk_core, clk_fab, scan_clk]
-constants: {scan_en: 0, test_mode: 0}
 reset: {rst_core_n: 0, rst_fab_n: 0}
 reset_cycles: 8
 hints: ['in/hints']
-clock_gates: as_enables
-control_rule: off
-threads: ${THREADS:-4}
-budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}
-report_json: report.json
-log_file: eqcheck.log
 JOB
+      gatesyn ref --top "$DESIGN" "${libs[@]}" --remove-port scan_out --threads "$threads" \
+        -o "$work/rtl/in/reference.v" --findings "$work/rtl/findings.txt" $RTL_FILES
+      netlist_copy "$ungated_dir/$DESIGN.v" "$work/rtl/in/ungated.v"
+      cp -rL "$ungated_dir/hints" "$work/rtl/in/hints"
+      ;;
 
-cat > "$work/layout/job.yaml" <<JOB
+    gating)
+      job gating 600 <<JOB
 input_paths:
-  - ['in/synthesized.v']
-  - ['in/routed.v']
-verilog_design1_top: '$DESIGN'
-verilog_design2_top: '$DESIGN'
-liberty_files: [${liberty%, }]
+  - ['in/ungated.v']
+  - ['in/gated.v']
 registers: paired
-clock: [clk_core, clk_fab, scan_clk]
-constants: {scan_en: 0, test_mode: 0}
-control_rule: off
-threads: ${THREADS:-4}
-budget_wall_s: 1800
-report_json: report.json
-log_file: eqcheck.log
+clock_gates: as_enables
 JOB
+      netlist_copy "$ungated_dir/$DESIGN.v" "$work/gating/in/ungated.v"
+      netlist_copy "$gated_dir/$DESIGN.v" "$work/gating/in/gated.v"
+      ;;
 
-cd "$work/layout"
-eqcheck --config job.yaml
-cd "$work/synthesis"
-eqcheck --config job.yaml
+    layout)
+      if [ -z "$routed" ]; then
+        echo "the layout job needs the routed netlist" >&2
+        exit 1
+      fi
+      job layout 600 <<JOB
+input_paths:
+  - ['in/gated.v']
+  - ['in/routed.v']
+registers: paired
+JOB
+      netlist_copy "$gated_dir/$DESIGN.v" "$work/layout/in/gated.v"
+      netlist_copy "$routed" "$work/layout/in/routed.v"
+      ;;
+
+    *)
+      echo "unknown equivalence job $name" >&2
+      exit 1
+      ;;
+  esac
+done
+
+# only EQUIVALENT with exit 0 passes, and no answer, a refused input, a crash or a run that outlives its
+# budget by five minutes fails as a difference does
+failed=0
+for name in $jobs; do
+  budget=$(sed -n 's/^budget_wall_s: //p' "$work/$name/job.yaml")
+  start=$SECONDS
+  status=0
+  (cd "$work/$name" && timeout $((budget + 300)) eqcheck --config job.yaml) || status=$?
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+    "$work/$name/report.json" 2>/dev/null || echo "NO-REPORT")
+  if [ "$status" -eq 124 ]; then
+    verdict=TIMED-OUT
+  fi
+  if [ "$status" -ne 0 ] || [ "$verdict" != EQUIVALENT ]; then
+    failed=1
+  fi
+  printf '%-8s %-16s exit %-3s %5d s\n' "$name" "$verdict" "$status" $((SECONDS - start)) >> "$work/summary.txt"
+done
+
+cat "$work/summary.txt"
+if [ "$failed" -ne 0 ]; then
+  echo "equivalence not proved"
+  exit 1
+fi
+echo "equivalence proved"

@@ -33,8 +33,11 @@ if {[llength $gates]} {
 }
 
 # fine gates on the register enables, so that registers that hold are not clocked
-set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
-  -except $::env(CLOCK_GATE_EXCEPT)
+# CLOCK_GATING=off leaves them out for the equivalence check, which proves the gates in a job of their own
+if {![info exists ::env(CLOCK_GATING)] || $::env(CLOCK_GATING) ne "off"} {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+    -except $::env(CLOCK_GATE_EXCEPT)
+}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
