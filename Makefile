@@ -137,6 +137,7 @@ $(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/write_netlist.tcl
 equivalence: $(BUILD)/11_final_netlist.v
 	$(EQUIVALENCE_RUN) $<
 
+include tools/equivalence.mk
 include flow/eco.mk
 include flow/views.mk
 include tests/tests.mk
