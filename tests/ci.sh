@@ -61,10 +61,19 @@ step routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
 step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
 step clock_tree python3 flow/check_clocks.py 380 60 build/flow/10_route.log
 step clock_tree_refuses bash -c '! python3 flow/check_clocks.py 250 60 build/flow/10_route.log'
+step eco_case make eco-case
+step eco_plan_refuses make eco-plan-bad
 step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
 step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
-# the RTL against the synthesized netlist was inconclusive after 3,581 s of search (signoff/pending), so CI gives it 900 s
-step equivalence env EQUIVALENCE_BUDGET=900 make equivalence
+# hand-off views, the committed ones against the rebuilt ones, and through a wrapper against the block
+step views make views
+signoff_step signoff_views signoff/boleite_rtu.toml --only rebuilt --out build/signoff/ci_views
+step views_check make views-check
+step views_check_refuses make views-check-bad
+step views_readback_refuses make views-readback-bad
+# the RTL against the routed netlist, through the netlist synthesized without fine clock gates
+step equivalence make equivalence
+step equivalence_refuses make equivalence-bad
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"
