@@ -192,4 +192,37 @@ package bench_pkg;
     return count;
   endfunction
 
+  // clock activity, counted by the probes bound into the clock gate and flip-flop cells
+
+  string gate_names[$];
+  longint unsigned gate_edges[$];
+  int unsigned registers_seen = 0;
+  int unsigned registers_clocked = 0;
+  int unsigned activity_window = 0;
+  bit activity_counting = 1'b0;
+
+  function automatic bit text_has(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int enrol_gate(string name);
+    gate_names.push_back(name);
+    gate_edges.push_back(0);
+    return gate_names.size() - 1;
+  endfunction
+
+  function automatic void start_activity_window();
+    foreach (gate_edges[i]) begin
+      gate_edges[i] = 0;
+    end
+    registers_clocked = 0;
+    activity_window++;
+    activity_counting = 1'b1;
+  endfunction
+
 endpackage

@@ -582,6 +582,7 @@ module boleite_rtu_tb;
     core_cycles(200);
 
     start_time = $realtime;
+    start_activity_window();
     busy = 0;
     repeat (3000) begin
       @(posedge clk_core);
@@ -589,11 +590,65 @@ module boleite_rtu_tb;
         busy++;
       end
     end
+    activity_counting = 1'b0;
     check(busy == 0, "idle_quiet", $sformatf("%0d busy cycles in the idle window", busy));
     $display("FIGURE idle_window_start_ns %0d", int'(start_time / 1ns));
     $display("FIGURE idle_window_end_ns %0d", int'($realtime / 1ns));
     exercised = '{"idle_quiet", "idle_nothing_outstanding"};
+    check_idle_clocks();
   endtask
+
+  // The probes of clock_probes.sv enrol the gate cells. Sign-off builds the bench without
+  // them, because its design check allows no bench to reach inside the design, and its
+  // gate-level netlist has no cells to bind to, so there the gates are not checked.
+  function automatic bit check_regional_gates(string name, string window);
+    string regions[5] = '{"u_gate_bank0", "u_gate_bank1", "u_gate_mt", "u_gate_pend", "u_gate_replay"};
+    int found;
+    if (gate_names.size() == 0) begin
+      $display("NOTE %s: no clock gate probe in this build, so the regional gates are not checked", name);
+      return 1'b0;
+    end
+    foreach (regions[r]) begin
+      found = 0;
+      foreach (gate_names[g]) begin
+        if (text_has(gate_names[g], {".dut.u_clock_control.", regions[r], "."})) begin
+          found++;
+          $display("FIGURE %s_edges_%s %0d", window, regions[r].substr(7, regions[r].len() - 1), gate_edges[g]);
+          check(gate_edges[g] == 0, name, $sformatf("regional gate %s passed %0d clock edges in the %s window", regions[r], gate_edges[g], window));
+        end
+      end
+      check(found == 1, "idle_gates_found", $sformatf("%0d probes on the regional gate %s", found, regions[r]));
+    end
+    exercised.push_back(name);
+    return 1'b1;
+  endfunction
+
+  function automatic void check_idle_clocks();
+    int unsigned open_gates;
+    real share;
+    if (check_regional_gates("idle_gates_closed", "idle")) begin
+      open_gates = 0;
+      foreach (gate_edges[g]) begin
+        if (gate_edges[g] != 0) begin
+          open_gates++;
+        end
+      end
+      $display("FIGURE idle_open_gate_cells %0d", open_gates);
+    $display("FIGURE idle_gate_cells %0d", gate_names.size());
+    end
+
+    // register share, where the design is made of flip-flop cells
+    if (registers_seen == 0) begin
+      $display("NOTE idle_register_share: no flip-flop probe in this build, so the share is taken on the routed netlist");
+      return;
+    end
+    share = 100.0 * registers_clocked / registers_seen;
+    $display("FIGURE idle_registers_clocked %0d", registers_clocked);
+    $display("FIGURE idle_registers %0d", registers_seen);
+    $display("FIGURE idle_registers_clocked_percent %0.2f", share);
+    check(share < 10.0, "idle_register_share", $sformatf("%0.2f%% of the registers clocked in the idle window", share));
+    exercised.push_back("idle_register_share");
+  endfunction
 
   task automatic run_merge();
     logic [15:0] context_id;
@@ -1202,6 +1257,10 @@ module boleite_rtu_tb;
     logic [44:0] vpn;
     logic [31:0] timeouts;
     int unsigned denied;
+    logic [44:0] table_pages[64];
+    int unsigned start_misses;
+    int unsigned waited;
+    int index;
     context_id = 16'h0800;
     nack_context = 16'hE100;
     silent_context = 16'hD200;
@@ -1274,6 +1333,42 @@ module boleite_rtu_tb;
       check(misses_of(silent_context, vpn) == 5, "retry_limit_attempts", $sformatf("silent page sent %0d MISS messages", misses_of(silent_context, vpn)));
     end
 
+    // A table full of unanswered pages. Each context shootdown sends every entry again
+    // after the backoff, and with a limit of 0 the first timeout then ends each miss.
+    set_timeout(3000);
+    set_retry(0, 16);
+    start_misses = u_agent.misses;
+    for (int i = 0; i < mt_entries; i++) begin
+      table_pages[i] = fresh_page(silent_context, i % 2);
+      void'(send(i % 2, silent_context, table_pages[i]));
+    end
+    waited = 0;
+    while (u_agent.misses < start_misses + mt_entries && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int round = 0; round < 10; round++) begin
+      start_misses = u_agent.misses;
+      index = u_agent.shootdown(SCOPE_CONTEXT, silent_context, '0);
+      waited = 0;
+      while (u_agent.misses < start_misses + mt_entries && waited < 1500) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      check(u_agent.misses >= start_misses + mt_entries, "silent_table_resent",
+            $sformatf("%0d of %0d waiting entries sent their MISS again within 1500 cycles of shootdown %0d",
+                      u_agent.misses - start_misses, mt_entries, round));
+      wait_acknowledged(index, 2000, "silent_table_resent");
+    end
+    wait_idle("no_loss", 8000);
+    for (int i = 0; i < mt_entries; i++) begin
+      check(misses_of(silent_context, table_pages[i]) == 11, "silent_table_timeouts",
+            $sformatf("unanswered page %011h sent %0d MISS messages over ten shootdowns and a timeout at a limit of 0",
+                      table_pages[i], misses_of(silent_context, table_pages[i])));
+    end
+    set_timeout(600);
+    set_retry(4, 16);
+
     // fault answers are not cached
     for (int i = 0; i < 4; i++) begin
       vpn = fresh_page(fault_context, i % 2);
@@ -1322,7 +1417,8 @@ module boleite_rtu_tb;
     u_agent.stale_percent = 0;
     u_agent.old_tag_percent = 0;
     set_timeout(4096);
-    exercised = '{"old_tag_answer_dropped", "retry_limit_attempts", "attempt_tags_distinct", "nack_backoff", "timeout_not_early", "fault_not_cached", "permission_status", "timeout_counter"};
+    exercised = '{"old_tag_answer_dropped", "retry_limit_attempts", "attempt_tags_distinct", "nack_backoff", "timeout_not_early", "fault_not_cached", "permission_status", "timeout_counter",
+                  "silent_table_resent", "silent_table_timeouts", "attempt_advances"};
   endtask
 
   task automatic run_reset_core();
@@ -1466,7 +1562,44 @@ module boleite_rtu_tb;
       check(!error && value == ID_VALUE, "ahb_okay_after_core_reset", $sformatf("read 17 clk_fab cycles after a reset of %0d cycles gave %s", length, error ? "ERROR" : "a wrong ID"));
       wait_join(4000);
     end
+
+    // Core resets released just after a clk_core edge, at each length over a span of several
+    // handshake round trips. The master drives on the falling edge, so a read started at the
+    // 16th clk_fab edge after the release has its address phase on the 17th, which is more
+    // than 16 cycles after the release.
+    for (int length = 40; length < 200; length++) begin
+      rst_core_n = 1'b0;
+      core_cycles(length);
+      #(0.05ns);
+      rst_core_n = 1'b1;
+      fab_cycles(16);
+      u_ahb.read(REG_ID, value, error);
+      check(!error && value == ID_VALUE, "ahb_okay_after_core_reset",
+            $sformatf("read with its address phase on the 17th clk_fab edge after a core reset of %0d core cycles gave %s", length,
+                      error ? string'("ERROR") : string'("a wrong ID")));
+      wait_join(4000);
+    end
     exercised = '{"core_reset_in_replay", "ahb_okay_after_core_reset", "second_reset_before_join_ack", "reset_shootdown_ack", "drop_counter", "fill_counter_after_join", "join_first_after_reset", "ports_idle_in_core_reset", "ahb_error_in_core_reset", "no_miss_before_join_ack", "fabric_idle_in_reset", "config_defaults_after_core_reset", "join_after_reset"};
+
+    // A reset cuts a replay held by a stalled port, with every request taken before it. Once
+    // the block has joined again with nothing to do, the regional gates close.
+    u_sink0.mode = u_sink0.READY_LOW;
+    vpn = fresh_page(context_id, 0);
+    for (int i = 0; i < 24; i++) begin
+      void'(send(0, context_id, vpn));
+    end
+    core_cycles(1000);
+    rst_core_n = 1'b0;
+    fab_cycles(20);
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    rst_core_n = 1'b1;
+    wait_join(4000);
+    wait_idle("no_loss", 4000);
+    core_cycles(200);
+    start_activity_window();
+    core_cycles(500);
+    activity_counting = 1'b0;
+    void'(check_regional_gates("gates_closed_after_core_reset", "after_reset"));
   endtask
 
   // only FILLs with the current tag and epoch after the JOIN_ACK count, so none of those dropped before it

@@ -108,6 +108,8 @@ module rtu_fabric_agent (
   bit entry_answered[64];
   bit entry_nacked[64];
   realtime entry_nack_time[64];
+  bit tag_known[64];
+  logic [3:0] tag_last[64];
 
   initial begin
     tx_ready = 1'b1;
@@ -119,6 +121,7 @@ module rtu_fabric_agent (
       entry_valid[i] = 1'b0;
       entry_answered[i] = 1'b0;
       entry_nacked[i] = 1'b0;
+      tag_known[i] = 1'b0;
     end
   end
 
@@ -326,6 +329,17 @@ module rtu_fabric_agent (
       end
     end
 
+    // An entry's tag moves on by one for each attempt that ends. It moves on by two when
+    // the entry ended its last miss at the retry limit and was then allocated again.
+    if (join_state == JOINED && !in_reset()) begin
+      if (tag_known[entry]) begin
+        check(attempt == tag_last[entry] + 4'd1 || attempt == tag_last[entry] + 4'd2, "attempt_advances",
+              $sformatf("entry %0d sent attempt %0d after attempt %0d", entry, attempt, tag_last[entry]));
+      end
+      tag_known[entry] = 1'b1;
+      tag_last[entry] = attempt;
+    end
+
     entry_valid[entry] = 1'b1;
     entry_key[entry] = key;
     entry_attempt[entry] = attempt;
@@ -426,6 +440,7 @@ module rtu_fabric_agent (
       dropped_before_join = 0;
       foreach (entry_valid[i]) begin
         entry_valid[i] = 1'b0;
+        tag_known[i] = 1'b0;
       end
     end
     reset_seen = in_reset();
