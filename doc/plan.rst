@@ -414,7 +414,7 @@ Fine gate                                                    40 ps
 Total                                                        375 ps
 ===========================================================  ======
 
-The measured tree of the routed design (commit ``68cd5de``, ``make clock-corners``,
+The measured tree of the routed design (commit ``8dc9415``, ``make clock-corners``,
 one corner a session with its own extraction) gives the latest arrival and the skew
 of the rising edge at the register clock pins, late derate included, as insertion /
 skew for each region and corner.
@@ -422,14 +422,14 @@ skew for each region and corner.
 ========================  =========  ===============  ===============  ===============
 Domain and region         Registers  SS (ps)          TT (ps)          FF (ps)
 ========================  =========  ===============  ===============  ===============
-clk_core all regions      18997      318.8 / 34.2     246.0 / 26.7     208.7 / 24.5
-clk_core always-on        7205       307.1 / 22.5     240.1 / 20.7     205.6 / 21.5
-clk_core bank 0           1489       309.7 / 20.8     241.6 / 15.0     206.7 / 14.7
-clk_core bank 1           1489       318.8 / 30.4     246.0 / 25.2     208.0 / 22.9
-clk_core miss table       4876       306.6 / 11.3     242.2 / 11.6     208.7 / 12.2
-clk_core pending lists    3224       305.4 / 14.2     238.5 / 12.9     203.6 / 12.4
-clk_core replay path      714        306.6 / 13.4     237.9 / 13.4     202.2 / 14.1
-clk_fab                   660        204.9 / 13.0     159.6 / 12.2     135.6 / 11.7
+clk_core all regions      18997      303.3 / 31.0     234.7 / 24.6     199.6 / 23.0
+clk_core always-on        7205       303.3 / 30.2     234.7 / 23.2     199.6 / 20.2
+clk_core bank 0           1489       291.2 / 18.9     225.9 / 15.8     191.9 / 14.3
+clk_core bank 1           1489       291.9 / 17.9     225.2 / 13.5     190.8 / 14.1
+clk_core miss table       4876       290.0 / 9.5      229.1 / 9.5      198.0 / 10.7
+clk_core pending lists    3224       290.7 / 11.9     223.4 / 11.5     188.4 / 11.5
+clk_core replay path      714        292.5 / 20.1     226.3 / 12.0     193.4 / 9.4
+clk_fab                   660        212.4 / 13.2     166.0 / 12.5     141.5 / 12.5
 ========================  =========  ===============  ===============  ===============
 
 Clock buffers are SLVT, which costs a few hundred cells of the SLVT share. The skew
