@@ -3,22 +3,29 @@ Boleite-RTU integration
 
 Boleite-RTU is delivered as one flat hard block, ``boleite_rtu``, in ASAP7. It runs on
 two asynchronous clocks, clk_core at 640 ps and clk_fab at 833.3 ps, and on scan_clk in
-the shift mode. The routed design of commit ``68cd5de`` has a die of 273.376 x 182.250 um
-with the core inset by 2.16 um on every side, 89,584 standard cells without fill and
-taps, 19,657 scan flops and 18 SRAM macros. The behaviour at the ports is specified in
-*Boleite-RTU interface*, and the derivation of the sizes, budgets and floorplan in
-*Boleite-RTU specification*.
+the shift mode. The release layout, commit ``8dc9415``, has a die of 273.376 x 182.250 um
+and a core of 269.028 x 177.930 um with its lower left corner at 2.16, 2.16 um
+(``make check-outline``, 62.39% utilization). It holds 90,709 standard cells without
+fill and taps, among them 19,657 scan flops and 747 spare cells, and 18 SRAM macros. Of
+these cells 20.4% are SLVT, against a limit of 32% (SLVT check of ``make signoff``).
+The behaviour at the ports is specified in *Boleite-RTU interface*, and the derivation of
+the sizes, budgets and floorplan in *Boleite-RTU specification*.
 
-Layout figures below come from the routed design of commit ``68cd5de`` and name the
-run that measured them. That design is not signed off (section *Open items and known
-weaknesses*). The figures will be measured again on the release layout.
+Layout figures below come from the release layout, rebuilt from a clean checkout of
+commit ``8dc9415``, and each names the run that measured it. Since the earlier layouts
+the port words were declared packed after the RTL freeze (``9d33f2f``), spare cells were
+placed and an ECO stage was added to the flow. The whole sign-off run of this layout
+ended ``SIGNOFF PASS`` with 29 checks passed (section *Open items and known
+weaknesses*).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed design into a ``views`` folder of
 the flow's build directory. The timing views and the parasitics are written one corner a
-session, so that no corner's delays enter another corner's view.
+session, so that no corner's delays enter another corner's view. Each session extracts
+the routed wires and reads its SPEF file back before it writes the timing view, so the
+timing views carry the wire delays.
 
 =====================  =================================================================
 View                   Contents
@@ -50,16 +57,38 @@ FF          0.77 V, 0 C      Hold sign-off, timing view
 The macros have a typical view only. The constraints derate their delays by 10% (early
 0.90, late 1.10) at every corner, where the other cells and the nets get 5%, and every
 figure on a path through a macro is an estimate. The kit has one set of extraction rules,
-so the three parasitic files hold the same parasitics and the corners differ in their
-cells only (wire capacitance 118.5 pF at every corner in the whole sign-off run of
-``68cd5de``).
+so the corners differ mainly in their cells. Each parasitic file of the views is
+extracted in its own corner's session, and the three are nearly but not exactly
+identical. In the views of ``8dc9415`` (``make views``), 56 of the 4,577,840 lines differ
+between SS and TT and 426 between SS and FF, in the last digits of a few values and in
+the node numbers of a few nets, and each file holds 129.825 pF in all. The sign-off run
+makes one extraction of its own for all three corners, with 119.0 pF of wire capacitance
+(whole sign-off run of ``8dc9415``).
+
+The views of the release layout are the committed ones. Written again in the clean
+checkout of ``8dc9415``, every file matched the committed manifest, the GDS once its
+dates were set to zero. ``make views-check`` times every port through each corner's view
+and through the block. On these files it passes at SS, TT and FF, with each of the 1,770
+port checks of a corner within 2 ps (*Boleite-RTU hand-off views*, section *Check
+against the block*, run at ``4f55a02`` on the same files). The block is compared there
+without its clock reconvergence credit, which a view cannot hold, so outputs read worse
+through the view than in the block by that credit.
 
 The timing views describe the func mode alone. There test_mode, scan_en and scan_clk
 are held constant, so these pins carry no timing arcs. Shift timing at the chip level has
-to be run on the netlist and the parasitics with the resolved shift constraints.
+to be run on the netlist and the parasitics with the resolved shift constraints. The
+chip must also supply two items that the views leave out:
+
+* The exceptions to the reset pins. The block bounds ``rst_core_n`` and ``rst_fab_n``
+  by a 640 ps maximum delay with no hold check, and a chip without the same two
+  exceptions reads a hold violation on them.
+* The derates of the block's cell delays (0.95 early, 1.05 late), because the
+  clock-to-output arcs are written without them. The chip's checks themselves are not
+  derated.
 
 The tools of each step are named in *Tools*. The first four versions below are those
-that made the layout, as *Tools* gives them in its section *Versions*, and ``make
+that made the layout, as *Tools* gives them in its section *Versions*, and the logs of the
+clean checkout of ``8dc9415`` name the same synthesis and layout versions. ``make
 versions`` prints the installed ones. The others are the installed versions.
 
 =====================================  =================================================
@@ -77,8 +106,8 @@ Floorplan script and layout checks     OpenROAD 26Q2
 Outline and pins
 ----------------
 
-Signal pins stand on the die edge. The positions below are those of the routed design
-of ``68cd5de`` (its DEF), measured from the lower left corner of the die.
+Signal pins stand on the die edge. The positions below are the pin centres in the DEF
+of the release layout (``8dc9415``), measured from the lower left corner of the die.
 
 =====================================================  =====  =====  ============================
 Pins                                                   Count  Layer  Position (um)
@@ -95,6 +124,13 @@ VDD, VSS                                               49/50  M7     straps over
 Signals are routed on M2 to M7, so the chip routes over the block on M8 and M9 only.
 The ten tall macros stand in a row along the north edge of the core, and the FIFO and
 link macros on the south edge (*Boleite-RTU specification*, section *Floorplan*).
+
+Spare cells are placed for metal-only changes, in 83 groups spread on a grid over the
+core and beside the macros. Each group holds nine RVT cells (a tie-low cell, INVx2,
+BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1), named
+``spare_<group>_<cell>`` and with every input tied low. The release layout holds all
+747 of them, 72.6 um2 in all. There is no spare flop, so a change that needs a register
+takes a new layout (*Boleite-RTU specification*, section *Spare cells and ECO*).
 
 Clocks and port budgets
 -----------------------
@@ -131,7 +167,7 @@ The constraints apply each external delay with ``at_mean_arrival``. Once the clo
 is built, it binds the delay to the register clock pin whose arrival, midway between
 early and late, stays nearest the mean of the domain's registers over every corner
 loaded. Before the tree it refers to the ideal clock. The resolved SDC of each mode names
-the pin. The mean late arrival of the registers, from the clock tables of ``68cd5de``
+the pin. The mean late arrival of the registers, from the clock tables of ``8dc9415``
 (``make clock-corners``), is given in the table of the section *Clock trunk and gates*.
 
 The budgets hold only when the registers on the far side of a port are clocked together
@@ -173,7 +209,7 @@ reset (func)    ``rst_fab_n`` pin                                 ``u_fab_reset.
 The FIFO words cross inside the six ``fakeregfile_32x46`` macros, written on one clock
 and read on the other, and they are read only after the Gray write pointer has crossed
 (*Unit interfaces*, section *Crossings*). The crossings check of the whole sign-off run
-of ``68cd5de`` passes 9 of 9 items. It does not see the crossings inside the FIFO macros,
+of ``8dc9415`` passes 9 of 9 items. It does not see the crossings inside the FIFO macros,
 and it does not search the shift mode.
 
 Resets and JOIN
@@ -231,11 +267,12 @@ The JOIN also acknowledges every SHOOTDOWN that the agent sent before it, so a
 SHOOTDOWN_ACK pending at the reset is not sent. The reasons for each rule are given in
 *Boleite-RTU specification*, section *JOIN and resets*.
 
-The four-state reset check (``make reset-check reset-check-netlist``, ``68cd5de``) holds
-both resets for 64 clk_core cycles from an unknown state. All eight control outputs are
-known within 7 clk_core cycles of the release, on the RTL and on the routed netlist, both
-request ports are ready within 300 cycles, and the first fabric word is JOIN with join
-number 1.
+The four-state reset check (``make reset-check reset-check-netlist``, ``8dc9415``) starts
+from an unknown state and holds both resets for 64 clk_core cycles. All eight control
+outputs are known from clk_core cycle 7 of the reset at the latest (cycle 6 on the RTL),
+well before the release, and stay known through cycle 4,064, on the RTL and on the routed
+netlist alike. Both request ports are ready 275 cycles after the release, and the first
+fabric word is JOIN with join number 1.
 
 Test mode and scan
 ------------------
@@ -263,9 +300,8 @@ Each chain stays within one clock domain, so it needs no lock-up latch, and no c
 on the first stage of a synchronizer. The scan flop has only a QN output, so every flop
 inverts the bit it shifts, and the buffers and inverters that the layout inserted add
 their own inversions. The lengths and the polarity of ``scan_out`` against ``scan_in``
-below come from the trace of the routed netlist of ``68cd5de`` (``make scan-shift``). The
-polarity can change with every layout, and the trace of the release layout gives it
-again.
+below come from the trace of the routed netlist of ``8dc9415`` (``make scan-shift``). The
+polarity can change with every layout, so a new layout must be traced again.
 
 =====  ==================================  ========  =====  ==========================
 Chain  Ports                               Clock in  Flops  ``scan_out`` polarity
@@ -298,26 +334,27 @@ Clock trunk and gates
 ---------------------
 
 The clk_core pin is on the south edge below the clock root, which sits at the top of the
-logic band in the middle of the north macro row. In the layout of ``68cd5de`` the scan
-mux of clk_core is placed beside the pin, and the trunk runs from it north to the root.
-The five regional gates and their enable registers are placed beside the root. Clock
-buffers are SLVT.
+logic band in the middle of the north macro row. In the release layout (``8dc9415``, its
+DEF and the clock tree stage's log) the scan mux of clk_core is placed beside the pin,
+and the trunk runs from it north to the root. The five regional gates and their enable
+registers are placed beside the root. All 618 clock buffers are SLVT. Locations are the
+cell origins.
 
 ==============================================  ==============  =========================
 Cell                                            Kind            Location (um)
 ==============================================  ==============  =========================
 clock root                                                      136.674, 96.072
-``u_clock_control.u_core_mux.u_mux``            AO22 mux        136.674, 2.160
-``u_clock_control.u_gate_bank0.u_icg``          ICGx2, SLVT     136.836, 94.770
-``u_clock_control.enable_bank0_q``              scan flop       135.432, 94.500
-``u_clock_control.u_gate_bank1.u_icg``          ICGx2, SLVT     136.782, 94.500
-``u_clock_control.enable_bank1_q``              scan flop       135.216, 94.230
-``u_clock_control.u_gate_mt.u_icg``             ICGx2, SLVT     136.998, 93.960
-``u_clock_control.enable_mt_q``                 scan flop       134.298, 93.960
-``u_clock_control.u_gate_pend.u_icg``           ICGx2, SLVT     136.890, 93.690
+``u_clock_control.u_core_mux.u_mux``            AO22x2, SLVT    136.674, 2.160
+``u_clock_control.u_gate_bank0.u_icg``          ICGx2, SLVT     136.890, 94.500
+``u_clock_control.enable_bank0_q``              scan flop       135.270, 94.500
+``u_clock_control.u_gate_bank1.u_icg``          ICGx2, SLVT     137.106, 94.230
+``u_clock_control.enable_bank1_q``              scan flop       135.054, 94.230
+``u_clock_control.u_gate_mt.u_icg``             ICGx2, SLVT     137.430, 93.960
+``u_clock_control.enable_mt_q``                 scan flop       134.514, 93.960
+``u_clock_control.u_gate_pend.u_icg``           ICGx2, SLVT     136.998, 93.690
 ``u_clock_control.enable_pend_q``               scan flop       135.108, 93.690
-``u_clock_control.u_gate_replay.u_icg``         ICGx2, SLVT     136.782, 93.420
-``u_clock_control.enable_replay_q``             scan flop       135.108, 93.420
+``u_clock_control.u_gate_replay.u_icg``         ICGx2, SLVT     136.944, 93.420
+``u_clock_control.enable_replay_q``             scan flop       135.594, 93.420
 ==============================================  ==============  =========================
 
 Each enable register is loaded with the OR of the wake terms of its region and resets to
@@ -364,27 +401,28 @@ Fine gate                                                    40 ps
 Total                                                        375 ps
 ===========================================================  ======
 
-The measured tree is given below, from ``make clock-corners`` on the routed design of
-``68cd5de``, one corner a session with its own extraction. Each cell holds the latest
+The measured tree is given below, from ``make clock-corners`` on the release layout of
+``8dc9415``, one corner a session with its own extraction. Each cell holds the latest
 arrival of the rising edge at the register clock pins, late derate included, and the
 skew, as insertion / skew. The limits are 380 ps of insertion in every domain and region
-and 60 ps of skew, held across all clk_core regions together. The last two rows give the
-mean late arrival of each domain's registers. The port budgets refer to a register near
-the mean of the early and late arrivals, whose arrival is not given separately.
+and 60 ps of skew, held across all clk_core regions together, and the check finds no
+miss in the three tables. The last two rows give the mean late arrival of each domain's
+registers. The port budgets refer to a register near the mean of the early and late
+arrivals, whose arrival is not given separately.
 
 ========================  =========  ===============  ===============  ===============
 Domain and region         Registers  SS (ps)          TT (ps)          FF (ps)
 ========================  =========  ===============  ===============  ===============
-clk_core all regions      18,997     318.8 / 34.2     246.0 / 26.7     208.7 / 24.5
-clk_core always-on        7,205      307.1 / 22.5     240.1 / 20.7     205.6 / 21.5
-clk_core bank 0           1,489      309.7 / 20.8     241.6 / 15.0     206.7 / 14.7
-clk_core bank 1           1,489      318.8 / 30.4     246.0 / 25.2     208.0 / 22.9
-clk_core miss table       4,876      306.6 / 11.3     242.2 / 11.6     208.7 / 12.2
-clk_core pending lists    3,224      305.4 / 14.2     238.5 / 12.9     203.6 / 12.4
-clk_core replay path      714        306.6 / 13.4     237.9 / 13.4     202.2 / 14.1
-clk_fab                   660        204.9 / 13.0     159.6 / 12.2     135.6 / 11.7
-clk_core mean arrival     18,997     298.9            232.1            197.0
-clk_fab mean arrival      660        196.2            151.2            127.3
+clk_core all regions      18,997     303.3 / 31.0     234.7 / 24.6     199.6 / 23.0
+clk_core always-on        7,205      303.3 / 30.2     234.7 / 23.2     199.6 / 20.2
+clk_core bank 0           1,489      291.2 / 18.9     225.9 / 15.8     191.9 / 14.3
+clk_core bank 1           1,489      291.9 / 17.9     225.2 / 13.5     190.8 / 14.1
+clk_core miss table       4,876      290.0 / 9.5      229.1 / 9.5      198.0 / 10.7
+clk_core pending lists    3,224      290.7 / 11.9     223.4 / 11.5     188.4 / 11.5
+clk_core replay path      714        292.5 / 20.1     226.3 / 12.0     193.4 / 9.4
+clk_fab                   660        212.4 / 13.2     166.0 / 12.5     141.5 / 12.5
+clk_core mean arrival     18,997     284.2            220.5            187.3
+clk_fab mean arrival      660        202.8            155.9            131.1
 ========================  =========  ===============  ===============  ===============
 
 The scan_clk tree is held to the same limits but is not measured by these tables, so its
@@ -394,7 +432,7 @@ Idle power
 ----------
 
 The idle power limit is 15% of the sustained full-load standard-cell power. Both figures
-were measured with ``make idle-power`` on the routed netlist of ``68cd5de`` at TT, with
+were measured with ``make idle-power`` on the routed netlist of ``8dc9415`` at TT, with
 extracted parasitics, the functional constraints and the activity of every net from a
 simulation of the netlist. Each window is 640 ns (1,000 clk_core cycles). The idle window
 runs from 642 to 1,282 ns of the testbench run ``idle`` (clocks running, no traffic, no
@@ -404,16 +442,16 @@ outstanding miss), and the sustained window from 1,364 to 2,004 ns of the run
 =========================  ===========  ================
 Group                      Idle (mW)    Sustained (mW)
 =========================  ===========  ================
-Sequential                 1.52         28.3
-Combinational              0.24         6.80
-Clock tree and gates       5.03         17.8
-Standard cells, total      6.80         52.60
+Sequential                 1.51         28.1
+Combinational              0.258        7.00
+Clock tree and gates       4.91         17.4
+Standard cells, total      6.70         52.60
 Macros, not counted        46.9         97.4
 =========================  ===========  ================
 
-The idle power is 12.9% of the sustained power. The standard-cell totals are the report's
-total less its macro group, and the groups are rounded to three digits, so they do not add
-up to the totals exactly. Leakage is counted. The macro power is only what their Liberty
+The idle power is 12.7% of the sustained power, within the limit. The standard-cell
+totals are the report's total less its macro group, and the groups are rounded to three
+digits, so they do not add up to the totals exactly. Leakage is counted. The macro power is only what their Liberty
 files state, which is an estimate, and it is left out of both figures. The simulation has
 no cell delays, so glitch power is not counted, and the sustained window does not
 exercise the miss path.
@@ -425,8 +463,8 @@ The block has one supply, VDD and VSS at 0.7 V. Its supply pins are the M7 strap
 run north to south over the whole core height (y 2.151 to 180.099 um). There are 49 VDD
 shapes with centres from x 6.860 to 266.060 um and 50 VSS shapes from x 4.160 to
 268.760 um, each 0.544 um wide and 5.4 um apart, with VDD and VSS alternating every
-2.7 um (routed design of ``68cd5de``). The chip's grid must reach every shape from M8,
-because the IR analysis assumes an ideal supply at each of them.
+2.7 um (DEF of the release layout, ``8dc9415``). The chip's grid must reach every shape
+from M8, because the IR analysis assumes an ideal supply at each of them.
 
 ===================  ========  ========  =======================================================
 Layer                Width     Pitch     Use
@@ -451,10 +489,10 @@ Macro                    Count  Each          All
 Sum                                           37.8 mW
 =======================  =====  ============  ==========
 
-The static IR drop in the whole sign-off run of ``68cd5de`` is within the limit of 2% of
-0.7 V (14 mV) on both rails. The analysis took the sign-off power of the workload at TT,
-187.0 mW in all, of which 135.2 mW is macro power from their Liberty files and the assumed
-figures.
+The static IR drop in the whole sign-off run of ``8dc9415`` is within the limit of 2% of
+0.7 V (14 mV) on both rails, and its ir check passed 2 of 2 items. The analysis took the
+sign-off power of the workload at TT, 186.7 mW in all, of which 135.2 mW is macro power
+from their Liberty files and the assumed figures.
 
 ======  ===============  =====================================================
 Rail    Worst drop       Location
@@ -466,68 +504,84 @@ VSS     8.35 mV, 1.19%   ``u_fab_rx.u_ram1.u_macro``, at 196.176, 9.936 um
 Margins
 -------
 
-The whole sign-off run of ``68cd5de`` (``signoff run signoff/boleite_rtu.toml -j 4``)
-timed both modes at every corner with extracted parasitics, 5% OCV and 10% on the macros.
-The slack check passed 36 of 36 items. Setup is signed off at SS and hold at SS and FF,
-and the other corners are given for reference.
+The whole sign-off run of ``8dc9415`` (``signoff run signoff/boleite_rtu.toml -j 4
+--record``) timed both modes at every corner with extracted parasitics, 5% OCV and 10% on
+the macros. The slack check passed 36 of 36 items. Setup is signed off at SS and hold at
+SS and FF, and the other corners are given for reference.
 
 =====  ======  ==========  =========  ===============  ==============
 Mode   Corner  Setup (ps)  Hold (ps)  Output setup     Output hold
                                       (ps)             (ps)
 =====  ======  ==========  =========  ===============  ==============
-func   SS      +20.8       +20.3      +64.9            +116.9
-func   TT      +103.9      +12.6      +156.6           +76.2
-func   FF      +140.1      +6.9       +194.6           +52.2
-shift  SS      +2,607.7    +20.3      +2,641.7         +105.9
-shift  TT      +2,722.9    +12.6      +2,738.3         +71.6
-shift  FF      +2,786.0    +6.9       +2,789.6         +49.4
+func   SS      +15.4       +18.1      +82.2            +121.0
+func   TT      +109.8      +11.1      +155.1           +79.0
+func   FF      +152.4      +5.8       +194.4           +55.0
+shift  SS      +2,558.0    +18.1      +2,641.3         +113.7
+shift  TT      +2,690.3    +11.1      +2,734.9         +76.0
+shift  FF      +2,763.0    +5.8       +2,787.4         +49.8
 =====  ======  ==========  =========  ===============  ==============
 
-The worst setup path at SS in func runs from ``u_reset_link.core_seen_q`` to
-``u_miss_table.answer_ready``. At TT and FF it runs from the port ``xlate0_ready`` to the
-enable of the skid word's clock gate in ``u_output``. The worst hold path at every corner
-ends on the scan input of a miss-table register. The electrical check of the same run
-passed 13 of 13 items (slew, capacitance and a buffer at every port).
+The worst setup path at SS in func runs from ``u_config.counter_q[4][0]`` to
+``u_config.counter_q[4][31]``, along the carry of one of the configuration block's
+32-bit counters. At TT and FF it runs from the port ``xlate0_ready`` to the enable of the
+skid word's clock gate in ``u_output``. The worst hold path at SS and TT ends on the scan input of
+``u_pending.slots_spare[9]``. At FF it ends on an address pin of the bank 0 macro
+``u_bank0.u_way1.u_macro``, so that figure is an estimate. The worst output setup path
+ends on ``xlate1_data[25]`` in func and on ``scan_out[10]`` in shift. The electrical check
+of the same run passed 13 of 13 items (slew, capacitance and a buffer at every port).
+
+The flow's ECO stage timed the routed design in both modes at the slow and the fast
+corner and found no setup or hold miss and no limit violation, so the routed database
+went on to the final stage unchanged (``make eco`` in the clean checkout of
+``8dc9415``). The worst slacks that it read were 10.76 ps of setup and 5.23 ps of hold,
+the layout tool's own figures rather than the sign-off's.
 
 Open items and known weaknesses
 -------------------------------
 
-The whole sign-off run of ``68cd5de`` ended ``SIGNOFF FAIL`` with 21 checks passed. The
-checks that did not pass are listed below with their state (*Whole sign-off of the final
-layout*).
+The sign-off pending list is empty. The whole sign-off run of ``8dc9415``, made with
+``--record`` from a clean checkout, ended ``SIGNOFF PASS boleite_rtu: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`` in 7,736 s. frozen does not apply
+because the configuration freezes nothing, antenna because the kit has no antenna rules,
+levels because no macro is a hardened block, faults because none is listed, and record
+because the run wrote the record (``runs/signoff.csv``). The checks that ``make signoff``
+adds in the same checkout (clock tables, SLVT share, outline, scan shift, resets and idle
+power) all passed, each with its refusal case. The checks that finished last are these.
 
-======================================  ======  =====================================================
-Check                                   State   Cause
-======================================  ======  =====================================================
-bench                                   failed  scan_clk had no period in the design description. It
-                                                was given 4.0 ns in ``a70d156``, whose CI bench check
-                                                passes 17 of 17 items.
-rtl                                     error   The check's reader could not map the output stage's
-                                                two-lane word arrays (``u_output.port_word``,
-                                                ``skid_word``), each lane written under its own
-                                                gated clock. Commit ``9d33f2f`` declares them and
-                                                the intake's port word packed, after the RTL
-                                                freeze. No result of the check on that RTL is
-                                                recorded yet.
-clocks, sdc, constrained, exceptions    error   Their common timing audit ran past its 60-minute
-                                                time-out on a loaded machine. It passed on the
-                                                layout of ``99db1fb``. ``patience = 3`` is now set,
-                                                and no rerun on ``68cd5de`` has finished.
-record                                  error   The run was made without ``--record``.
-mutants                                 open    23 of 30 mutants caught (at least 85% needed) and 12
-                                                of 20 control mutants (at least 70%). The survivors
-                                                are listed in *Boleite-RTU testbench*, section
-                                                *Mutants*.
-======================================  ======  =====================================================
+======================================  ================  ==========================================
+Check                                   Verdict           Note
+======================================  ================  ==========================================
+clocks, sdc, constrained, exceptions    pass              One timing audit serves all four. The
+                                                          configuration gives each tool three times
+                                                          the usual time (``patience = 3``).
+                                                          13, 22, 19 and 3 items, all passed.
+drc                                     pass              3 of 3 items
+routing                                 pass              6 of 6 items
+mutants                                 pass              26 of 30 mutants caught (at least 85%
+                                                          needed) and 15 of 20 control mutants
+                                                          (at least 70%)
+gatesim                                 pass              24 of 24 items
+record                                  not applicable    23 figures written
+======================================  ================  ==========================================
 
-The equivalence job of the RTL against the clock-gated synthesized netlist ends
-inconclusive, with no relation between the registers found in 3,581 s of a 5,400 s budget
-(sign-off pending list, entered in ``68cd5de``). The routed netlist is proved equal
-to the synthesized one register by register, and the sign-off's equiv check, which
-compares the same two netlists, passes. No check of that run proves a netlist equal to
-the RTL. The gate-level simulation of the sign-off passed 24 of 24 items.
+Mutants 10, 15, 17 and 101 change only the clocking. The first three hold a regional
+clock gate open, and 101 leaves a stale list flag after a core reset, which opens the
+pending-list gate. They are seen only by the bench's clock probes, which the sign-off's
+design check does not allow in its runs, so every sign-off run of the bench is built
+without them. The other survivors (8, 93, 97, 98 and 109) change nothing that the ports
+show. Each survivor is listed with its reason in *Boleite-RTU testbench*, section
+*Mutants*.
 
-The other known weaknesses are these:
+``make equivalence`` proves the routed netlist of ``8dc9415`` equal to the RTL in three
+jobs, each ending ``EQUIVALENT``: rtl (the RTL against a netlist synthesized without fine
+clock gates), gating (that netlist against the gated one) and layout (the gated netlist
+against the routed one), in 27, 8 and 5 s (*Tools*, section *Equivalence*). In the whole
+sign-off run the equiv check passed 6 of 6 items and the rtl check 7 of 7. In the rtl
+check, one compare point of 61,507 (``u_pending.u_link1.u_macro/addr_in[0]``) rests on
+20,000 random cycles rather than on a proof. Every one of these comparisons holds scan_en
+and test_mode at 0 and leaves ``scan_out`` out.
+
+The known weaknesses are these:
 
 * A transmitted word whose parity fails in the transmit FIFO is sent as it was read and is
   not reported, because the fabric side has no path to report it.
@@ -536,9 +590,13 @@ The other known weaknesses are these:
 * The kit's models of the fakeram macros write the OR of the old and the new word, and
   its model of the 32x46 register file has the wrong ports. Gate-level simulation of the
   netlist must use the project's macro models in ``sim/``.
-* The DRC and LVS checks take the macros as black boxes with their LEF pins. The DRC deck
-  ran on 107 of the die's 532 windows, and 70,479 markers in 14 rules that stock blocks
-  also break were not judged. The LVS check traced the metal and vias to the cell pins
-  and extracted no devices, because the kit has no LVS deck.
-* Global routing left an overflow of 6 tracks on 6 gcell edges, which detailed routing
-  cleared with no violations.
+* The LVS check takes the macros as black boxes with their LEF pins. It traces the metal
+  and vias to the cell pins and extracts no devices, because the kit has no LVS deck. In
+  the whole sign-off run of ``8dc9415`` it passed 7 of 7 items on these terms.
+* The DRC check takes the macros as black boxes too. It runs its deck on a part of the
+  die's windows and does not judge the markers in rules that stock blocks also break. In
+  the run of ``8dc9415`` the deck ran on 107 of the die's 532 windows, and 69,513 markers
+  in 13 such rules were not judged.
+* Global routing of the release layout left an overflow of 3 tracks on 3 gcell edges,
+  which detailed routing cleared with no violations (``make grt route`` in the clean
+  checkout of ``8dc9415``).

@@ -1,0 +1,73 @@
+Boleite-RTU release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the routed block of commit ``6465082``. Its layout was built by ``make
+signoff`` from a clean checkout of ``8dc9415`` with an empty build folder, and the commits
+between the two change only documents, ``runs/`` and the tools README. The whole sign-off
+run of that layout, made with ``--record``, ended::
+
+   SIGNOFF PASS boleite_rtu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release run, ``signoff run signoff/boleite_rtu.toml -j 4 --release`` on ``6465082`` in
+the same checkout, which also holds the figures to the record, had not ended when this
+was written. Release 1.0 stands only once it passes.
+
+The main figures at release, from that run and the project's own checks in the same
+checkout:
+
+=====================================  ===============================================
+Figure                                 Release 1.0
+=====================================  ===============================================
+Setup slack at SS, func / shift        +15.4 ps / +2,558.0 ps
+Hold slack at SS, TT, FF, both modes   +18.1, +11.1, +5.8 ps
+Insertion delay / skew, clk_core, SS   303.3 / 31.0 ps (clk_fab 212.4 / 13.2 ps)
+Static IR drop, VDD / VSS              1.26% / 1.19%
+Idle power                             12.7% of sustained (6.70 against 52.60 mW, TT)
+Die, utilization                       273.376 x 182.250 um, 62.39%
+Cells                                  78,068 at synthesis, 90,709 routed (747 spares)
+Mutation check                         26 of 30, 15 of 20
+=====================================  ===============================================
+
+Deliverables
+------------
+
+======================================  ====================================================
+Deliverable                             Where
+======================================  ====================================================
+RTL and testbench                       ``rtl/``, ``tests/tb/``, ``tests/unit/``
+Constraints, func and shift             ``constraints/`` (sources), ``views/`` (resolved)
+Abstract LEF, Liberty at SS, TT and FF  ``views/``, written by ``make views``
+GDS, netlist, SPEF at SS, TT and FF     ``build/flow/views/`` after ``make views``; sizes
+                                        and checksums in ``views/manifest.txt``
+Layout scripts and settings             ``flow/``; synthesis in ``tools/``
+Trunk and gate plan, measured tree      ``doc/plan.rst`` (Clocking), ``doc/integration.rst``
+Idle power measurement                  ``doc/integration.rst``, ``tests/power/README.rst``
+Integration notes                       ``doc/integration.rst``
+Sign-off configuration and record       ``signoff/``, ``runs/signoff.csv``
+======================================  ====================================================
+
+Changes since the first full pass
+---------------------------------
+
+The first whole sign-off run, on the layout of ``68cd5de``, ended ``SIGNOFF FAIL`` with
+21 checks passed. Since then:
+
+* The port and skid words of the output stage and the port word of the intake are
+  declared packed (``9d33f2f``, the one RTL change after freeze), so that the rtl check
+  reads them. It now passes 7 of 7 items.
+* The RTL is proved equal to the routed netlist in three eqcheck jobs, through a netlist
+  synthesized without fine clock gates (``make equivalence``).
+* 83 groups of spare logic cells (747 cells, 0.54% of the standard-cell area) are placed
+  for metal-only changes, and an ECO stage after detailed routing repairs setup, hold and
+  slew from the reports of all four scenes. It found nothing to fix on this layout.
+* The testbench has new checks for the mutants that survived, and the mutation check
+  passes (26 of 30 and 15 of 20, from 23 and 12).
+* The timing views are written with the wire parasitics read back and without port
+  drivers and loads, the constraints of both modes are written resolved, and the
+  committed views are held to the rebuilt ones by the rebuilt check.
+* The timing audit of the constraints passes within ``patience = 3``, and the whole run
+  is recorded in ``runs/signoff.csv``.
+* The outline goals of the locked limits (die area and aspect) pass.

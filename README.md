@@ -9,83 +9,101 @@ which answers with fills and revokes translations with shootdowns. The block is 
 level in ASAP7 at 1.5625 GHz (640 ps), with 18 SRAM macros, two asynchronous clocks
 (clk_core and clk_fab) and a scan clock.
 
-![Routed layout](doc/layout_routed.png)
+## Release
 
-The picture is the routed design of commit `68cd5de` (cells only: the ten cache and
-payload macros along the north edge as five face-to-face pairs, the link and FIFO macros
-on the south edge, the logic band below the macro row).
+The design is **signed off** on the routed design of commit `8dc9415` (RTL of `9d33f2f`).
+The whole sign-off command, run in a clean clone of `8dc9415` after `make signoff` had
+rebuilt the layout there with an empty build folder (`signoff run
+signoff/boleite_rtu.toml -j 4 --record`, both modes, SS, TT and FF, extracted
+parasitics), ended
 
-## Status
+    SIGNOFF PASS boleite_rtu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The design is **not signed off**. The whole sign-off command was run on the routed
-design of commit `68cd5de` (`signoff run signoff/boleite_rtu.toml -j 4`, both modes, SS, TT
-and FF, extracted parasitics); its verdict was SIGNOFF FAIL with 21 checks passed. Failed: bench
-(scan_clk had no period in the design description, fixed in `a70d156`, whose CI bench check
-passes), rtl (the check's reader cannot map the output stage's two-lane word arrays, each
-lane written under its own gated clock), clocks, sdc, constrained and exceptions (their
-common timing audit ran past its 60-minute time-out while other runs loaded the machine;
-`patience = 3` is now set) and record; open: mutants. Each stands in `signoff/pending`
-with its figure, and `runs/signoff_final.rst` has the report's lines.
+and its 23 main figures are in `runs/signoff.csv`. The sign-off pending list is empty.
+
+Release 1.0 is to be commit `6465082`, which adds the record to `8dc9415`; the commits
+after `8dc9415` change only documents, `runs/` and the tools README, so the layout and
+every input of the checks are the same. Its release run (`signoff run
+signoff/boleite_rtu.toml -j 4 --release`, which also holds the figures to the record) was
+started in the same clone and has not ended at this commit, so the release waits for its
+verdict. `runs/closure.rst` records the closure from the first whole run to this one,
+with excerpts of the timing reports, and `doc/release_notes.rst` lists the deliverables.
+
+| Routed layout | Global-route demand |
+|---|---|
+| ![Routed layout](doc/layout_routed.png) | ![Global-route demand](doc/congestion.png) |
+
+The pictures are the routed design of commit `8dc9415`. On the left are the cells: the
+ten cache and payload macros along the north edge as five face-to-face pairs, the link
+and FIFO macros on the south edge, the logic band below the macro row. On the right is
+the fullest routing layer of each gcell from the route guides against its track
+capacity (`flow/congestion.py`, `make picture`): white under 50%, light and dark blue
+to 70% and 85%, orange to 100%, red above. 73.2% of the gcells are under half full,
+81 are at 85 to 100% and 4 are over, all in the center of the logic band.
 
 The RTL is frozen at commit `7d72caf`; the outline was fixed from a routed run of that
 RTL (`doc/plan.rst`, floorplan section). One change followed the freeze: commit `9d33f2f`
 declares the per-lane gated port and skid words packed, because the sign-off rtl check
-could not map them as unpacked arrays (`doc/plan.rst`, RTL freeze). Layout figures below are from the routed design
-of commit `68cd5de`, which `make final` rebuilds exactly at eight threads.
+could not map them as unpacked arrays (`doc/plan.rst`, RTL freeze). Every layout figure
+below is from commit `8dc9415`, built from a clean checkout by `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, all hits, lanes in different banks | at least 1,980 per 1,000 cycles | 2,000 | bench `workload`, `7d72caf` |
-| Hit latency, uncontended | at most 6 cycles | 6 | bench `latency`, `7d72caf` |
-| Distinct-page misses at a 1.0 us round trip | at least 0.9 per us per entry | 39.2 per us with 40 entries (0.98) | bench `missrate`, `7d72caf` |
-| Cells at synthesis | about 78,000 | 78,068 (19,657 registers) | `make synth`, `7d72caf` |
-| Setup at SS, 5% OCV, both modes | slack at least 0 | +20.8 ps (func), +2,607.7 ps (shift) | `signoff run`, slack check, `68cd5de` |
-| Hold at SS, TT and FF, both modes | slack at least 0 | +20.3, +12.6 and +6.9 ps in both modes | same run |
+| Throughput, all hits, lanes in different banks | at least 1,980 per 1,000 cycles | 2,000 | bench `workload`, sign-off bench check, `8dc9415` |
+| Hit latency, uncontended | at most 6 cycles | 6 | bench `latency`, same run |
+| Distinct-page misses at a 1.0 us round trip | at least 0.9 per us per entry | 39.2 per us with 40 entries (0.98) | bench `missrate`, same run |
+| Cells at synthesis | about 78,000 | 78,068 (19,657 registers); the size check counts 78,050 | `make synth`, `9d33f2f`; size check of the run above |
+| Setup at SS, 5% OCV, both modes | slack at least 0 | +15.4 ps (func), +2,558.0 ps (shift) | `signoff run --record`, slack check, `8dc9415` |
+| Hold at SS, TT and FF, both modes | slack at least 0 | +18.1, +11.1 and +5.8 ps in both modes | same run |
 | Slew, capacitance, a buffer at every port | within Liberty and SDC limits | 13 of 13 items pass | same run, electrical check |
-| Static IR drop | at most 2% per rail | 1.26% on VDD (8.8 mV), 1.19% on VSS (8.3 mV), at the FIFO macros (estimate, assumed macro power) | same run, ir check |
+| Static IR drop | at most 2% per rail | 1.26% on VDD (8.8 mV), 1.19% on VSS (8.4 mV), at the FIFO macros (estimate, assumed macro power) | same run, ir check |
 | DRC, LVS | none beyond a stock block's | DRC 3 of 3 items pass; LVS 7 of 7 items pass | same run |
 | Clock-domain crossings | every crossing listed and built to its scheme | 9 of 9 items pass | same run |
+| Constraints audit (clocks, sdc, constrained, exceptions) | every check passes | clocks 13 of 13, sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3 items pass; 84,058 endpoints timed, 21 exceptions covering 866 endpoints | same run |
 | Coverage | 90% of lines and branches | 3 of 3 items pass | same run |
-| Mutation check | 26 of 30 and 14 of 20 caught | **23 of 30 and 12 of 20**, open | `signoff run`, mutants check, `a70d156` (CI) and `68cd5de` |
-| Insertion delay, clk_core / clk_fab | at most 380 ps in each domain and region | 318.8 / 204.9 ps at SS, 246.0 / 159.6 at TT, 208.7 / 135.6 at FF; every region within 318.8 ps | `make clock-corners`, `68cd5de` |
-| Skew, clk_core (all regions together) / clk_fab | at most 60 ps | 34.2 / 13.0 ps at SS, 26.7 / 12.2 at TT, 24.5 / 11.7 at FF; 11.3 to 30.4 ps within each region at SS | `make clock-corners`, `68cd5de` |
-| Idle power | at most 15% of sustained full-load standard-cell power | 12.9% (6.80 mW idle against 52.60 mW sustained, typical corner) | `make idle-power`, `68cd5de` |
-| SLVT share | at most 32% of instances | 18.8% of 89,584 standard cells | `flow/check_slvt.py`, `68cd5de` |
-| Outline | 3:2 at 62% utilization | die 273.376 x 182.250 um (49,822.8 um2), 62.27% after routing | `make check-outline`, `68cd5de` |
-| Routing layers | M1 to M7 | signal routing M2 to M7, supply pins on M7 | `make final`, `68cd5de` |
-| Router DRC, global-route overflow | none | 0 violations, global-route overflow of 6 tracks on 6 gcell edges before detailed routing | `make final`, `68cd5de` |
-| Scan shift through every chain, routed netlist | every chain | 16 chains, 19,657 of 19,657 flops traced and shifted | `make scan-shift`, `68cd5de` |
-| Control outputs known after reset (four states) | no X | all eight known within 7 core cycles of the release, RTL and routed netlist | `make reset-check reset-check-netlist`, `68cd5de` |
-| Equivalence of the routed netlist with the RTL | proved | routed netlist proved equal to the synthesized one, register by register; the RTL against the clock-gated synthesized netlist is **inconclusive** (no relation found in 3,581 s), open | routed netlist proved equal to the synthesized one, register by register; the RTL against the clock-gated synthesized netlist is **inconclusive** (no relation found in 3,581 s), open_RUN |
+| Mutation check | 26 of 30 and 14 of 20 caught | 26 of 30 and 15 of 20 caught; survivors 8, 10, 15, 17 and 93, 97, 98, 101, 109, each listed with its reason in `tests/tb/README.rst` | same run |
+| Equivalence of the routed netlist with the RTL | proved | proved in three jobs: RTL against the netlist synthesized without fine gates (27 s), that against the gated netlist (8 s), that against the routed netlist (5 s); the sign-off rtl check passes 7 of 7 items, one compare point of 61,507 on random cycles | `make equivalence` on a trial build of the same layout (equal DEF); rtl check of the run above |
+| Insertion delay, clk_core / clk_fab | at most 380 ps in each domain and region | 303.3 / 212.4 ps at SS, 234.7 / 166.0 at TT, 199.6 / 141.5 at FF; every region within 303.3 ps | `make clock-corners`, `8dc9415` (clean clone) |
+| Skew, clk_core (all regions together) / clk_fab | at most 60 ps | 31.0 / 13.2 ps at SS, 24.6 / 12.5 at TT, 23.0 / 12.5 at FF; 9.5 to 30.2 ps within each region at SS | same run |
+| Idle power | at most 15% of sustained full-load standard-cell power | 12.7% (6.70 mW idle against 52.60 mW sustained, typical corner) | `make idle-power`, same clone |
+| SLVT share | at most 32% of instances | 20.4% of 90,709 standard cells | `flow/check_slvt.py`, same clone |
+| Outline | 3:2 at 62% utilization | die 273.376 x 182.250 um (49,822.8 um2), 62.39% after routing, 0.15 points of it for 747 spare cells | `make check-outline`, same clone; goals check of the run above |
+| Routing layers | M1 to M7 | signal routing M2 to M7, supply pins on M7 | `make final`, `8dc9415` |
+| Router DRC, global-route overflow | none | 0 violations, global-route overflow of 3 tracks on 3 gcell edges before detailed routing | `make final`, `8dc9415` |
+| Scan shift through every chain, routed netlist | every chain | 16 chains, 19,657 of 19,657 flops traced and shifted | `make scan-shift`, same clone |
+| Control outputs known after reset (four states) | no X | all eight known by core cycle 7 of the reset, before its release at cycle 64, RTL and routed netlist | `make reset-check reset-check-netlist`, same clone |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eleven written; the committed abstract, timing views and resolved constraints equal the rebuilt ones (rebuilt check, 6 of 6 items); every port of each view within 2 ps of the block at SS, TT and FF | `make views views-check`, rebuilt check, `8dc9415` |
 
 The macros have a typical-only view and are derated 10%, so every figure on a path through
 them, and the power and IR figures that include them, are estimates. The idle and
 sustained power are measured on the routed netlist at the typical corner from 1,000 cycles
 of the testbench's `idle` and `workload` runs, macros left out (`tests/power/README.rst`).
 The design is one flat level, so flat timing across a hierarchy does not apply.
-signoff/pending lists every open sign-off item with its figure, and `runs/` records each
-run that decided something.
+`runs/` records each run that decided something, and `runs/closure.rst` the closure
+from the first whole sign-off run to the release.
 
 The protocol models (`make model`) pass with every rule in force, and each rule of the
 second review gives a counterexample when it is switched off (see `model/README.rst`).
 
 Known weaknesses: a transmitted word whose FIFO parity fails is sent as read and not
 reported; some mutants change nothing at the ports or only timing by a cycle, as
-`tests/tb/README.rst` explains; an index into the 40-entry miss table and the six-word
-replay buffer can pass the end of its array, which no reachable state does but which the
-proofs must take as any value. The miss table and the pending lists have no fine clock
-gates (their regional gates stop them when idle), because their enables arrive too late
-for a gate. The eqcheck job of the RTL against the clock-gated synthesized netlist ends
-inconclusive, so the routed netlist is proved equal to the synthesized one and the RTL
-rests on the sign-off command's own equiv and rtl checks; CI reports the job as open.
-Global routing leaves an overflow of a few tracks that detailed routing clears.
+`tests/tb/README.rst` explains; mutants 10, 15, 17 and 101 are seen only by the bench's
+clock probes, which the sign-off design check does not allow in its runs; an index into
+the 40-entry miss table and the six-word replay buffer can pass the end of its array,
+which no reachable state does but which the proofs must take as any value. The miss table
+and the pending lists have no fine clock gates (their regional gates stop them when
+idle), because their enables arrive too late for a gate. One compare point of the sign-off
+rtl check rests on random cycles rather than proof. The timing views cannot hold the
+clock reconvergence credit of the outputs, which read 8 to 25 ps worse through them
+(`views/README.rst`). Global routing leaves an overflow of a few tracks that detailed
+routing clears.
 
 ## Using it
 
 The sign-off tool this project needs is the machine's `signoff` command (version 1.6d);
 only its `SIGNOFF PASS` is a sign-off. The synthesis, layout, simulation and equivalence
 tools and the steps each runs are listed in `tools/README.rst`. Verilator, Yosys, Python 3
-with docutils, and KLayout for the picture and the GDS are also used.
+with docutils, and KLayout for the pictures and the GDS are also used.
 
 The test command, which CI runs, is
 
@@ -95,19 +113,21 @@ It builds the documents, checks the reference model against the case files, runs
 testbenches, runs `signoff run signoff/boleite_rtu.toml --only lock,design,bench,mutants,coverage`,
 takes the full design through detailed placement, holds the placed design to the floorplan
 and scan targets, runs `signoff run --early` on the placed DEF, then builds the clock tree,
-routes, writes the DEF and GDS, holds the routed design to non-negative slack in both modes,
-the insertion and skew limits and the SLVT share, and proves the routed netlist equal to the
-RTL. Each of the project's own checks is also seen to refuse a bad input. It ends on a line
-with the passed and failed counts.
+routes, runs the ECO stage and its planted hold case, writes the DEF and GDS, holds the
+routed design to non-negative slack in both modes, the insertion and skew limits and the
+SLVT share, writes the hand-off views and holds them to the committed ones and to the
+block's own port timing, and proves the RTL equal to the routed netlist. Each of the
+project's own checks is also seen to refuse a bad input. It ends on a line with the
+passed and failed counts.
 
-`make signoff` rebuilds the routed design, runs the whole `signoff run` and then the
-project's own checks (clock tables at SS, TT and FF, SLVT share, outline, scan shift, the
-four-state reset check, idle power), each with its refusal case. `make views` writes the hand-off views
-of the routed design into `build/flow/views`: GDS, abstract LEF, netlist, SPEF and a
-timing view for SS, TT and FF (one corner a session, written from the functional
-constraints with their driving cells), and the constraints of both modes. Other targets:
-`make bench` (the twelve testbench runs in Verilator), `make unit`, `make model` (protocol model checks,
-outside CI), `make synth`, `make place`, `make final`, `make picture`.
+`make signoff` rebuilds the routed design and its views, runs the whole `signoff run`
+(options such as `--release --record` through `SIGNOFF_ARGS`) and then the project's own
+checks (clock tables at SS, TT and FF, SLVT share, outline, scan shift, the four-state
+reset check, idle power), each with its refusal case. `make views` writes the hand-off
+views into `build/flow/views` (`views/README.rst`), and `make views-verify` rebuilds them
+against `views/manifest.txt`. Other targets: `make bench` (the twelve testbench runs in
+Verilator), `make unit`, `make model` (protocol model checks, outside CI), `make synth`,
+`make place`, `make final`, `make eco-case`, `make equivalence`, `make picture`.
 
 ## Where things are
 
@@ -120,8 +140,9 @@ outside CI), `make synth`, `make place`, `make final`, `make picture`.
 | `tests/cases/` | Case files, their generator and the bad inputs of the checks |
 | `model/` | Murphi protocol models and the Python reference model |
 | `constraints/` | SDC for the functional and the scan shift modes |
-| `flow/` | Layout stages, floorplan and checks, with their settings |
+| `flow/` | Layout stages, floorplan, spare cells, ECO stage, views and checks, with their settings |
+| `views/` | Committed hand-off views (abstract, timing views, resolved constraints) and the manifest |
 | `tools/` | Everything that names the team's tools |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Specification, interface, unit interfaces and design review |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `signoff/` | Sign-off configuration and the locked limits (no pending list: nothing is open) |
+| `doc/` | Specification, interface, unit interfaces, integration notes, release notes and design review |
+| `runs/` | Table of runs, a record of each run that decided something, and the sign-off record |
