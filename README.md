@@ -29,6 +29,9 @@ started in the same clone and has not ended at this commit, so the release waits
 verdict. `runs/closure.rst` records the closure from the first whole run to this one,
 with excerpts of the timing reports, and `doc/release_notes.rst` lists the deliverables.
 
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `dbe3776` in 56
+minutes: 24 steps passed, 0 failed. The later commits change only documents and `runs/`.
+
 | Routed layout | Global-route demand |
 |---|---|
 | ![Routed layout](doc/layout_routed.png) | ![Global-route demand](doc/congestion.png) |
