@@ -140,6 +140,27 @@ The release run, ``signoff run signoff/boleite_rtu.toml -j 4 --release`` on ``64
 the same checkout, which also holds the figures to the record, had not ended when this
 was written. Release 1.0 stands only once it passes.
 
+Violations by class
+-------------------
+
+=====================  ===========================  ===========================  ========================================
+Class                  ``68cd5de``                  ``8dc9415``                  Cause and fix
+=====================  ===========================  ===========================  ========================================
+Setup                  +20.8 ps at SS               +15.4 ps at SS               none to fix; the new placement cost
+                                                                                 5 ps, and the ECO stage found no miss
+Hold                   +6.9 ps at FF                +5.8 ps at FF                none to fix; flow margin of 5 ps held
+Slew, capacitance      13 of 13 items               13 of 13 items               none to fix
+DRC                    3 of 3 items, router 0       3 of 3 items, router 0       none to fix
+IR                     1.26% / 1.19%                1.26% / 1.19%                none to fix
+Crossings              9 of 9 items                 9 of 9 items                 none to fix
+Structure              7 of 7 items                 7 of 7 items                 spare cells need no entry
+RTL reading            error (``$mem_v2``)          7 of 7 items                 unpacked two-lane words, declared packed
+Timing audit           time-out at 60 minutes       pass in about 90 minutes     port count, ``patience = 3``
+Bench                  16 of 17 items               17 of 17 items               scan_clk period added (``a70d156``)
+Mutants                23 of 30, 12 of 20           26 of 30, 15 of 20           new bench checks
+Record                 no record                    23 figures recorded          run with ``--record``
+=====================  ===========================  ===========================  ========================================
+
 Worst paths
 -----------
 
