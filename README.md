@@ -124,7 +124,7 @@ project's own checks is also seen to refuse a bad input. It ends on a line with 
 passed and failed counts.
 
 `make signoff` rebuilds the routed design and its views, runs the whole `signoff run`
-(options such as `--release --record` through `SIGNOFF_ARGS`) and then the project's own
+(with `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release`; the command takes the two only in separate runs) and then the project's own
 checks (clock tables at SS, TT and FF, SLVT share, outline, scan shift, the four-state
 reset check, idle power), each with its refusal case. `make views` writes the hand-off
 views into `build/flow/views` (`views/README.rst`), and `make views-verify` rebuilds them
