@@ -12,8 +12,12 @@ run of that layout, made with ``--record``, ended::
    SIGNOFF PASS boleite_rtu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The release run, ``signoff run signoff/boleite_rtu.toml -j 4 --release`` on ``6465082`` in
-the same checkout, which also holds the figures to the record, had not ended when this
-was written. Release 1.0 stands only once it passes.
+the same checkout, which also holds the figures to the record, ended in about 7,560 s::
+
+   SIGNOFF PASS boleite_rtu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check passed 25 of 25 items, every main figure within 2% of
+``runs/signoff.csv``. Release 1.0 is commit ``6465082``, tagged ``v1.0``.
 
 The main figures at release, from that run and the project's own checks in the same
 checkout:

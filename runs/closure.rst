@@ -137,8 +137,12 @@ check caught 26 of 30 and 15 of 20, the static IR drop was 8.84 mV (1.26%) on VD
 8.35 mV (1.19%) on VSS, and DRC passed 3 of 3 items.
 
 The release run, ``signoff run signoff/boleite_rtu.toml -j 4 --release`` on ``6465082`` in
-the same checkout, which also holds the figures to the record, had not ended when this
-was written. Release 1.0 stands only once it passes.
+the same checkout, which also holds the figures to the record, ended in about 7,560 s::
+
+   SIGNOFF PASS boleite_rtu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check passed 25 of 25 items, every main figure within 2% of
+``runs/signoff.csv``. Release 1.0 is commit ``6465082``, tagged ``v1.0``.
 
 Violations by class
 -------------------

@@ -21,12 +21,15 @@ parasitics), ended
 
 and its 23 main figures are in `runs/signoff.csv`. The sign-off pending list is empty.
 
-Release 1.0 is to be commit `6465082`, which adds the record to `8dc9415`; the commits
-after `8dc9415` change only documents, `runs/` and the tools README, so the layout and
-every input of the checks are the same. Its release run (`signoff run
-signoff/boleite_rtu.toml -j 4 --release`, which also holds the figures to the record) was
-started in the same clone and has not ended at this commit, so the release waits for its
-verdict. `runs/closure.rst` records the closure from the first whole run to this one,
+Release 1.0 is commit `6465082` (tag `v1.0`), which adds the record to `8dc9415`; the
+commits after `8dc9415` change only documents, `runs/` and the tools README, so the layout
+and every input of the checks are the same. Its release run in the same clone
+(`signoff run signoff/boleite_rtu.toml -j 4 --release`, which also holds the figures to
+the record) ended
+
+    SIGNOFF PASS boleite_rtu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record check passing 25 of 25 items. `runs/closure.rst` records the closure from the first whole run to this one,
 with excerpts of the timing reports, and `doc/release_notes.rst` lists the deliverables.
 
 CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `dbe3776` in 56
