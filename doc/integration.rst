@@ -526,9 +526,17 @@ The worst setup path at SS in func runs from ``u_config.counter_q[4][0]`` to
 32-bit counters. At TT and FF it runs from the port ``xlate0_ready`` to the enable of the
 skid word's clock gate in ``u_output``. The worst hold path at SS and TT ends on the scan input of
 ``u_pending.slots_spare[9]``. At FF it ends on an address pin of the bank 0 macro
-``u_bank0.u_way1.u_macro``, so that figure is an estimate. The worst output setup path
+``u_bank0.u_way1.u_macro``. The SRAM model of that macro has a typical view only, so the
+FF hold figure rests on a typical-corner model with the 10% derate, and it is an
+estimate. The worst output setup path
 ends on ``xlate1_data[25]`` in func and on ``scan_out[10]`` in shift. The electrical check
 of the same run passed 13 of 13 items (slew, capacitance and a buffer at every port).
+
+The hold margin at FF, +5.8 ps, is the smallest of the block, and a chip can lose part
+of it. A top-level timing run that takes the block flat, with its netlist and
+parasitics rather than its timing views, typically reads hold 4 to 6 ps worse than the
+block alone, so this margin can be nearly used up there, and its worst endpoint is the
+macro pin above.
 
 The flow's ECO stage timed the routed design in both modes at the slow and the fast
 corner and found no setup or hold miss and no limit violation, so the routed database

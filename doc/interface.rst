@@ -6,7 +6,8 @@ translated on two translated ports at the east edge, one port pair for each lane
 It talks to the translation agent through a fabric port in each direction and is
 configured through an AHB-Lite slave, both at the south edge. The function behind
 these ports is described in *Boleite-RTU specification*. Field positions and sizes
-are those of ``rtu_pkg``.
+are those of ``rtu_pkg``. This document describes release 1.1, and says where release
+1.0 differs.
 
 Ports
 -----
@@ -214,9 +215,10 @@ current tag and epoch are those of the entry and of the block when the word is r
 | Any other JOIN_ACK             | Dropped                           | DROP_COUNT      |
 +--------------------------------+-----------------------------------+-----------------+
 
-The transmit FIFO generates and checks its parity too, but a word whose parity fails
-there is sent as it was read, and the failure is not reported. The first word that
-the block sends after a reset of either domain is JOIN.
+The transmit FIFO generates and checks its parity too. A word whose parity fails there
+is sent as it was read and is counted in TX_PARITY_COUNT (section *Transmit parity
+count*). Release 1.0 sends it alike but does not report the failure. The first word
+that the block sends after a reset of either domain is JOIN.
 
 Configuration registers
 -----------------------
@@ -248,10 +250,14 @@ Address  Name             Access  Reset           Fields
 0x030    DROP_COUNT       RW      0               Words dropped by the rules above
 0x034    SHOOTDOWN_COUNT  RW      0               SHOOTDOWNs applied
 0x038    CAPABILITY       RO      ``MT_ENTRIES``  [6:0] miss-table entries
+0x03C    TX_PARITY_COUNT  RW      0               Words read from the transmit FIFO
+                                                  whose parity check failed (release
+                                                  1.1)
 =======  ===============  ======  ==============  ======================================
 
-The counters are 32 bits and wrap. A write of any value clears the counter, and
-events of the cycle in which it is cleared are counted after the clear. HIT_COUNT,
+The counters (0x014 to 0x034, and TX_PARITY_COUNT at 0x03C) are 32 bits wide and
+wrap from 0xFFFFFFFF to 0. A write of any value clears the counter, and events of the
+cycle in which it is cleared are counted after the clear. HIT_COUNT,
 MISS_COUNT and MERGE_COUNT can advance by two in one cycle. A retry limit of *n*
 allows *n* resends after counted events. The next counted event drains the list with
 RETRY_LIMIT, so with a limit of 0 the first counted event ends the miss. A MISS
@@ -264,10 +270,30 @@ IDLE and BUSY get a zero-wait OKAY. A word access (``ahb_hsize`` of 2, address b
 request crosses to the core domain and its acknowledge returns, and completes within
 12 clk_fab cycles of its address phase. A write takes effect in the core domain
 before ``ahb_hreadyout`` rises. Writes to ID, STATUS and CAPABILITY are ignored and
-answered with OKAY. Any other size, a misaligned or unmapped address, and any
-transfer while the core domain is in reset get the two-cycle ERROR response
+answered with OKAY. Any other size, a misaligned or unmapped address (above 0x03C),
+and any transfer while the core domain is in reset get the two-cycle ERROR response
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and change nothing.
-``ahb_hrdata`` is defined only in the last cycle of a read answered with OKAY.
+``ahb_hrdata`` is defined only in the last cycle of a read answered with OKAY. In
+release 1.0 the mapped range ends at 0x038, and 0x03C is answered with ERROR.
+
+Transmit parity count
+---------------------
+
+TX_PARITY_COUNT counts the words read from the transmit FIFO whose parity check
+failed. A word counts once, when it is delivered, that is when the fabric port takes
+it (``fab_tx_valid`` and ``fab_tx_ready`` high at a rising edge of clk_fab). It is still sent as it was read,
+and the fabric messages and ports are the same as in release 1.0.
+
+The count is kept in the core domain, and a failure reaches it through a crossing. A
+failure delivered at least 4 clk_fab cycles before the address phase of a read is
+included in the value that the read returns. A failure delivered after
+``ahb_hreadyout`` rises at the end of the read is not, and one delivered in between
+may or may not be. As with the other counters, a failure that reaches the core domain
+in the cycle of a write to 0x03C is counted after the clear and is not lost.
+
+The ID register has no revision field and reads 0x52545501 in both releases. Software
+tells release 1.1 from 1.0 by the response to a word read of 0x03C outside a core
+reset, which is OKAY in 1.1 and ERROR in 1.0.
 
 Resets at the ports
 -------------------
@@ -300,6 +326,14 @@ and all transfers between the two windows get ERROR.
 |                  |                                 | ``ahb_hresp`` low. Registers    |
 |                  |                                 | and counters are kept.          |
 +------------------+---------------------------------+---------------------------------+
+
+TX_PARITY_COUNT follows the counters, with these two cases for a failure that was
+delivered but has not yet reached the count:
+
+* ``rst_core_n`` alone clears the count to 0. A failure in flight at the reset, or
+  delivered while the core domain holds for the FIFO reset handshake, is not counted.
+* ``rst_fab_n`` alone keeps the count. Every failure delivered before the fabric reset
+  is counted, and none is delivered during it because ``fab_tx_valid`` is low.
 
 A word that a port did not take during a reset stays with its sender and is taken
 once the port is ready again. Words in the FIFOs at the reset are lost. A request

@@ -1,6 +1,35 @@
 Boleite-RTU release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds one function to release 1.0. The transmit FIFO checks the parity of
+each word that it reads, and in 1.0 a failure was not reported. In 1.1 each word whose
+check failed is counted, when the fabric port takes it, in TX_PARITY_COUNT, a 32-bit
+counter at 0x03C (read-write, reset 0, wraps, cleared by a write of any value). The
+word is still sent as it was read. The register, its latency and its behaviour in a
+reset are specified in *Boleite-RTU interface*, section *Transmit parity count*, and
+the logic in *Unit interfaces*, section *Configuration*.
+
+The function is made as an ECO on the routed layout of release 1.0. The frozen check of
+the sign-off run of 1.1 compares the ports, pins, pin order, outline, placement and
+clock tree of the ECO layout with those of 1.0.
+
+Release 1.1 is compatible with 1.0 at the ports and on the fabric. The only change that
+software sees is the register at 0x03C, which 1.0 answered with ERROR as an unmapped
+address. The ID register has no revision field, so it still reads 0x52545501, and
+software tells 1.1 from 1.0 by the OKAY response to a word read of 0x03C.
+
+=====================================  ===============================================
+Figure                                 Release 1.1
+=====================================  ===============================================
+Sign-off status                        not yet given, to be entered from the sign-off
+                                       run of the ECO layout
+Frozen check against release 1.0       not yet given, to be entered from the same run
+Cells added by the ECO                 not yet given, to be entered from the ECO layout
+=====================================  ===============================================
+
 Release 1.0
 -----------
 
@@ -17,7 +46,7 @@ the same checkout, which also holds the figures to the record, ended in about 7,
    SIGNOFF PASS boleite_rtu: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Its record check passed 25 of 25 items, every main figure within 2% of
-``runs/signoff.csv``. Release 1.0 is commit ``6465082``, tagged ``v1.0``.
+``runs/signoff.csv``. The release has no tag and is named by its commit, ``6465082``.
 
 The main figures at release, from that run and the project's own checks in the same
 checkout:
@@ -62,7 +91,8 @@ The first whole sign-off run, on the layout of ``68cd5de``, ended ``SIGNOFF FAIL
 * The port and skid words of the output stage and the port word of the intake are
   declared packed (``9d33f2f``, the one RTL change after freeze), so that the rtl check
   reads them. It now passes 7 of 7 items.
-* The RTL is proved equal to the routed netlist in three eqcheck jobs, through a netlist
+* The RTL is proved equal to the routed netlist in three jobs of the equivalence checker,
+  through a netlist
   synthesized without fine clock gates (``make equivalence``).
 * 83 groups of spare logic cells (747 cells, 0.54% of the standard-cell area) are placed
   for metal-only changes, and an ECO stage after detailed routing repairs setup, hold and

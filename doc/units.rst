@@ -141,6 +141,61 @@ Signal                           From          Meaning
                                                translation is left, JOIN may go
 ===============================  ============  ==================================
 
+Configuration
+-------------
+
+``rtu_config`` holds the AHB-Lite slave on ``fab_clk`` and the registers on
+``core_clk``. The slave passes each transfer to the core side by a request toggle and
+takes the answer back by an acknowledge toggle (section *Crossings*). Release 1.1 adds
+the transmit parity count, whose signals are these:
+
+===========================  ========  ==================================================
+Signal                       Clock     Meaning
+===========================  ========  ==================================================
+``tx_parity_word``           fab_clk   one cycle: a word whose parity check failed was
+                                       taken at the fabric port, formed at the top as
+                                       ``fab_tx_valid & fab_tx_ready & tx_parity_error``
+                                       from ``u_fab_tx``'s ``rd_parity_error``
+``fab_link_reset``           fab_clk   link reset of the fabric side, from
+                                       ``u_reset_link``
+``tx_parity_gray_q[2:0]``    fab_clk   events counted in Gray code, one step for each
+                                       event, back to 0 only on ``fab_link_reset``
+``u_tx_parity_sync``         core_clk  two-flop synchronizer, 3 bits wide
+``tx_parity_seen_q[2:0]``    core_clk  synchronized count of the previous cycle in
+                                       binary, loaded every cycle, no reset
+``tx_parity_delta[2:0]``     core_clk  synchronized count in binary less
+                                       ``tx_parity_seen_q`` modulo 8, and 0 while
+                                       ``core_link_hold``
+``tx_parity_count_q[31:0]``  core_clk  TX_PARITY_COUNT
+===========================  ========  ==================================================
+
+``tx_parity_count_q`` is cleared by ``core_reset``. A write to 0x03C loads it with
+``tx_parity_delta``, so the events that arrive in the cycle of the clear are counted
+after it. In every other cycle it adds ``tx_parity_delta`` and wraps. The read mux
+returns it at ``REG_TX_PARITY_COUNT`` (0x03C), and the legal range of the slave ends
+there instead of at ``REG_CAPABILITY``.
+
+The core side takes the difference in every cycle, so the 3-bit count is read correctly
+while fewer than 8 events arrive between two samples. The fabric port takes at most one
+word per clk_fab cycle (833.3 ps) and the core side samples every 640 ps, so no more
+than a few events are ever in flight in the crossing.
+
+``tx_parity_gray_q`` jumps to 0 on the link reset, which can change more than one bit.
+The handshake gives ``fab_link_reset`` only while the core side holds, after a reset of
+either domain, and releases the hold only after the zero value has crossed, as for the
+FIFO pointers. While it holds, ``tx_parity_delta`` is 0 and ``tx_parity_seen_q`` still
+follows the synchronized value, so when the hold ends the two agree and the jump is
+never counted. For the same reason a failure delivered while the core side holds is not
+counted.
+
+The scan chain lengths of release 1.0 are 1,357 flops on chains 0 to 12, 1,356 on
+chain 13 and 330 on chains 14 and 15 (*Boleite-RTU integration*, section *Test mode and
+scan*). For the chain lengths of release 1.1, the count adds 3 flops
+(``tx_parity_gray_q``) to a clk_fab chain and 41 flops (the synchronizer,
+``tx_parity_seen_q`` and ``tx_parity_count_q``) to clk_core chains. The exact chain
+assignment of release 1.1 is not yet given and is to be entered here from the trace of
+its routed netlist.
+
 Crossings
 ---------
 
@@ -171,6 +226,7 @@ Source register                     Clock        First stage or destination     
 ``u_config/address_q``,             fab_clk      ``u_config/rdata_q``, ``ack_q``, the settings   qualified
 ``write_q``, ``wdata_q``                         and ``counter_q``
 ``u_config/rdata_q``                core_clk     ``u_config/hrdata_q``                           qualified
+``u_config/tx_parity_gray_q[2:0]``  fab_clk      ``u_config/u_tx_parity_sync/stage0_q``          synchronizer
 ==================================  ===========  ==============================================  ==============
 
 The FIFO words are written to a place that the read side reaches only after the write
@@ -179,7 +235,8 @@ crossed back. The configuration address and data are loaded at least one cycle b
 ``request_q`` rises and change only after the acknowledge has fallen, and ``rdata_q``
 is loaded on the edge that raises ``ack_q``. A FIFO pointer jumps to zero only while the
 other side holds, as the handshake above ensures, so the Gray codes change one bit at a
-time whenever they are read.
+time whenever they are read. The transmit parity count (release 1.1) jumps to zero only
+while the core side holds and ignores what it reads then (section *Configuration*).
 
 The pins ``rst_core_n`` and ``rst_fab_n`` enter at ``u_core_reset/u_pin_sync/stage0_q``
 and ``u_fab_reset/u_pin_sync/stage0_q``. They are asynchronous to every clock and are

@@ -21,7 +21,7 @@ parasitics), ended
 
 and its 23 main figures are in `runs/signoff.csv`. The sign-off pending list is empty.
 
-Release 1.0 is commit `6465082` (tag `v1.0`), which adds the record to `8dc9415`; the
+Release 1.0 is commit `6465082`, which adds the record to `8dc9415`; the
 commits after `8dc9415` change only documents, `runs/` and the tools README, so the layout
 and every input of the checks are the same. Its release run in the same clone
 (`signoff run signoff/boleite_rtu.toml -j 4 --release`, which also holds the figures to
