@@ -144,6 +144,7 @@ include tests/tests.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include tests/power/power.mk
+include eco/eco.mk
 
 # the test command of the README, as CI runs it
 ci:

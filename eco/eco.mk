@@ -1,0 +1,61 @@
+# Release 1.1: the transmit parity count, as an ECO on the routed database of release 1.0.
+# rtl/ and tests/tb/ stay as released; the patches here are applied to a copy under build/eco/src,
+# which is synthesized with the release's settings, and its new and changed logic is copied into
+# the routed 1.0 database (build/flow/10_eco.odb) as an ECO in build/eco/flow.
+
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH = $(ECO_DIR)/synth
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_PATCHES = eco/rtl.patch eco/constraints.patch $(wildcard eco/tb.patch)
+ECO_COPIED = design.json $(shell find rtl sim tests constraints -type f 2>/dev/null | sort)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views
+
+# the released sources, copied, with the patches applied
+$(ECO_SRC)/.patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
+	@for p in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$p || exit 1; done
+	@touch $@
+	@echo "$(ECO_SRC): released sources with $(ECO_PATCHES) applied"
+eco-src: $(ECO_SRC)/.patched
+
+# the patched RTL, synthesized with the release's settings
+$(ECO_SYNTH)/$(DESIGN).v: $(ECO_SRC)/.patched tools/synth.tcl $(STAGE_SETTINGS)
+	$(call stage,$@,$(ECO_RTL_FILES) tools/synth.tcl $(ECO_SRC)/constraints/func.sdc,SYNTH_DIR=$(ECO_SYNTH) SYNTH_SDC=$(ECO_SRC)/constraints/func.sdc RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH))
+eco-synth: $(ECO_SYNTH)/$(DESIGN).v
+
+# the patched design description, with its paths from the project's root as the sign-off command reads them
+$(ECO_DIR)/design.json: $(ECO_SRC)/.patched eco/design.py
+	$(PYTHON) eco/design.py $(ECO_SRC) > $@
+eco-design: $(ECO_DIR)/design.json
+
+# changed registers and the cones to copy, from the released and the patched netlists
+$(ECO_FLOW)/0_start.odb: $(BUILD)/10_eco.odb
+	@mkdir -p $(ECO_FLOW)
+	cp $< $@
+
+$(ECO_FLOW)/start_cells.txt: $(ECO_FLOW)/0_start.odb eco/db_cells.tcl
+	ECO_START=0_start ECO_CELLS=$@ BUILD=$(ECO_FLOW) $(LAYOUT) eco/db_cells.tcl > $(ECO_FLOW)/start_cells.log
+
+$(ECO_FLOW)/cone.tcl: $(NETLIST) $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt eco/cone.py
+	$(PYTHON) eco/cone.py $(NETLIST) $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt $(LIB_DIR) $@ | tee $(ECO_FLOW)/cone.txt
+eco-cone: $(ECO_FLOW)/cone.tcl
+
+# the cones copied into the released layout, placed, clocked, stitched and routed
+$(ECO_FLOW)/10_route.odb: $(ECO_FLOW)/0_start.odb $(ECO_FLOW)/cone.tcl eco/insert.tcl flow/open.tcl $(STAGE_SETTINGS)
+	$(call stage,$@,$(BUILD)/10_eco.odb.sha256 $(ECO_FLOW)/cone.tcl eco/insert.tcl flow/open.tcl,BUILD=$(ECO_FLOW) ECO_PLAN=$(ECO_FLOW)/cone.tcl $(LAYOUT) eco/insert.tcl)
+eco-route: $(ECO_FLOW)/10_route.odb
+
+# the released stages from ECO repair on, run in the ECO's folder with its constraints
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) SYNTH_SDC=$(ECO_SRC)/constraints/func.sdc SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc
+eco-final: $(ECO_FLOW)/10_route.odb
+	$(ECO_MAKE) -o $(ECO_FLOW)/10_route.odb final
+
+eco-netlist: eco-final
+	$(ECO_MAKE) -o $(ECO_FLOW)/11_final.odb $(ECO_FLOW)/11_final_netlist.v
+
+eco-views: eco-final
+	$(ECO_MAKE) -o $(ECO_FLOW)/11_final.odb VIEW_MANIFEST=views/1.1/manifest.txt views
