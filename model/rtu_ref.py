@@ -36,6 +36,23 @@ CLASS_SILENT = 0xD
 
 POISON_PPN = 0xBAD0DDBAD
 
+# configuration registers, byte addresses
+REG_ID = 0x000
+REG_CONTROL = 0x004
+REG_TIMEOUT = 0x008
+REG_RETRY = 0x00C
+REG_STATUS = 0x010
+REG_HIT_COUNT = 0x014
+REG_SHOOTDOWN_COUNT = 0x034
+REG_CAPABILITY = 0x038
+REG_TX_PARITY_COUNT = 0x03C
+
+ID_VALUE = 0x52545501
+COUNTER_MASK = (1 << 32) - 1
+
+# release 1.1 adds TX_PARITY_COUNT, which release 1.0 answered with ERROR
+RELEASE = (1, 1)
+
 
 def field(word, lsb, width):
     return (word >> lsb) & ((1 << width) - 1)
@@ -155,3 +172,70 @@ def shootdown_word(identifier, scope, epoch, context, vpn):
 def join_ack_word(join, epoch):
     word = put(OP_JOIN_ACK << 124, 116, 8, join)
     return put(word, 106, 8, epoch)
+
+
+def map_end(release=RELEASE):
+    return REG_TX_PARITY_COUNT if release >= (1, 1) else REG_CAPABILITY
+
+
+def register_okay(address, size=2, release=RELEASE):
+    """True where a transfer gets OKAY: a word, aligned, inside the map."""
+    return size == 2 and address % 4 == 0 and address <= map_end(release)
+
+
+def counter_addresses(release=RELEASE):
+    counters = list(range(REG_HIT_COUNT, REG_SHOOTDOWN_COUNT + 4, 4))
+    if release >= (1, 1):
+        counters.append(REG_TX_PARITY_COUNT)
+    return counters
+
+
+def reset_value(address, release=RELEASE):
+    defaults = {REG_ID: ID_VALUE, REG_CONTROL: 0, REG_TIMEOUT: 4096, REG_RETRY: 0x2004}
+    if address in defaults:
+        return defaults[address]
+    if address in counter_addresses(release):
+        return 0
+    raise ValueError(f"no fixed reset value at 0x{address:03x}")
+
+
+class EventCounter:
+    """One 32-bit event counter: it wraps, and a write of any value keeps only the events of its own cycle."""
+
+    def __init__(self):
+        self.value = 0
+
+    def count(self, events):
+        self.value = (self.value + events) & COUNTER_MASK
+
+    def write(self, events_in_cycle=0):
+        self.value = events_in_cycle & COUNTER_MASK
+
+    def core_reset(self):
+        self.value = 0
+
+
+class TxParityCounter(EventCounter):
+    """TX_PARITY_COUNT: words taken at the fabric port whose transmit parity check failed.
+
+    rst_core_n clears it, and failures that arrive while the core side holds are lost.
+    rst_fab_n keeps it, with every failure delivered before the fabric reset.
+    """
+
+    def __init__(self):
+        super().__init__()
+        self.holding = False
+
+    def arrive(self, events):
+        if not self.holding:
+            self.count(events)
+
+    def core_reset(self):
+        super().core_reset()
+        self.holding = True
+
+    def fabric_reset(self):
+        self.holding = True
+
+    def joined(self):
+        self.holding = False

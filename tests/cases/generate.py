@@ -83,10 +83,78 @@ def message_lines():
     return [f"{word:032x}" for word in words]
 
 
+# steps of the TX_PARITY_COUNT unit test: operation, events in the cycle of a write, event count, value
+STEP_READ = 1
+STEP_EVENTS = 2
+STEP_WRITE = 3
+STEP_LOAD = 4
+STEP_CORE_RESET = 5
+STEP_FABRIC_RESET = 6
+
+
+def tx_parity_lines():
+    counter = rtu_ref.TxParityCounter()
+    steps = []
+
+    def step(operation, events=0, value=0, in_cycle=0):
+        steps.append((operation << 60) | (in_cycle << 56) | (events << 32) | value)
+
+    def read():
+        step(STEP_READ, value=counter.value)
+
+    def events(count):
+        counter.arrive(count)
+        step(STEP_EVENTS, events=count)
+
+    def write(value, in_cycle):
+        counter.write(in_cycle)
+        step(STEP_WRITE, value=value, in_cycle=in_cycle)
+
+    # The count can only be set in a unit test, by a deposit into the register, because
+    # 2**32 failures take 3.6 s of clk_fab.
+    def load(value):
+        counter.value = value
+        step(STEP_LOAD, value=value)
+
+    read()
+    events(5)
+    read()
+    events(20)
+    read()
+    write(0xFFFFFFFF, 1)
+    read()
+    write(0x12345678, 0)
+    read()
+    events(9)
+    read()
+    for start, count in ((0xFFFFFFF8, 13), (0xFFFFFFFF, 1), (0x7FFFFFFE, 3), (0x0000FFFF, 2)):
+        load(start)
+        events(count)
+        read()
+    load(0xFFFFFFFD)
+    write(0, 1)
+    read()
+    events(6)
+    counter.fabric_reset()
+    step(STEP_FABRIC_RESET)
+    counter.joined()
+    read()
+    events(3)
+    read()
+    counter.core_reset()
+    step(STEP_CORE_RESET)
+    counter.joined()
+    read()
+    events(11)
+    read()
+    return [f"{line:016x}" for line in steps]
+
+
 CASES = {
     "page_table.hex": page_table_lines,
     "latency.hex": latency_lines,
     "messages.hex": message_lines,
+    "tx_parity_count.hex": tx_parity_lines,
 }
 
 
@@ -100,7 +168,7 @@ def main():
         text = HEADER + "\n".join(make()) + "\n"
         path = HERE / name
         if arguments.check:
-            if path.read_text() != text:
+            if not path.exists() or path.read_text() != text:
                 print(f"{name}: differs from the reference model")
                 failed += 1
         else:
