@@ -4,6 +4,7 @@
 # the routed 1.0 database (build/flow/10_eco.odb) as an ECO in build/eco/flow.
 
 ECO_DIR = build/eco
+RELEASE_BUILD = build/flow
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH = $(ECO_DIR)/synth
 ECO_FLOW = $(ECO_DIR)/flow
@@ -11,7 +12,7 @@ ECO_PATCHES = eco/rtl.patch eco/constraints.patch $(wildcard eco/tb.patch)
 ECO_COPIED = design.json $(shell find rtl sim tests constraints -type f 2>/dev/null | sort)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views
+.PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views eco-equivalence eco-equivalence-bad
 
 # the released sources, copied, with the patches applied
 $(ECO_SRC)/.patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
@@ -33,7 +34,7 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/.patched eco/design.py
 eco-design: $(ECO_DIR)/design.json
 
 # changed registers and the cones to copy, from the released and the patched netlists
-$(ECO_FLOW)/0_start.odb: $(BUILD)/10_eco.odb
+$(ECO_FLOW)/0_start.odb: $(RELEASE_BUILD)/10_eco.odb
 	@mkdir -p $(ECO_FLOW)
 	cp $< $@
 
@@ -45,17 +46,36 @@ $(ECO_FLOW)/cone.tcl: $(NETLIST) $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cell
 eco-cone: $(ECO_FLOW)/cone.tcl
 
 # the cones copied into the released layout, placed, clocked, stitched and routed
-$(ECO_FLOW)/10_route.odb: $(ECO_FLOW)/0_start.odb $(ECO_FLOW)/cone.tcl eco/insert.tcl flow/open.tcl $(STAGE_SETTINGS)
-	$(call stage,$@,$(BUILD)/10_eco.odb.sha256 $(ECO_FLOW)/cone.tcl eco/insert.tcl flow/open.tcl,BUILD=$(ECO_FLOW) ECO_PLAN=$(ECO_FLOW)/cone.tcl $(LAYOUT) eco/insert.tcl)
+$(ECO_FLOW)/10_route.odb: $(ECO_FLOW)/0_start.odb $(ECO_FLOW)/cone.tcl eco/insert.tcl flow/open.tcl $(ECO_SRC)/.patched $(STAGE_SETTINGS)
+	$(call stage,$@,$(RELEASE_BUILD)/10_eco.odb.sha256 $(ECO_FLOW)/cone.tcl eco/insert.tcl flow/open.tcl $(ECO_SRC)/constraints/func.sdc,BUILD=$(ECO_FLOW) SYNTH_SDC=$(ECO_SRC)/constraints/func.sdc ECO_PLAN=$(ECO_FLOW)/cone.tcl $(LAYOUT) eco/insert.tcl)
 eco-route: $(ECO_FLOW)/10_route.odb
 
 # the released stages from ECO repair on, run in the ECO's folder with its constraints
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) SYNTH_SDC=$(ECO_SRC)/constraints/func.sdc SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc
-eco-final: $(ECO_FLOW)/10_route.odb
-	$(ECO_MAKE) -o $(ECO_FLOW)/10_route.odb final
+ECO_SDC = export SYNTH_SDC=$(ECO_SRC)/constraints/func.sdc SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc BUILD=$(ECO_FLOW)
+FINAL_INPUTS = flow/11_final.tcl flow/gds.py flow/open_corners.tcl flow/clock_report.tcl flow/stage_report.tcl
 
-eco-netlist: eco-final
-	$(ECO_MAKE) -o $(ECO_FLOW)/11_final.odb $(ECO_FLOW)/11_final_netlist.v
+$(ECO_FLOW)/10_eco.odb: $(ECO_FLOW)/10_route.odb $(ECO_INPUTS) $(STAGE_SETTINGS)
+	$(call stage,$@,$<.sha256 $(ECO_INPUTS) $(ECO_SRC)/constraints/func.sdc,$(ECO_SDC) && $(call eco_stage,$(ECO_FLOW)))
 
+$(ECO_FLOW)/11_final.odb: $(ECO_FLOW)/10_eco.odb $(FINAL_INPUTS) $(STAGE_SETTINGS)
+	$(call stage,$@,$<.sha256 $(FINAL_INPUTS) $(ECO_SRC)/constraints/func.sdc,$(ECO_SDC) && $(LAYOUT) flow/11_final.tcl && $(PYTHON_EXE) flow/gds.py)
+eco-final: $(ECO_FLOW)/11_final.odb
+
+$(ECO_FLOW)/11_final_netlist.v: $(ECO_FLOW)/11_final.odb flow/write_netlist.tcl
+	$(call stage,$@,$<.sha256 flow/write_netlist.tcl,NETLIST_STAGE=11_final BUILD=$(ECO_FLOW) $(LAYOUT) flow/write_netlist.tcl)
+eco-netlist: $(ECO_FLOW)/11_final_netlist.v
+
+# views and proofs reuse the release's rules in the ECO's folder; -o keeps them from reaching back to the
+# release's placement stages, which the ECO's folder does not hold
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) SYNTH_SDC=$(ECO_SRC)/constraints/func.sdc \
+  SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc -o $(ECO_FLOW)/10_route.odb -o $(ECO_FLOW)/10_eco.odb -o $(ECO_FLOW)/11_final.odb
 eco-views: eco-final
-	$(ECO_MAKE) -o $(ECO_FLOW)/11_final.odb VIEW_MANIFEST=views/1.1/manifest.txt views
+	$(ECO_MAKE) VIEW_MANIFEST=views/1.1/manifest.txt views
+
+# the patched RTL against the ECO's routed netlist, and the same proof refusing a changed gate
+ECO_EQUIVALENCE = $(ECO_MAKE) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH) EQUIVALENCE_WORK=$(ECO_DIR)/equivalence
+eco-equivalence: eco-netlist
+	$(ECO_EQUIVALENCE) -o $(ECO_FLOW)/11_final_netlist.v equivalence
+
+eco-equivalence-bad: eco-netlist
+	$(ECO_EQUIVALENCE) equivalence-bad

@@ -1,5 +1,9 @@
 set stage_input 0_start
+set without_constraints 1
 source flow/open.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -217,26 +221,21 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# the leaf net of a pin among the peers' nets whose driver is nearest to a place
+# The leaf net of a pin is taken from the nearest peer flop, so that a new flop shares the clock
+# latency of its neighbours as well as a short wire.
 proc nearest_leaf {peers pin place} {
   set best NULL
   set best_distance 0
-  set seen {}
   foreach peer $peers {
     set cell [$::block findInst $peer]
     set net [[$cell findITerm $pin] getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    if {$net eq "NULL"} {
       continue
     }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gap [distance [[$iterm getInst] getLocation] $place]
-        if {$best eq "NULL" || $gap < $best_distance} {
-          set best $net
-          set best_distance $gap
-        }
-      }
+    set gap [distance [$cell getLocation] $place]
+    if {$best eq "NULL" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
     }
   }
   if {$best eq "NULL"} {
@@ -308,6 +307,38 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
   puts "scan: [$register getName] after [$best getName]"
   dict lappend stitched $group [$register getName]
 }
+
+# Synthesis leaves the copied gates small and slow. They are sized against the patched constraints,
+# with every start cell dont_touch and no buffer added, so that only the cone's own cells change.
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set new_names {}
+foreach cell $new_cells {
+  lappend new_names [$cell getName]
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $new_names]
+report_worst_slack -max -digits 1
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+report_worst_slack -max -digits 1
+unset_dont_touch [get_cells *]
+
+# sizes that grew are legalized again, with the start cells locked
+set locked {}
+foreach cell [$block getInsts] {
+  if {[$cell getPlacementStatus] eq "PLACED" && $cell ni $new_cells} {
+    $cell setPlacementStatus LOCKED
+    lappend locked $cell
+  }
+}
+detailed_placement
+foreach cell $locked {
+  $cell setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # nets whose terminals changed lose their wires and are routed again
 set touched {}

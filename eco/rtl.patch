@@ -1,6 +1,6 @@
 diff -ruN a/rtl/boleite_rtu.sv b/rtl/boleite_rtu.sv
---- a/rtl/boleite_rtu.sv	2026-12-22 09:53:44.938853574 +0000
-+++ b/rtl/boleite_rtu.sv	2026-12-22 09:58:02.029048481 +0000
+--- a/rtl/boleite_rtu.sv
++++ b/rtl/boleite_rtu.sv
 @@ -197,7 +197,8 @@
    logic                        tx_valid;
    logic                        tx_ready;
@@ -41,8 +41,8 @@ diff -ruN a/rtl/boleite_rtu.sv b/rtl/boleite_rtu.sv
      .haddr           (ahb_haddr),
      .htrans          (ahb_htrans),
 diff -ruN a/rtl/rtu_config.sv b/rtl/rtu_config.sv
---- a/rtl/rtu_config.sv	2026-12-22 09:53:44.939297732 +0000
-+++ b/rtl/rtu_config.sv	2026-12-22 09:58:02.028665674 +0000
+--- a/rtl/rtu_config.sv
++++ b/rtl/rtu_config.sv
 @@ -7,7 +7,9 @@
    input  logic        test_mode,
    input  logic        fab_clk,
@@ -53,7 +53,7 @@ diff -ruN a/rtl/rtu_config.sv b/rtl/rtu_config.sv
    input  logic        hsel,
    input  logic [11:0] haddr,
    input  logic [1:0]  htrans,
-@@ -79,9 +81,24 @@
+@@ -79,9 +81,25 @@
    logic [31:0] counter_q [COUNTERS];
    logic [1:0]  increment [COUNTERS];
  
@@ -62,6 +62,7 @@ diff -ruN a/rtl/rtu_config.sv b/rtl/rtu_config.sv
 +  logic [2:0]  tx_parity_arrived;
 +  logic [2:0]  tx_parity_seen_q;
 +  logic [2:0]  tx_parity_delta;
++  logic [2:0]  tx_parity_delta_q;
 +  logic [31:0] tx_parity_count_q;
 +
 +  function automatic logic [2:0] gray_of(input logic [2:0] binary);
@@ -79,7 +80,7 @@ diff -ruN a/rtl/rtu_config.sv b/rtl/rtu_config.sv
  
    always_ff @(posedge fab_clk) begin
      if (address_phase & hreadyout_q) begin
-@@ -203,6 +220,7 @@
+@@ -203,6 +221,7 @@
        REG_RETRY: read_value = {16'd0, backoff_q, 4'd0, retry_q};
        REG_STATUS: read_value = {8'd0, sweep_active, mt_occupancy, epoch, 7'd0, joined};
        REG_CAPABILITY: read_value[6:0] = 7'(MT_ENTRIES);
@@ -87,7 +88,7 @@ diff -ruN a/rtl/rtu_config.sv b/rtl/rtu_config.sv
        default: begin
          if (register_index >= 4'd5 && register_index <= 4'd13)
            read_value = counter_q[register_index - 4'd5];
-@@ -263,4 +281,37 @@
+@@ -263,4 +282,39 @@
      end
    end
  
@@ -111,23 +112,25 @@ diff -ruN a/rtl/rtu_config.sv b/rtl/rtu_config.sv
 +  assign tx_parity_arrived = binary_of(tx_parity_gray_synced);
 +  assign tx_parity_delta = core_link_hold ? 3'd0 : tx_parity_arrived - tx_parity_seen_q;
 +
++  // the new events are registered before the add, so that the subtract and the add take a cycle each
 +  always_ff @(posedge core_clk) begin
 +    tx_parity_seen_q <= tx_parity_arrived;
++    tx_parity_delta_q <= tx_parity_delta;
 +  end
 +
 +  always_ff @(posedge core_clk) begin
 +    if (core_reset)
 +      tx_parity_count_q <= '0;
 +    else if (execute && write_q && address_q == REG_TX_PARITY_COUNT)
-+      tx_parity_count_q <= 32'(tx_parity_delta);
-+    else if (tx_parity_delta != '0)
-+      tx_parity_count_q <= tx_parity_count_q + 32'(tx_parity_delta);
++      tx_parity_count_q <= 32'(tx_parity_delta_q);
++    else if (tx_parity_delta_q != '0)
++      tx_parity_count_q <= tx_parity_count_q + 32'(tx_parity_delta_q);
 +  end
 +
  endmodule
 diff -ruN a/rtl/rtu_pkg.sv b/rtl/rtu_pkg.sv
---- a/rtl/rtu_pkg.sv	2026-12-22 09:53:44.939884032 +0000
-+++ b/rtl/rtu_pkg.sv	2026-12-22 09:58:02.028308882 +0000
+--- a/rtl/rtu_pkg.sv
++++ b/rtl/rtu_pkg.sv
 @@ -100,6 +100,7 @@
    localparam logic [11:0] REG_DROP_COUNT = 12'h030;
    localparam logic [11:0] REG_SHOOTDOWN_COUNT = 12'h034;
