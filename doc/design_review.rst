@@ -38,3 +38,18 @@ specification*.
    18, "A reset of one domain flushes a SHOOTDOWN or its pending ACK. The agent waits for an acknowledge that does not come.", serious, "JOIN acknowledges every shootdown that the agent sent before receiving it. JOIN is sent after the reset sweep, once no older translation remains in the pipeline, replay path or output stage.", "``+test=reset_core`` and ``+test=reset_fab``, check ``reset_shootdown_ack``. The message model.", "Fixed in the RTL, the check passes (commit ff71003)"
    19, "Misses in both banks in one cycle need two parks, but the pending macros take one park per cycle.", serious, "A park queue between DC and the pending macros. A place in it is part of the I1 credit, and a drain includes the queued parks of its entry.", "``+test=merge``, check ``two_parks_one_cycle``. The pipeline model.", "Fixed in the RTL, the check passes (commit ff71003)"
    20, "Skew was held to 60 ps within each clk_core region, while the limit applies to the whole domain, so registers in two regions could differ by more.", serious, "60 ps held and checked across all clk_core regions together, the always-on branch matched to the gated ones, each region still reported.", "Clock-tree measurement run in runs/.", "Rule in the specification. Measured on the routed design of commit 68cd5de at SS, TT and FF: 34.2, 26.7 and 24.5 ps across all clk_core regions (``make clock-corners``)."
+
+.. csv-table:: Review of the release 1.1 change (transmit parity count)
+   :header: "", "Failing case", "Severity", "Fix", "Covered by", "Status"
+   :widths: 3 30 7 25 22 13
+
+   21, "The constraints of release 1.0 name their synchronizers one by one, so the path from ``u_config.tx_parity_gray_q`` to ``u_tx_parity_sync.stage0_q`` was timed as an ordinary clk_fab to clk_core path, with a closest edge pair 0.1 ps apart and a slack of -162.6 ps, and the skew across its three bits was not bounded.", serious, "The ECO's copy of the functional constraints adds the new synchronizer to the Gray-code set: a 640 ps maximum delay without clock latency and no hold check (``eco/constraints.patch``).", "Flow timing of the routed ECO: crossing paths +42.8 ps at SS.", "Fixed in the ECO's constraints"
+   22, "With clk_core stopped while the fabric side drains, 10 failing words taken read back as 2, because the three-bit Gray count aliases after 8 events. At a clock ratio above about 6 (clk_fab over clk_core) a burst of 200 failures was undercounted.", minor, "None in 1.1. The count is exact when clk_core runs at its specified frequency, which the specification requires while the fabric side takes words.", "Reviewer's simulation of the configuration unit at the two clock ratios. No bench run.", "Open, stated as a condition of use"
+   23, "The subtract of the synchronized count and the 32-bit add took 13 cells and 533 ps in one clk_core cycle before wires, 58 ps of slack before derating and skew.", serious, "The new events are registered before the add (``tx_parity_delta_q``). The read-visibility rule of four clk_fab cycles still holds.", "Flow timing of the routed ECO: the subtract is no longer on the worst path, the add alone misses by 92.8 ps (``signoff/pending``).", "Partly fixed, the add still misses"
+   24, "The new Gray flops load ``fab_tx_ready``, a port with a 458 ps input delay, and placed near the configuration logic they would add a long wire to that port's paths.", minor, "New cells are placed at the mean place of their drivers and loads, so the Gray flops stand beside the transmit FIFO's output stage.", "Flow timing of the routed ECO: clk_fab +38.5 ps at SS.", "Fixed by the placement"
+
+The change was reviewed with the requirements, the register specification and the RTL
+patch at hand. The reviewer's simulation found no fault in a burst of one failure per
+clk_fab cycle (500 of 500 counted), in either reset alone, in a clear racing an event,
+in the wrap, in the first read after reset, in the AHB responses at 0x03C and 0x040, or in
+scan and test mode.

@@ -22,13 +22,20 @@ address. The ID register has no revision field, so it still reads 0x52545501, an
 software tells 1.1 from 1.0 by the OKAY response to a word read of 0x03C.
 
 =====================================  ===============================================
-Figure                                 Release 1.1
+Figure                                 Release 1.1, ECO layout of commit ``a8325b7``
 =====================================  ===============================================
-Sign-off status                        not yet given, to be entered from the sign-off
-                                       run of the ECO layout
-Frozen check against release 1.0       not yet given, to be entered from the same run
-Cells added by the ECO                 not yet given, to be entered from the ECO layout
+Sign-off status                        not signed off; the whole sign-off run has not
+                                       been made
+Setup at SS (flow timing)              clk_core -92.8 ps, on the counter's add
+Frozen check against release 1.0       ports, pins, pin order and outline unchanged;
+                                       168 cells swept, 5 start cells moved by one or
+                                       two sites, 50 flops added to the clock tree
+Cells added by the ECO                 490 (50 registers, 440 gates), the count of
+                                       the patched synthesis's cone
 =====================================  ===============================================
+
+The misses stand in ``signoff/pending``. Release 1.1 is not a release until its
+sign-off run passes.
 
 Release 1.0
 -----------

@@ -123,9 +123,9 @@ from = ["u_config.tx_parity_gray_q"]
 to = ["u_config.u_tx_parity_sync.stage0_q"]
 reason = "the count of transmit parity failures in Gray code, which changes one bit at a time, into a two-flop synchronizer of three bits"
 
-# the routed database of release 1.0, of which only the ECO's own cells may differ
+# the routed design of release 1.0, as its DEF, which the checker reads; only the ECO's own cells may differ
 [frozen]
-start = "build/flow/11_final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "release 1.1 changes the function of the configuration registers as an ECO on the routed layout of release 1.0"
@@ -136,3 +136,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# the cone that the patched RTL needs: 50 registers and 440 gates, from the cone script's count
+[[goal]]
+figure = "cells_added"
+max = 490

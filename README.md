@@ -9,7 +9,38 @@ which answers with fills and revokes translations with shootdowns. The block is 
 level in ASAP7 at 1.5625 GHz (640 ps), with 18 SRAM macros, two asynchronous clocks
 (clk_core and clk_fab) and a scan clock.
 
-## Release
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 adds TX_PARITY_COUNT at 0x03C, a count of the words whose parity check failed
+in the transmit FIFO (*Boleite-RTU interface*, section *Transmit parity count*). It is
+made as an ECO on the routed layout of release 1.0: `make eco-final` applies the patches
+in `eco/` to a copy of the released sources, synthesizes it with the release's settings,
+finds the changed registers and their cones (`eco/cone.py`), copies them into the 1.0
+database, places, clocks, stitches and routes them (`eco/insert.tcl`), and runs the
+release's ECO repair, fill, extraction and GDS stages in `build/eco/flow`. `rtl/` and
+`tests/tb/` are unchanged, and the 1.0 flow still builds the 1.0 layout. The figures below
+are from the ECO layout built at commit `a8325b7`.
+
+| Item | Result |
+|---|---|
+| Cells added (cone of the patched synthesis) | 490: 50 registers, 440 gates |
+| Cells swept, resized by the ECO repair | 168, 6 |
+| Nets routed again | 1,348 (sign-off frozen check); router violations 0 |
+| Frozen check (`--only frozen,goals`) | ports, pins, pin order, outline unchanged; placement 173 changes (168 swept, 5 start cells moved by one or two sites); clock tree 50 added flops |
+| Setup, SS, flow timing of the routed ECO | clk_core -92.8 ps (TNS -316.6 ps, at `tx_parity_count_q[30]`), clk_fab +38.5 ps, crossings +42.8 ps |
+| Hold, FF, flow timing | clk_core +3.8 ps, clk_fab +9.7 ps |
+| Bench on the patched RTL (`--only design,bench`) | 12 runs pass; workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us |
+| Mutants on the patched RTL | 26 of 30 and 16 of 20 |
+
+Release 1.1 is **not signed off**. The setup miss on the counter's 32-bit add, the frozen
+check (except list not written, five unexplained moves) and its goal stand in
+`signoff/pending`. Not yet run on the ECO layout: the whole sign-off command
+(`--record` and `--release`), the equivalence jobs of the patched RTL against the ECO
+netlist (`make eco-equivalence`), the scan shift, reset, idle power, clock, SLVT and
+outline checks, the views of 1.1 and `make signoff` from a clean clone. CI does not yet
+build the ECO.
+
+## Release 1.0
 
 The design is **signed off** on the routed design of commit `8dc9415` (RTL of `9d33f2f`).
 The whole sign-off command, run in a clean clone of `8dc9415` after `make signoff` had
@@ -19,7 +50,7 @@ parasitics), ended
 
     SIGNOFF PASS boleite_rtu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and its 23 main figures are in `runs/signoff.csv`. The sign-off pending list is empty.
+and its 23 main figures are in `runs/signoff.csv`. Nothing of release 1.0 is on the pending list.
 
 Release 1.0 is commit `6465082`, which adds the record to `8dc9415`; the
 commits after `8dc9415` change only documents, `runs/` and the tools README, so the layout
@@ -149,6 +180,6 @@ Verilator), `make unit`, `make model` (protocol model checks, outside CI), `make
 | `flow/` | Layout stages, floorplan, spare cells, ECO stage, views and checks, with their settings |
 | `views/` | Committed hand-off views (abstract, timing views, resolved constraints) and the manifest |
 | `tools/` | Everything that names the team's tools |
-| `signoff/` | Sign-off configuration and the locked limits (no pending list: nothing is open) |
+| `signoff/` | Sign-off configurations of release 1.0 and of the 1.1 ECO, the locked limits, and the pending list of the ECO |
 | `doc/` | Specification, interface, unit interfaces, integration notes, release notes and design review |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off record |
