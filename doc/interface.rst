@@ -291,6 +291,11 @@ included in the value that the read returns. A failure delivered after
 may or may not be. As with the other counters, a failure that reaches the core domain
 in the cycle of a write to 0x03C is counted after the clear and is not lost.
 
+The crossing carries the count of failures modulo 8, so the count is exact only while
+clk_core runs at no less than a sixth of the clk_fab frequency whenever the fabric port
+takes words. With clk_core stopped or slower, more than 7 failures between two core
+samples are undercounted by a multiple of 8.
+
 The ID register has no revision field and reads 0x52545501 in both releases. Software
 tells release 1.1 from 1.0 by the response to a word read of 0x03C outside a core
 reset, which is OKAY in 1.1 and ERROR in 1.0.
