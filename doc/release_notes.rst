@@ -22,15 +22,18 @@ address. The ID register has no revision field, so it still reads 0x52545501, an
 software tells 1.1 from 1.0 by the OKAY response to a word read of 0x03C.
 
 =====================================  ===============================================
-Figure                                 Release 1.1, ECO layout of commit ``a8325b7``
+Figure                                 Release 1.1, ECO layout of the commit that adds
+                                       its run record
 =====================================  ===============================================
 Sign-off status                        not signed off; the whole sign-off run has not
                                        been made
-Setup at SS (flow timing)              clk_core -92.8 ps, on the counter's add
+Setup at SS (flow timing)              clk_core -135.8 ps on the counter's add, clk_fab
+                                       -90.5 ps on the FIFO's parity check
+Equivalence with the patched RTL       not proved, 2 points differ
 Frozen check against release 1.0       ports, pins, pin order and outline unchanged;
-                                       168 cells swept, 5 start cells moved by one or
-                                       two sites, 50 flops added to the clock tree
-Cells added by the ECO                 490 (50 registers, 440 gates), the count of
+                                       swept cells removed, 5 start cells moved by one
+                                       or two sites, 50 flops added to the clock tree
+Cells added by the ECO                 480 (50 registers, 430 gates), the count of
                                        the patched synthesis's cone
 =====================================  ===============================================
 

@@ -53,45 +53,40 @@ def plain(name):
 def read_netlist(path):
     cells = {}
     ports = {}
-    with open(path) as netlist:
-        lines = iter(netlist)
-        for line in lines:
-            port = re.match(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+);", line)
-            if port:
-                direction, _, msb, lsb, name = port.groups()
-                if msb is None:
-                    ports[name] = direction
-                else:
-                    for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
-                        ports[f"{name}[{bit}]"] = direction
-                continue
-            found = INSTANCE.match(line)
-            if not found or found.group(1) in ("module", "input", "output", "wire"):
-                if line.strip().startswith("assign"):
-                    sys.exit(f"cannot parse an assignment in {path}: {line.strip()}")
-                continue
-            master, name = found.group(1), plain(found.group(2))
-            pins = {}
-            for line in lines:
-                if line.strip() == ");":
-                    break
-                connection = CONNECTION.match(line)
-                if not connection:
-                    sys.exit(f"cannot parse a connection in {path}: {line.strip()}")
-                pin, nets = connection.groups()
-                nets = nets.strip()
-                if nets.startswith("{"):
-                    bits = [plain(bit) for bit in nets.strip("{} ").split(",")]
-                    for index, bit in enumerate(reversed(bits)):
-                        pins[f"{pin}[{index}]"] = bit
-                elif nets:
-                    pins[pin] = plain(nets)
-            cells[name] = (master, pins)
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement or statement.startswith(("module", "endmodule", "wire")):
+            continue
+        port = re.match(r"^(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
+        if port:
+            direction, _, msb, lsb, name = port.groups()
+            if msb is None:
+                ports[name] = direction
+            else:
+                for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            continue
+        found = re.match(r"^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, flags=re.S)
+        if not found:
+            sys.exit(f"cannot parse a statement in {path}: {statement[:200]}")
+        master, name, body = found.group(1), plain(found.group(2)), found.group(3)
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+            if nets.startswith("{"):
+                bits = [plain(bit) for bit in nets.strip("{} \n").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
+            elif nets:
+                pins[pin] = plain(nets)
+        cells[name] = (master, pins)
     return cells, ports
 
 
 functions = {}
 outputs = output_pins()
+# scan and test inputs are held at 0, as in functional mode
+HELD = ("scan_en", "test_mode")
 UNIFORM = 4096
 SMALL = 12288
 WIDTH = UNIFORM + SMALL
@@ -124,7 +119,8 @@ def base_pin(pin):
 
 # every net's value under WIDTH random patterns, evaluated from the Liberty functions
 class Design:
-    def __init__(self, path):
+    def __init__(self, path, held=HELD):
+        self.held = held
         self.cells, self.ports = read_netlist(path)
         self.driver = {}
         for name, direction in self.ports.items():
@@ -153,7 +149,7 @@ class Design:
             if source is None:
                 sys.exit(f"net {current} has no driver")
             if source[0] == "port":
-                self.value[current] = leaf_value("port", current)
+                self.value[current] = 0 if current in self.held else leaf_value("port", current)
                 stack.pop()
                 continue
             name, out_pin = source
@@ -196,7 +192,7 @@ class Design:
         master, pins = self.cells[name]
         values = []
         for pin, net in sorted(pins.items()):
-            if base_pin(pin) in outputs[master] or pin == "CLK":
+            if base_pin(pin) in outputs[master] or pin in ("CLK", "SI", "SE"):
                 continue
             value = self.net_value(net)
             if pin == "D" and "CLK" in pins:
@@ -210,6 +206,9 @@ class Design:
     def clock_key(self, name):
         net = self.cells[name][1].get("CLK")
         source = self.driver.get(net)
+        while source is not None and source[0] != "port" and BUFFER.match(self.cells[source[0]][0]):
+            net = self.cells[source[0]][1]["A"]
+            source = self.driver.get(net)
         if source is None or source[0] == "port":
             return ("net", net)
         gate = source[0]
@@ -254,7 +253,8 @@ while frontier:
             continue
         frontier.extend(driven for out_pin, driven in pins.items() if base_pin(out_pin) in outputs[master])
 changed = sorted(set(changed) | reached)
-outputs_changed = sorted(name for name, direction in patched.ports.items() if direction == "output"
+# the scan outputs are stitched in the layout and tied low in synthesis
+outputs_changed = sorted(name for name, direction in patched.ports.items() if direction == "output" and not name.startswith("scan_out")
                          and patched.net_value(name) != released.net_value(name))
 print(f"registers added: {len(added)}, changed: {len(changed)}, outputs changed: {len(outputs_changed)}", flush=True)
 if removed:

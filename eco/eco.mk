@@ -33,7 +33,7 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/.patched eco/design.py
 	$(PYTHON) eco/design.py $(ECO_SRC) > $@
 eco-design: $(ECO_DIR)/design.json
 
-# changed registers and the cones to copy, from the released and the patched netlists
+# changed registers and the cones to copy, from the routed netlist of the release and the patched synthesis
 $(ECO_FLOW)/0_start.odb: $(RELEASE_BUILD)/10_eco.odb
 	@mkdir -p $(ECO_FLOW)
 	cp $< $@
@@ -41,8 +41,8 @@ $(ECO_FLOW)/0_start.odb: $(RELEASE_BUILD)/10_eco.odb
 $(ECO_FLOW)/start_cells.txt: $(ECO_FLOW)/0_start.odb eco/db_cells.tcl
 	ECO_START=0_start ECO_CELLS=$@ BUILD=$(ECO_FLOW) $(LAYOUT) eco/db_cells.tcl > $(ECO_FLOW)/start_cells.log
 
-$(ECO_FLOW)/cone.tcl: $(NETLIST) $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt eco/cone.py
-	$(PYTHON) eco/cone.py $(NETLIST) $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt $(LIB_DIR) $@ | tee $(ECO_FLOW)/cone.txt
+$(ECO_FLOW)/cone.tcl: $(RELEASE_BUILD)/10_eco_netlist.v $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt eco/cone.py
+	$(PYTHON) eco/cone.py $(RELEASE_BUILD)/10_eco_netlist.v $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt $(LIB_DIR) $@ | tee $(ECO_FLOW)/cone.txt
 eco-cone: $(ECO_FLOW)/cone.tcl
 
 # the cones copied into the released layout, placed, clocked, stitched and routed

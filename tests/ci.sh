@@ -74,6 +74,11 @@ step views_readback_refuses make views-readback-bad
 # the RTL against the routed netlist, through the netlist synthesized without fine clock gates
 step equivalence make equivalence
 step equivalence_refuses make equivalence-bad
+# release 1.1: the ECO on the routed layout through detailed routing, its proof against the patched RTL,
+# and the function checks on the patched RTL
+step eco_route make eco-route eco-design
+step eco_equivalence make eco-equivalence
+signoff_step eco_function signoff/tx_parity_count.toml --only design,bench,mutants -j 4 --out build/signoff/ci_eco_function
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"

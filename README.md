@@ -16,29 +16,30 @@ in the transmit FIFO (*Boleite-RTU interface*, section *Transmit parity count*).
 made as an ECO on the routed layout of release 1.0: `make eco-final` applies the patches
 in `eco/` to a copy of the released sources, synthesizes it with the release's settings,
 finds the changed registers and their cones (`eco/cone.py`), copies them into the 1.0
-database, places, clocks, stitches and routes them (`eco/insert.tcl`), and runs the
+database, places, clocks, stitches, sizes and routes them (`eco/insert.tcl`), and runs the
 release's ECO repair, fill, extraction and GDS stages in `build/eco/flow`. `rtl/` and
-`tests/tb/` are unchanged, and the 1.0 flow still builds the 1.0 layout. The figures below
-are from the ECO layout built at commit `a8325b7`.
+`tests/tb/` are unchanged, and `make views-verify` of the 1.0 layout still compares 11 of
+11 files equal. The ECO figures below are from the layout built at the commit that adds
+`runs/eco_1.1.rst`, which records the three tries.
 
 | Item | Result |
 |---|---|
-| Cells added (cone of the patched synthesis) | 490: 50 registers, 440 gates |
-| Cells swept, resized by the ECO repair | 168, 6 |
-| Nets routed again | 1,348 (sign-off frozen check); router violations 0 |
-| Frozen check (`--only frozen,goals`) | ports, pins, pin order, outline unchanged; placement 173 changes (168 swept, 5 start cells moved by one or two sites); clock tree 50 added flops |
-| Setup, SS, flow timing of the routed ECO | clk_core -92.8 ps (TNS -316.6 ps, at `tx_parity_count_q[30]`), clk_fab +38.5 ps, crossings +42.8 ps |
-| Hold, FF, flow timing | clk_core +3.8 ps, clk_fab +9.7 ps |
+| Cells added (cone of the patched synthesis) | 480: 50 registers, 430 gates |
+| Cells swept; flavour swaps of the ECO repair | 157; 50 |
+| Nets routed again by the ECO script; router violations | 1,115; 0 |
+| Setup, SS, flow timing of the routed ECO | clk_core -135.8 ps (`tx_parity_count_q[30]`, the counter's add), clk_fab -90.5 ps (`u_fab_tx.error0_q`, the FIFO's parity check), crossings +32.0 ps |
+| Hold, FF, flow timing | clk_core +5.0 ps, clk_fab +9.8 ps |
+| Equivalence, patched RTL against the ECO netlist (`make eco-equivalence`) | RTL and gating jobs equivalent; layout job NOT-EQUIVALENT at 2 points (`tx_parity_count_q[0]`, `[1]`) |
+| Frozen check (`--only frozen,goals`, layout of `a8325b7`) | ports, pins, pin order, outline unchanged; 168 swept, 5 start cells moved by one or two sites; clock tree 50 added flops |
 | Bench on the patched RTL (`--only design,bench`) | 12 runs pass; workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us |
 | Mutants on the patched RTL | 26 of 30 and 16 of 20 |
 
-Release 1.1 is **not signed off**. The setup miss on the counter's 32-bit add, the frozen
-check (except list not written, five unexplained moves) and its goal stand in
-`signoff/pending`. Not yet run on the ECO layout: the whole sign-off command
-(`--record` and `--release`), the equivalence jobs of the patched RTL against the ECO
-netlist (`make eco-equivalence`), the scan shift, reset, idle power, clock, SLVT and
-outline checks, the views of 1.1 and `make signoff` from a clean clone. CI does not yet
-build the ECO.
+Release 1.1 is **not signed off**, and its ECO netlist is not yet proved equal to the
+patched RTL. The misses stand in `signoff/pending`. Not yet run on the ECO layout: the
+whole sign-off command (`--record` and `--release`), the scan shift, reset, idle power,
+clock, SLVT and outline checks, the views of 1.1 and `make signoff` from a clean clone.
+CI builds the ECO through detailed routing, runs its equivalence job (open, listed) and
+the function checks of its configuration; that CI has not yet been run from a clean clone.
 
 ## Release 1.0
 
