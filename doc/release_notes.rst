@@ -27,13 +27,13 @@ Figure                                 Release 1.1, ECO layout of the commit tha
 =====================================  ===============================================
 Sign-off status                        not signed off; the whole sign-off run has not
                                        been made
-Setup at SS (flow timing)              clk_core -135.8 ps on the counter's add, clk_fab
-                                       -90.5 ps on the FIFO's parity check
-Equivalence with the patched RTL       not proved, 2 points differ
+Setup at SS (flow timing)              clk_core -89.8 ps on the counter's add, clk_fab
+                                       -106.0 ps on the FIFO's parity check
+Equivalence with the patched RTL       proved (RTL, gating and layout jobs)
 Frozen check against release 1.0       ports, pins, pin order and outline unchanged;
                                        swept cells removed, 5 start cells moved by one
                                        or two sites, 50 flops added to the clock tree
-Cells added by the ECO                 480 (50 registers, 430 gates), the count of
+Cells added by the ECO                 548 (50 registers, 498 gates), the count of
                                        the patched synthesis's cone
 =====================================  ===============================================
 

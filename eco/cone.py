@@ -88,7 +88,7 @@ outputs = output_pins()
 # scan and test inputs are held at 0, as in functional mode
 HELD = ("scan_en", "test_mode")
 UNIFORM = 4096
-SMALL = 12288
+SMALL = 61440
 WIDTH = UNIFORM + SMALL
 MASK = (1 << WIDTH) - 1
 small_values = {}
@@ -280,7 +280,7 @@ for net in released.driver:
         continue
     value = released.net_value(net)
     if SPREAD <= bin(value).count("1") <= WIDTH - SPREAD:
-        reusable.setdefault(value, source)
+        reusable.setdefault(value, []).append(source)
 
 # the cone to copy, from the changed and added registers back to reusable nets
 copied = {}
@@ -289,8 +289,27 @@ reconnect = []
 queue = []
 
 
+# A rare condition can escape the patterns, so a net is reused only where its driver, past any
+# buffers, is a gate of the same function as in the patched synthesis, or the same register or port.
+def kind(design, source):
+    while source is not None and source[0] != "port" and BUFFER.match(design.cells[source[0]][0]):
+        source = design.driver.get(design.cells[source[0]][1]["A"])
+    if source is None or source[0] == "port":
+        return source
+    master = design.cells[source[0]][0]
+    if design.sequential(source[0]):
+        return ("register", source[0], source[1])
+    return (function(master), source[1])
+
+
 def reference(design_net):
-    source = reusable.get(patched.net_value(design_net))
+    if patched.driver.get(design_net, ("",))[0] == "port":
+        return ["port", design_net]
+    source = None
+    for candidate in reusable.get(patched.net_value(design_net), []):
+        if kind(released, candidate) == kind(patched, patched.driver.get(design_net)):
+            source = candidate
+            break
     if source is not None:
         if source[0] == "port":
             return ["port", source[1]]

@@ -25,12 +25,14 @@ Try    Commit     Change                           Cells      clk_core   clk_fab
                   synthesis, no sizing
 2      a8325b7    event count registered before    490        -92.8      +38.5       9 points
                   the add, cone sized                                                differ
-3      this       cone matched to the routed       480        -135.8     -90.5       2 points
+3      75efb97    cone matched to the routed       480        -135.8     -90.5       2 points
                   1.0 netlist                                                        differ
+4      this       reuse only of a gate of the      548        -89.8      -106.0      equivalent
+                  same function, more patterns
 =====  =========  ===============================  =========  =========  ==========  ===========
 
 Timing is the flow's own, at SS after the routed ECO and its repair. The crossing paths
-(``path delay`` group) meet with +32.0 ps in try 3.
+(``path delay`` group) meet in every try, with +17.9 ps in try 4.
 
 In try 1 the subtract of the synchronized count and the 32-bit add took 820 ps in one
 clk_core cycle, and the transmit FIFO's parity check, which 1.0 had swept because nothing
@@ -49,11 +51,24 @@ netlist of 1.0, whose instance names no longer stand for the same logic after th
 repair and rebuffering.
 
 Try 3 matches the cone to the routed netlist of 1.0. The read data are now proved equal.
-Two points still differ, ``tx_parity_count_q[0]`` and ``[1]``, with the copied gates
-``eco__112430_`` and ``eco__112432_`` as suspects. The cause is not yet found. Holding the
-test inputs free when a net is reused (a fourth try) made all 32 count bits differ, and
-was not kept. Try 3 also reuses different nets, so the count and the parity check meet
-other loads, and clk_fab misses again on the parity check (-90.5 ps).
+Two points still differ, ``tx_parity_count_q[0]`` and ``[1]``. The copied gates took a
+reset term from an AND3 of the layout whose other two inputs are rare decodes that no
+pattern had reached. Holding the test inputs free when a net is reused made all 32 count
+bits differ, and was not kept.
+
+Try 4 reuses a net only where its driver, past any buffers, is a gate of the same function
+as in the patched synthesis, or the same register or port, and gives 61,440 of the
+patterns small bus values. The cone grows to 498 gates, and ``u_config.hresp_q``, whose
+change at 0x03C the fewer patterns had missed in one run, is found. All three equivalence
+jobs of the patched RTL against the ECO netlist pass. The reuse of other nets moves the
+loads on the parity check, and clk_fab misses on it by 106.0 ps::
+
+   u_config.tx_parity_delta_q[0] -> u_config.tx_parity_count_q[31]  -89.8 (VIOLATED)
+   u_fab_tx.u_ram1.u_macro -> u_fab_tx.error0_q                     -106.0 (VIOLATED)
+
+Both misses are in the new logic, whose structure comes from the patched synthesis, and
+sizing alone cannot close them. Restructuring the add (a carry-select form in the RTL) and
+pipelining the parity check in the FIFO are the fixes that remain.
 
 Frozen check
 ------------
@@ -71,5 +86,7 @@ Not run
 
 The whole sign-off command on the ECO configuration (neither ``--record`` nor
 ``--release``), the scan shift, reset, idle power, clock, SLVT and outline checks on the
-ECO database, the views of 1.1 and ``make signoff`` from a clean clone. The chain lengths
+ECO database, the views of 1.1 and ``make signoff`` from a clean clone. The refusal case of
+the ECO's equivalence (``make eco-equivalence-bad``) stopped before the proof, because the
+gate that it flips on ``fab_tx_valid`` is an OA33 without a twin in the flipping script. The chain lengths
 of 1.1 are not yet traced. No layout picture of the ECO is committed.

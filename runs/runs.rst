@@ -28,6 +28,7 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-21  signoff_final          routed   +17.9 / +53  0 / 0        +7.1 / +8.4   6       0         14,232      test pins repaired for slew
 2026-12-22  closure                routed   +10.8 / +51  0 / 0        +5.2 / +10.1  3       0         14,306      packed words, 747 spare cells
 2026-12-22  eco_1.1                routed   -136 / -91   -877 / -312  +5.0 / +9.8   0       0         14,358      1.1 ECO, 480 cells added
+2026-12-22  eco_1.1                routed   -90 / -106   -286 / -250  +5.2 / +10.5  0       0         14,361      548 cells added, proved
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
 Area is the placed standard-cell and macro area that the layout tool reports for the

@@ -137,7 +137,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
-# the cone that the patched RTL needs: 50 registers and 430 gates, from the cone script's count
+# the cone that the patched RTL needs: 50 registers and 498 gates, from the cone script's count
 [[goal]]
 figure = "cells_added"
-max = 480
+max = 548

@@ -20,26 +20,28 @@ database, places, clocks, stitches, sizes and routes them (`eco/insert.tcl`), an
 release's ECO repair, fill, extraction and GDS stages in `build/eco/flow`. `rtl/` and
 `tests/tb/` are unchanged, and `make views-verify` of the 1.0 layout still compares 11 of
 11 files equal. The ECO figures below are from the layout built at the commit that adds
-`runs/eco_1.1.rst`, which records the three tries.
+`runs/eco_1.1.rst`, which records the tries.
 
 | Item | Result |
 |---|---|
-| Cells added (cone of the patched synthesis) | 480: 50 registers, 430 gates |
-| Cells swept; flavour swaps of the ECO repair | 157; 50 |
-| Nets routed again by the ECO script; router violations | 1,115; 0 |
-| Setup, SS, flow timing of the routed ECO | clk_core -135.8 ps (`tx_parity_count_q[30]`, the counter's add), clk_fab -90.5 ps (`u_fab_tx.error0_q`, the FIFO's parity check), crossings +32.0 ps |
-| Hold, FF, flow timing | clk_core +5.0 ps, clk_fab +9.8 ps |
-| Equivalence, patched RTL against the ECO netlist (`make eco-equivalence`) | RTL and gating jobs equivalent; layout job NOT-EQUIVALENT at 2 points (`tx_parity_count_q[0]`, `[1]`) |
+| Cells added (cone of the patched synthesis) | 548: 50 registers, 498 gates |
+| Cells swept; flavour swaps of the ECO repair | 198; 2 |
+| Nets routed again by the ECO script; router violations | 1,252; 0 |
+| Setup, SS, flow timing of the routed ECO | clk_core -89.8 ps (`tx_parity_count_q[31]`, the counter's add), clk_fab -106.0 ps (`u_fab_tx.error0_q`, the FIFO's parity check), crossings +17.9 ps |
+| Hold, FF, flow timing | clk_core +5.2 ps, clk_fab +10.5 ps |
+| Equivalence, patched RTL against the ECO netlist (`make eco-equivalence`) | RTL, gating and layout jobs EQUIVALENT |
 | Frozen check (`--only frozen,goals`, layout of `a8325b7`) | ports, pins, pin order, outline unchanged; 168 swept, 5 start cells moved by one or two sites; clock tree 50 added flops |
 | Bench on the patched RTL (`--only design,bench`) | 12 runs pass; workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us |
 | Mutants on the patched RTL | 26 of 30 and 16 of 20 |
 
-Release 1.1 is **not signed off**, and its ECO netlist is not yet proved equal to the
-patched RTL. The misses stand in `signoff/pending`. Not yet run on the ECO layout: the
+Release 1.1 is **not signed off**. Its routed ECO netlist is proved equal to the patched
+RTL; the setup misses and the frozen check stand in `signoff/pending`. The refusal case of
+that proof (`make eco-equivalence-bad`) did not run: the gate on `fab_tx_valid` that it
+flips is an OA33 in the patched synthesis, which the flipping script has no twin for. Not yet run on the ECO layout: the
 whole sign-off command (`--record` and `--release`), the scan shift, reset, idle power,
 clock, SLVT and outline checks, the views of 1.1 and `make signoff` from a clean clone.
-CI builds the ECO through detailed routing, runs its equivalence job (open, listed) and
-the function checks of its configuration; that CI has not yet been run from a clean clone.
+CI builds the ECO through detailed routing, runs its equivalence job and the function
+checks of its configuration; that CI has not yet been run from a clean clone.
 
 ## Release 1.0
 
