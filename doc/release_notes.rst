@@ -22,8 +22,7 @@ address. The ID register has no revision field, so it still reads 0x52545501, an
 software tells 1.1 from 1.0 by the OKAY response to a word read of 0x03C.
 
 =====================================  ===============================================
-Figure                                 Release 1.1, ECO layout of the commit that adds
-                                       its run record
+Figure                                 Release 1.1, ECO layout of commit ``483e480``
 =====================================  ===============================================
 Sign-off status                        not signed off; the whole sign-off run has not
                                        been made

@@ -27,7 +27,7 @@ Try    Commit     Change                           Cells      clk_core   clk_fab
                   the add, cone sized                                                differ
 3      75efb97    cone matched to the routed       480        -135.8     -90.5       2 points
                   1.0 netlist                                                        differ
-4      this       reuse only of a gate of the      548        -89.8      -106.0      equivalent
+4      483e480    reuse only of a gate of the      548        -89.8      -106.0      equivalent
                   same function, more patterns
 =====  =========  ===============================  =========  =========  ==========  ===========
 

@@ -19,8 +19,8 @@ finds the changed registers and their cones (`eco/cone.py`), copies them into th
 database, places, clocks, stitches, sizes and routes them (`eco/insert.tcl`), and runs the
 release's ECO repair, fill, extraction and GDS stages in `build/eco/flow`. `rtl/` and
 `tests/tb/` are unchanged, and `make views-verify` of the 1.0 layout still compares 11 of
-11 files equal. The ECO figures below are from the layout built at the commit that adds
-`runs/eco_1.1.rst`, which records the tries.
+11 files equal. The ECO figures below are from the layout built at commit `483e480`, and
+`runs/eco_1.1.rst` records the tries.
 
 | Item | Result |
 |---|---|
