@@ -170,6 +170,35 @@ class Design:
             stack.pop()
         return self.value[net]
 
+    # gates between a net and the registers, macros and ports behind it, on its longest path; buffers
+    # do not count
+    def depth(self, net):
+        if not hasattr(self, "depths"):
+            self.depths = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.depths:
+                stack.pop()
+                continue
+            source = self.driver.get(current)
+            if source is None or source[0] == "port" or self.sequential(source[0]):
+                self.depths[current] = 0
+                stack.pop()
+                continue
+            master, pins = self.cells[source[0]]
+            inputs = [driven for pin, driven in pins.items() if base_pin(pin) not in outputs[master]]
+            missing = [driven for driven in inputs if driven not in self.depths]
+            if missing:
+                if len(stack) > 200000:
+                    sys.exit(f"combinational loop through {source[0]}")
+                stack.extend(missing)
+                continue
+            own = 0 if BUFFER.match(master) else 1
+            self.depths[current] = own + max((self.depths[driven] for driven in inputs), default=0)
+            stack.pop()
+        return self.depths[net]
+
     # the enable of every clock gate between a clock pin and the clock source
     def clock_enable(self, net):
         enable = MASK
@@ -302,14 +331,40 @@ def kind(design, source):
     return (function(master), source[1])
 
 
+REUSE_DEPTH = 2
+deeper = set()
+
+
+def drive(master):
+    found = re.search(r"x(p?[0-9]+)(p[0-9]+)?f?_ASAP7", master)
+    if not found:
+        return 0.0
+    whole, fraction = found.group(1), found.group(2)
+    value = float("0." + whole[1:]) if whole.startswith("p") else float(whole)
+    return value + (float("0." + fraction[1:]) if fraction else 0.0)
+
+
+def rank(source):
+    if source[0] == "port":
+        return (0, 0, 0.0)
+    master, pins = released.cells[source[0]]
+    return (released.depth(pins[source[1]]), 1 if master.startswith("HB") else 0, -drive(master))
+
+
 def reference(design_net):
     if patched.driver.get(design_net, ("",))[0] == "port":
         return ["port", design_net]
-    source = None
-    for candidate in reusable.get(patched.net_value(design_net), []):
-        if kind(released, candidate) == kind(patched, patched.driver.get(design_net)):
-            source = candidate
-            break
+    # Of the layout's nets with the same value and driver, the one with the fewest gates behind it is
+    # taken, then one not driven by a delay cell, then the strongest driver. A net deeper than the patched
+    # synthesis's by more than REUSE_DEPTH gates is not reused: its cone is copied instead, so that the
+    # new logic does not start late on a long path of the layout that happens to give the same value.
+    matches = [candidate for candidate in reusable.get(patched.net_value(design_net), [])
+               if kind(released, candidate) == kind(patched, patched.driver.get(design_net))]
+    source = min(matches, key=rank, default=None)
+    if source is not None and source[0] != "port" and \
+            released.depth(released.cells[source[0]][1][source[1]]) > patched.depth(design_net) + REUSE_DEPTH:
+        source = None
+        deeper.add(design_net)
     if source is not None:
         if source[0] == "port":
             return ["port", source[1]]
@@ -407,5 +462,6 @@ print(f"registers added: {len(added)}")
 print(f"registers changed: {len(changed)}")
 for name in changed:
     print(f"  changed: {name}")
+print(f"nets copied rather than reused, the layout's being deeper by over {REUSE_DEPTH} gates: {len(deeper)}")
 print(f"cone cells to copy: {len(copied)}")
 print(f"cells added: {len(copied) + len(added)}")

@@ -12,7 +12,8 @@ ECO_PATCHES = eco/rtl.patch eco/constraints.patch $(wildcard eco/tb.patch)
 ECO_COPIED = design.json $(shell find rtl sim tests constraints -type f 2>/dev/null | sort)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views eco-equivalence eco-equivalence-bad
+.PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views eco-views-commit eco-views-verify \
+  eco-equivalence eco-equivalence-bad eco-except eco-unit
 
 # the released sources, copied, with the patches applied
 $(ECO_SRC)/.patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
@@ -71,6 +72,24 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) SYNTH_SDC=$(ECO_SRC)/c
   SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc -o $(ECO_FLOW)/10_route.odb -o $(ECO_FLOW)/10_eco.odb -o $(ECO_FLOW)/11_final.odb
 eco-views: eco-final
 	$(ECO_MAKE) VIEW_MANIFEST=views/1.1/manifest.txt views
+
+# the views of release 1.1 stand beside those of 1.0, under views/1.1
+eco-views-commit: eco-views
+	@mkdir -p views/1.1
+	cp $(addprefix $(ECO_FLOW)/views/,$(COMMITTED_VIEWS)) views/1.1/
+	cp $(ECO_FLOW)/views/manifest.txt views/1.1/manifest.txt
+
+# every hand-off file of 1.1 written again from the ECO's routed database and held to its manifest
+eco-views-verify: eco-final
+	$(ECO_MAKE) VIEW_MANIFEST=views/1.1/manifest.txt views-verify
+
+# the [frozen] except list of the ECO's configuration against the cells that the ECO swept
+eco-except: $(ECO_FLOW)/10_route.odb eco/frozen_except.py
+	$(PYTHON) eco/frozen_except.py check $(ECO_FLOW)/eco_swept.txt signoff/tx_parity_count.toml
+
+# the unit tests on the patched copy, the transmit parity count's among them
+eco-unit: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/tests.mk unit UNIT_BUILD=$(CURDIR)/$(ECO_DIR)/unit
 
 # the patched RTL against the ECO's routed netlist, and the same proof refusing a changed gate
 ECO_EQUIVALENCE = $(ECO_MAKE) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH) EQUIVALENCE_WORK=$(ECO_DIR)/equivalence

@@ -11,6 +11,26 @@ set db [ord::get_db]
 # the routing state of the released layout, against which the changed nets are routed again
 global_route -start_incremental
 
+# the place of every start cell, to show after each step of the ECO that none has moved
+set start_places {}
+foreach cell [$block getInsts] {
+  dict set start_places [$cell getName] [$cell getLocation]
+}
+proc report_moved {step} {
+  set moved {}
+  dict for {name place} $::start_places {
+    set cell [$::block findInst $name]
+    if {$cell ne "NULL" && [$cell getLocation] ne $place} {
+      lappend moved "$name [$cell getLocation] (was $place)"
+    }
+  }
+  puts "eco: after $step, [llength $moved] start cells moved"
+  foreach line [lrange $moved 0 19] {
+    puts "  moved: $line"
+  }
+  return [llength $moved]
+}
+
 # cells, registers and connections from the plan of the cone script
 set new_cells {}
 set new_registers {}
@@ -156,6 +176,7 @@ while {[llength $queue]} {
   }
 }
 puts "eco: [llength $swept] cells swept"
+report_moved "the sweep"
 set file [open $::env(BUILD)/eco_swept.txt w]
 puts $file [join $swept \n]
 close $file
@@ -216,6 +237,7 @@ foreach cell $locked {
   $cell setPlacementStatus PLACED
 }
 check_placement -verbose
+report_moved "the placement of the new cells"
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
@@ -309,22 +331,66 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
 }
 
 # Synthesis leaves the copied gates small and slow. They are sized against the patched constraints,
-# with every start cell dont_touch and no buffer added, so that only the cone's own cells change.
+# with every start cell dont_touch. A buffer may go only on a net that the ECO gave a new pin: every
+# other net is dont_touch, so that the start design keeps its loads except where the cone joined it.
+# The margin (ps) is what the sizing aims to keep in hand for the routed wires, which it cannot see
+# yet: the count's add lost 16 ps from placement estimates to the routed layout.
+set setup_margin 25
 set ::clock_tree_built 1
 read_sdc $::env(SYNTH_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set new_names {}
+set joined {}
 foreach cell $new_cells {
   lappend new_names [$cell getName]
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set joined [$net getName] 1
+    }
+  }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $joined [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [dict size $joined] nets with new pins may be buffered, [llength $held_nets] held"
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells $new_names]
 report_worst_slack -max -digits 1
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+# The sizer shifts neighbours to make room for a larger cell, dont_touch or not, unless they are locked.
+set before_repair {}
+set locked {}
+foreach cell [$block getInsts] {
+  dict set before_repair [$cell getName] 1
+  if {[$cell getPlacementStatus] eq "PLACED" && $cell ni $new_cells} {
+    $cell setPlacementStatus LOCKED
+    lappend locked $cell
+  }
+}
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_worst_slack -max -digits 1
+set buffers 0
+foreach cell [$block getInsts] {
+  if {![dict exists $before_repair [$cell getName]]} {
+    lappend new_cells $cell
+    incr buffers
+  }
+}
+puts "eco: $buffers buffers added by the sizing"
+report_moved "the sizing"
 unset_dont_touch [get_cells *]
+foreach cell $locked {
+  $cell setPlacementStatus PLACED
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # sizes that grew are legalized again, with the start cells locked
 set locked {}
@@ -339,6 +405,7 @@ foreach cell $locked {
   $cell setPlacementStatus PLACED
 }
 check_placement -verbose
+report_moved "the placement of the sized cells"
 
 # nets whose terminals changed lose their wires and are routed again
 set touched {}
@@ -388,4 +455,7 @@ if {$violations} {
   error "detailed routing of the ECO left $violations violations, listed in $drc_report"
 }
 
+if {[report_moved "the routing"]} {
+  puts "eco: WARNING start cells moved, see the lines above"
+}
 write_db $::env(BUILD)/10_route.odb

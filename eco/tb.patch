@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-22 12:28:37.000000000 +0000
-+++ b/design.json	2026-12-22 16:41:42.842949911 +0000
+--- a/design.json	2026-12-22 22:27:08.662704780 +0000
++++ b/design.json	2026-12-22 22:27:08.736976099 +0000
 @@ -80,9 +80,9 @@
        "+test=backpressure",
        "+test=shootdown",
@@ -15,8 +15,8 @@ diff -ruN a/design.json b/design.json
      ]
    },
 diff -ruN a/sim/fakeregfile_32x46.v b/sim/fakeregfile_32x46.v
---- a/sim/fakeregfile_32x46.v	2026-12-22 12:28:37.000000000 +0000
-+++ b/sim/fakeregfile_32x46.v	2026-12-22 16:37:25.521647472 +0000
+--- a/sim/fakeregfile_32x46.v	2026-12-22 22:27:08.672776997 +0000
++++ b/sim/fakeregfile_32x46.v	2026-12-22 22:27:08.737221169 +0000
 @@ -13,13 +13,43 @@
    reg [45:0] mem [0:31];
    integer i;
@@ -63,8 +63,8 @@ diff -ruN a/sim/fakeregfile_32x46.v b/sim/fakeregfile_32x46.v
    end
  
 diff -ruN a/tests/tb/README.rst b/tests/tb/README.rst
---- a/tests/tb/README.rst	2026-12-22 12:28:37.000000000 +0000
-+++ b/tests/tb/README.rst	2026-12-22 19:20:24.443645469 +0000
+--- a/tests/tb/README.rst	2026-12-22 22:27:08.683082041 +0000
++++ b/tests/tb/README.rst	2026-12-22 22:27:08.737558441 +0000
 @@ -119,21 +119,71 @@
                           edge after the release. Last, a reset that cuts a held
                           replay with nothing queued behind it, and 500 idle cycles
@@ -221,8 +221,8 @@ diff -ruN a/tests/tb/README.rst b/tests/tb/README.rst
  ======  =======  ====================================  ==============================================
  Number  Draw     Change                                Reason
 diff -ruN a/tests/tb/boleite_rtu_tb.sv b/tests/tb/boleite_rtu_tb.sv
---- a/tests/tb/boleite_rtu_tb.sv	2026-12-22 12:28:37.000000000 +0000
-+++ b/tests/tb/boleite_rtu_tb.sv	2026-12-22 18:41:14.628911061 +0000
+--- a/tests/tb/boleite_rtu_tb.sv	2026-12-22 22:27:08.693168394 +0000
++++ b/tests/tb/boleite_rtu_tb.sv	2026-12-22 22:27:08.738180558 +0000
 @@ -145,6 +145,9 @@
    bit feeding = 1'b0;
    bit finished = 1'b0;
@@ -596,8 +596,8 @@ diff -ruN a/tests/tb/boleite_rtu_tb.sv b/tests/tb/boleite_rtu_tb.sv
      u_scoreboard.trace = $test$plusargs("trace");
      void'($urandom(seed));
 diff -ruN a/tests/tb/rtu_ahb_master.sv b/tests/tb/rtu_ahb_master.sv
---- a/tests/tb/rtu_ahb_master.sv	2026-12-22 12:28:37.000000000 +0000
-+++ b/tests/tb/rtu_ahb_master.sv	2026-12-22 16:37:57.766244511 +0000
+--- a/tests/tb/rtu_ahb_master.sv	2026-12-22 22:27:08.703246281 +0000
++++ b/tests/tb/rtu_ahb_master.sv	2026-12-22 22:27:08.738974326 +0000
 @@ -26,6 +26,8 @@
    bit error = 1'b0;
    int unsigned transfers = 0;
@@ -624,8 +624,8 @@ diff -ruN a/tests/tb/rtu_ahb_master.sv b/tests/tb/rtu_ahb_master.sv
        if (error) begin
          errors++;
 diff -ruN a/tests/tb/rtu_fabric_agent.sv b/tests/tb/rtu_fabric_agent.sv
---- a/tests/tb/rtu_fabric_agent.sv	2026-12-22 12:28:37.000000000 +0000
-+++ b/tests/tb/rtu_fabric_agent.sv	2026-12-22 17:35:02.474167811 +0000
+--- a/tests/tb/rtu_fabric_agent.sv	2026-12-22 22:27:08.712615620 +0000
++++ b/tests/tb/rtu_fabric_agent.sv	2026-12-22 22:27:08.739193677 +0000
 @@ -54,6 +54,7 @@
    int unsigned failure_budget = 2;
    int unsigned tx_ready_percent = 100;
@@ -698,8 +698,8 @@ diff -ruN a/tests/tb/rtu_fabric_agent.sv b/tests/tb/rtu_fabric_agent.sv
  
  endmodule
 diff -ruN a/tests/unit/README.rst b/tests/unit/README.rst
---- a/tests/unit/README.rst	2026-12-22 12:28:37.000000000 +0000
-+++ b/tests/unit/README.rst	2026-12-22 17:41:39.330288435 +0000
+--- a/tests/unit/README.rst	2026-12-22 22:27:08.718706874 +0000
++++ b/tests/unit/README.rst	2026-12-22 22:27:08.739435801 +0000
 @@ -32,6 +32,13 @@
                                            clear, writes to read-only registers, the two-cycle ERROR
                                            for each illegal access, transfers during and right after a
@@ -742,8 +742,8 @@ diff -ruN a/tests/unit/README.rst b/tests/unit/README.rst
  The same core-side change to the handshake (clearing before the acknowledge) is not
  caught, because ``core_busy_fab`` already holds the fabric side by the time the core side
 diff -ruN a/tests/unit/config_tb.sv b/tests/unit/config_tb.sv
---- a/tests/unit/config_tb.sv	2026-12-22 12:28:37.000000000 +0000
-+++ b/tests/unit/config_tb.sv	2026-12-22 17:22:04.018546581 +0000
+--- a/tests/unit/config_tb.sv	2026-12-22 22:27:08.732675485 +0000
++++ b/tests/unit/config_tb.sv	2026-12-22 22:27:08.739648711 +0000
 @@ -62,7 +62,9 @@
      .test_mode       (1'b0),
      .fab_clk         (fab_clk),
@@ -773,7 +773,7 @@ diff -ruN a/tests/unit/config_tb.sv b/tests/unit/config_tb.sv
  
 diff -ruN a/tests/unit/tx_parity.f b/tests/unit/tx_parity.f
 --- a/tests/unit/tx_parity.f	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/tx_parity.f	2026-12-22 16:57:02.779063864 +0000
++++ b/tests/unit/tx_parity.f	2026-12-22 22:27:08.739814932 +0000
 @@ -0,0 +1,7 @@
 +rtl/rtu_pkg.sv
 +rtl/rtu_sync.sv
@@ -784,8 +784,8 @@ diff -ruN a/tests/unit/tx_parity.f b/tests/unit/tx_parity.f
 +tests/unit/tx_parity_tb.sv
 diff -ruN a/tests/unit/tx_parity_tb.sv b/tests/unit/tx_parity_tb.sv
 --- a/tests/unit/tx_parity_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/tx_parity_tb.sv	2026-12-22 17:22:04.017868068 +0000
-@@ -0,0 +1,262 @@
++++ b/tests/unit/tx_parity_tb.sv	2026-12-22 22:27:19.783941019 +0000
+@@ -0,0 +1,285 @@
 +`timescale 1ps/1ps
 +
 +module tx_parity_tb;
@@ -891,6 +891,26 @@ diff -ruN a/tests/unit/tx_parity_tb.sv b/tests/unit/tx_parity_tb.sv
 +  always @(negedge core_clk) begin
 +    if (u_config.execute && u_config.write_q && u_config.address_q == REG_TX_PARITY_COUNT && u_config.tx_parity_delta != '0)
 +      clears_in_cycle++;
++  end
++
++  // rtu_config registers whether the count's blocks of four above bit 4 are all one, a cycle
++  // after the count; that is right only if no carry out of the low four bits comes in the
++  // cycle after those bits change, which every carry here checks
++  int carries_checked = 0;
++
++  function automatic logic [6:0] blocks_all_one(input logic [31:0] count);
++    logic [6:0] ones;
++    for (int block = 0; block < 7; block++)
++      ones[block] = &count[4*block + 4 +: 4];
++    return ones;
++  endfunction
++
++  always @(posedge core_clk) begin
++    if (!core_reset && u_config.tx_parity_delta_q != '0 && u_config.tx_parity_low[4]) begin
++      carries_checked++;
++      if (u_config.tx_parity_ones_q !== blocks_all_one(u_config.tx_parity_count_q))
++        fail($sformatf("a carry into bit 4 met stale blocks: %b for the count %h", u_config.tx_parity_ones_q, u_config.tx_parity_count_q));
++    end
 +  end
 +
 +  task automatic fail(input string message);
@@ -1034,6 +1054,9 @@ diff -ruN a/tests/unit/tx_parity_tb.sv b/tests/unit/tx_parity_tb.sv
 +    if (!error)
 +      fail("read past the map gave OKAY");
 +
++    if (carries_checked == 0)
++      fail("no carry into bit 4 was checked");
++    $display("carries into bit 4 checked: %0d", carries_checked);
 +    if (errors == 0)
 +      $display("PASS tx_parity_tb");
 +    else

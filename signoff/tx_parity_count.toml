@@ -127,8 +127,43 @@ reason = "the count of transmit parity failures in Gray code, which changes one 
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 changes the function of the configuration registers as an ECO on the routed layout of release 1.0"
+# written by eco/frozen_except.py from the ECO's list of swept cells; make eco-except fails if they differ
+except = [
+  "u_config.tx_parity_*", "u_config.u_tx_parity_sync.*", "u_fab_tx.check*", "_084775_", "_087250_", "_087262_",
+  "_087286_", "_087287_", "_087288_", "_087289_", "_087290_", "_087293_",
+  "_087294_", "_087295_", "_087296_", "_087297_", "_087298_", "_087299_",
+  "_087300_", "_087301_", "_087302_", "_087303_", "_087304_", "_087305_",
+  "_087306_", "_087307_", "_087308_", "_087309_", "_087310_", "_087311_",
+  "_087312_", "_087313_", "_087314_", "_087315_", "_087316_", "_087317_",
+  "_087318_", "_087319_", "_087320_", "_087321_", "_087322_", "_087323_",
+  "_087324_", "_087325_", "_087326_", "_087327_", "_087328_", "_087329_",
+  "_087330_", "_087331_", "_087332_", "_087333_", "_087334_", "_087335_",
+  "_087336_", "_087337_", "_087338_", "_087339_", "_087340_", "_087341_",
+  "_087342_", "_087343_", "_087344_", "_087345_", "_087346_", "_087347_",
+  "_087348_", "_087349_", "_087350_", "_087351_", "_087352_", "_087354_",
+  "_097534_", "_097543_", "_097639_", "_097640_", "_097641_", "_097642_",
+  "_097643_", "_097644_", "_097645_", "_097646_", "_097647_", "_097648_",
+  "_097649_", "_097650_", "_097651_", "_097652_", "_097653_", "_097654_",
+  "_097655_", "_097656_", "_097657_", "_097658_", "_097659_", "_097660_",
+  "_097661_", "_097662_", "_097663_", "_097670_", "_097671_", "_097672_",
+  "_097673_", "_097674_", "_097680_", "_097681_", "_097682_", "_097685_",
+  "_097686_", "_097687_", "_097688_", "_097689_", "_097690_", "_097696_",
+  "_097697_", "_097698_", "_097704_", "_097705_", "_097706_", "_097781_",
+  "_097782_", "_097908_", "_097909_", "_097920_", "_098715_", "_098716_",
+  "_098717_", "_098718_", "_099301_", "_099302_", "_099303_", "_099304_",
+  "_099305_", "_099306_", "_099307_", "_099308_", "_099309_", "_099310_",
+  "_099311_", "_099312_", "_105922_", "_105923_", "_105924_", "_106406_",
+  "_106648_", "_106691_", "_106692_", "_106849_", "_106850_", "_106851_",
+  "_106852_", "_106853_", "_106869_", "_106930_", "_106931_", "_106932_",
+  "_106933_", "_106934_", "_106935_", "_106936_", "_106937_", "_106938_",
+  "_106939_", "_106940_", "_106941_", "_106942_", "_106943_", "_106944_",
+  "_106945_", "_106946_", "_106947_", "_106948_", "_106949_", "_106950_",
+  "_106951_", "_106952_", "_106953_", "_106954_", "_106955_", "_106956_",
+  "_106957_", "_106958_", "_107097_", "_107346_", "_107347_", "_107350_",
+  "_107351_", "_112327_", "_112328_", "_112750_", "_112751_", "_112837_",
+  "rebuffer1357", "rebuffer3995", "rebuffer3996", "rebuffer6953", "rebuffer8079",
+]
+reason = "release 1.1 changes the function of the configuration registers as an ECO on the routed layout of release 1.0. placement: the swept cells are the gates, buffers and inverters that the new cone leaves without a load (mostly the read-data multiplexer of the configuration registers, which the cone copies anew with the 0x03C entry); they are removed, and no start cell moves. clock_tree: the added registers (the transmit parity count, its Gray count, synchronizer, seen and delta registers, the registered carry blocks, and the transmit FIFO's parity and pad bits that move with each word) are new flops, each clocked from the leaf net of its nearest flop of the same clock and clock gate, so the tree's sinks grow by them and its buffers and places stay."
 
 [[goal]]
 figure = "cells_moved"
@@ -137,7 +172,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
-# the cone that the patched RTL needs: 50 registers and 498 gates, from the cone script's count
+# what the patched RTL needs in this layout: the cone script copies 83 registers and 510 gates from the
+# patched synthesis (593 cells), and the sizing of the copied cells adds 37 buffers on nets that the cone joined
 [[goal]]
 figure = "cells_added"
-max = 548
+max = 630
