@@ -13,7 +13,7 @@ ECO_COPIED = design.json $(shell find rtl sim tests constraints -type f 2>/dev/n
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views eco-views-commit eco-views-verify \
-  eco-equivalence eco-equivalence-bad eco-except eco-unit
+  eco-equivalence eco-equivalence-bad eco-except eco-unit eco-checks eco-scan-shift eco-reset-check eco-idle-power
 
 # the released sources, copied, with the patches applied
 $(ECO_SRC)/.patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
@@ -98,3 +98,24 @@ eco-equivalence: eco-netlist
 
 eco-equivalence-bad: eco-netlist
 	$(ECO_EQUIVALENCE) equivalence-bad
+
+# the project's own checks on the ECO's routed database, each in a folder of its own beside the release's
+ECO_CHECKS = $(ECO_MAKE) SCAN_BUILD=$(ECO_DIR)/scan RESET_BUILD=$(ECO_DIR)/reset POWER_BUILD=$(ECO_DIR)/power \
+  -o $(ECO_FLOW)/11_final_netlist.v
+
+eco-scan-shift: eco-netlist
+	$(ECO_CHECKS) scan-shift
+
+$(ECO_DIR)/reset_rtl.f: tests/reset/rtl.f $(ECO_SRC)/.patched
+	sed -E 's%^(rtl|sim)/%$(ECO_SRC)/\1/%' $< > $@
+
+eco-reset-check: eco-netlist $(ECO_DIR)/reset_rtl.f
+	$(RESET_CHECK) $(ECO_DIR)/reset_rtl.f $(ECO_DIR)/reset/rtl
+	$(ECO_CHECKS) reset-check-netlist
+
+eco-idle-power: eco-netlist
+	$(ECO_CHECKS) idle-power
+
+eco-checks: eco-final eco-netlist
+	$(ECO_CHECKS) clock-corners check-outline
+	$(PYTHON) flow/check_slvt.py $(ECO_FLOW)/final.def 32
