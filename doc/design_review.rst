@@ -43,10 +43,10 @@ specification*.
    :header: "", "Failing case", "Severity", "Fix", "Covered by", "Status"
    :widths: 3 30 7 25 22 13
 
-   21, "The constraints of release 1.0 name their synchronizers one by one, so the path from ``u_config.tx_parity_gray_q`` to ``u_tx_parity_sync.stage0_q`` was timed as an ordinary clk_fab to clk_core path, with a closest edge pair 0.1 ps apart and a slack of -162.6 ps, and the skew across its three bits was not bounded.", serious, "The ECO's copy of the functional constraints adds the new synchronizer to the Gray-code set: a 640 ps maximum delay without clock latency and no hold check (``eco/constraints.patch``).", "Flow timing of the routed ECO: crossing paths +42.8 ps at SS.", "Fixed in the ECO's constraints"
+   21, "The constraints of release 1.0 name their synchronizers one by one, so the path from ``u_config.tx_parity_gray_q`` to ``u_tx_parity_sync.stage0_q`` was timed as an ordinary clk_fab to clk_core path, with a closest edge pair 0.1 ps apart and a slack of -162.6 ps, and the skew across its three bits was not bounded.", serious, "The ECO's copy of the functional constraints adds the new synchronizer to the Gray-code set: a 640 ps maximum delay without clock latency and no hold check (``eco/constraints.patch``).", "Flow timing of the routed ECO: crossing paths +50.5 ps at SS (commit da824ec).", "Fixed in the ECO's constraints"
    22, "With clk_core stopped while the fabric side drains, 10 failing words taken read back as 2, because the three-bit Gray count aliases after 8 events. At a clock ratio above about 6 (clk_fab over clk_core) a burst of 200 failures was undercounted.", minor, "None in 1.1. The count is exact when clk_core runs at its specified frequency, which the specification requires while the fabric side takes words.", "Reviewer's simulation of the configuration unit at the two clock ratios. No bench run.", "Open, stated as a condition of use"
-   23, "The subtract of the synchronized count and the 32-bit add took 13 cells and 533 ps in one clk_core cycle before wires, 58 ps of slack before derating and skew.", serious, "The new events are registered before the add (``tx_parity_delta_q``). The read-visibility rule of four clk_fab cycles still holds.", "Flow timing of the routed ECO: the subtract is no longer on the worst path, the add alone misses by 92.8 ps (``signoff/pending``).", "Partly fixed, the add still misses"
-   24, "The new Gray flops load ``fab_tx_ready``, a port with a 458 ps input delay, and placed near the configuration logic they would add a long wire to that port's paths.", minor, "New cells are placed at the mean place of their drivers and loads, so the Gray flops stand beside the transmit FIFO's output stage.", "Flow timing of the routed ECO: clk_fab +38.5 ps at SS.", "Fixed by the placement"
+   23, "The subtract of the synchronized count and the 32-bit add took 13 cells and 533 ps in one clk_core cycle before wires, 58 ps of slack before derating and skew.", serious, "The new events are registered before the add (``tx_parity_delta_q``), and the carry above bit 4 reads registered blocks of four (``tx_parity_ones_q``) instead of a ripple through the count. The read-visibility rule of four clk_fab cycles still holds.", "Flow timing of the routed ECO: clk_core +8.3 ps at SS (commit da824ec). The transmit parity unit test checks the registered blocks at every carry.", "Fixed in the ECO's RTL patch"
+   24, "The new Gray flops load ``fab_tx_ready``, a port with a 458 ps input delay, and placed near the configuration logic they would add a long wire to that port's paths.", minor, "New cells are placed at the mean place of their drivers and loads, so the Gray flops stand beside the transmit FIFO's output stage. The ECO's sizing may buffer a net that the cone joined, which isolates the new loads on ``fab_tx_ready``'s paths.", "Flow timing of the routed ECO: clk_fab +44.1 ps at SS (commit da824ec).", "Fixed by the placement and sizing"
 
 The change was reviewed with the requirements, the register specification and the RTL
 patch at hand. The reviewer's simulation found no fault in a burst of one failure per

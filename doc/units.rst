@@ -149,31 +149,45 @@ Configuration
 takes the answer back by an acknowledge toggle (section *Crossings*). Release 1.1 adds
 the transmit parity count, whose signals are these:
 
-===========================  ========  ==================================================
-Signal                       Clock     Meaning
-===========================  ========  ==================================================
-``tx_parity_word``           fab_clk   one cycle: a word whose parity check failed was
-                                       taken at the fabric port, formed at the top as
-                                       ``fab_tx_valid & fab_tx_ready & tx_parity_error``
-                                       from ``u_fab_tx``'s ``rd_parity_error``
-``fab_link_reset``           fab_clk   link reset of the fabric side, from
-                                       ``u_reset_link``
-``tx_parity_gray_q[2:0]``    fab_clk   events counted in Gray code, one step for each
-                                       event, back to 0 only on ``fab_link_reset``
-``u_tx_parity_sync``         core_clk  two-flop synchronizer, 3 bits wide
-``tx_parity_seen_q[2:0]``    core_clk  synchronized count of the previous cycle in
-                                       binary, loaded every cycle, no reset
-``tx_parity_delta[2:0]``     core_clk  synchronized count in binary less
-                                       ``tx_parity_seen_q`` modulo 8, and 0 while
-                                       ``core_link_hold``
-``tx_parity_count_q[31:0]``  core_clk  TX_PARITY_COUNT
-===========================  ========  ==================================================
+============================  ========  ==================================================
+Signal                        Clock     Meaning
+============================  ========  ==================================================
+``tx_parity_word``            fab_clk   one cycle: a word whose parity check failed was
+                                        taken at the fabric port, formed at the top as
+                                        ``fab_tx_valid & fab_tx_ready & tx_parity_error``
+                                        from ``u_fab_tx``'s ``rd_parity_error``
+``fab_link_reset``            fab_clk   link reset of the fabric side, from
+                                        ``u_reset_link``
+``tx_parity_gray_q[2:0]``     fab_clk   events counted in Gray code, one step for each
+                                        event, back to 0 only on ``fab_link_reset``
+``u_tx_parity_sync``          core_clk  two-flop synchronizer, 3 bits wide
+``tx_parity_seen_q[2:0]``     core_clk  synchronized count of the previous cycle in
+                                        binary, loaded every cycle, no reset
+``tx_parity_delta[2:0]``      core_clk  synchronized count in binary less
+                                        ``tx_parity_seen_q`` modulo 8, and 0 while
+                                        ``core_link_hold``
+``tx_parity_delta_q[2:0]``    core_clk  ``tx_parity_delta`` registered, no reset
+``tx_parity_ones_q[6:0]``     core_clk  bit *k* set when count bits 4\ *k* + 4 to
+                                        4\ *k* + 7 are all one, registered every cycle,
+                                        no reset
+``tx_parity_count_q[31:0]``   core_clk  TX_PARITY_COUNT
+============================  ========  ==================================================
 
 ``tx_parity_count_q`` is cleared by ``core_reset``. A write to 0x03C loads it with
-``tx_parity_delta``, so the events that arrive in the cycle of the clear are counted
-after it. In every other cycle it adds ``tx_parity_delta`` and wraps. The read mux
-returns it at ``REG_TX_PARITY_COUNT`` (0x03C), and the legal range of the slave ends
+``tx_parity_delta_q``, so the events that reach the add in the cycle of the clear are
+counted after it. In every other cycle it adds ``tx_parity_delta_q`` and wraps. The read
+mux returns it at ``REG_TX_PARITY_COUNT`` (0x03C), and the legal range of the slave ends
 there instead of at ``REG_CAPABILITY``.
+
+The add has one clk_core cycle and is split so that its long carry does not follow the
+low bits. Bits 3:0 take a 4-bit add of the count and ``tx_parity_delta_q``. A bit above
+flips when that add carries out and every bit between bit 4 and it is one, which is
+read from ``tx_parity_ones_q`` for whole blocks of four and from the count within the
+bit's own block. ``tx_parity_ones_q`` lags the count by a cycle. That is safe because
+bits 4 and up change only on a carry, a write or a reset, each of which leaves bits 3:0
+at 7 or less, and a carry needs them at 9 or more with at most 7 events, so no carry
+comes in the cycle after such a change. The transmit parity unit test checks this at
+every carry. Block 6 is never read and is left out by synthesis.
 
 The core side takes the difference in every cycle, so the 3-bit count is read correctly
 while fewer than 8 events arrive between two samples. The fabric port takes at most one
@@ -188,13 +202,30 @@ follows the synchronized value, so when the hold ends the two agree and the jump
 never counted. For the same reason a failure delivered while the core side holds is not
 counted.
 
-The scan chain lengths of release 1.0 are 1,357 flops on chains 0 to 12, 1,356 on
-chain 13 and 330 on chains 14 and 15 (*Boleite-RTU integration*, section *Test mode and
-scan*). For the chain lengths of release 1.1, the count adds 3 flops
-(``tx_parity_gray_q``) to a clk_fab chain and 41 flops (the synchronizer,
-``tx_parity_seen_q`` and ``tx_parity_count_q``) to clk_core chains. The exact chain
-assignment of release 1.1 is not yet given and is to be entered here from the trace of
-its routed netlist.
+In release 1.0 both fabric FIFOs check parity on the macro output and move the result
+with the word through the three output places. From release 1.1 the transmit FIFO
+(``CHECK_AT_OUTPUT`` set on ``u_fab_tx``) moves the eight parity bits and two pad bits
+with the word instead (``check0_q`` to ``check2_q``) and checks the word in place 0, so
+the check starts at a register rather than at the macro's late output. The flag is the
+same in every cycle. The receive FIFO is unchanged.
+
+The scan chains of release 1.0 hold 1,357 flops on chains 0 to 12, 1,356 on chain 13
+and 330 on chains 14 and 15 (*Boleite-RTU integration*, section *Test mode and scan*).
+Release 1.1 adds 50 clk_core flops and 33 clk_fab flops, each stitched after the nearest
+flop of its clock. Its chains, as traced in the routed netlist of the ECO, are these:
+
+=======================  =========  ======
+Chains                   Clock      Flops
+=======================  =========  ======
+0 to 4, 7, 10 to 12      clk_core   1,357
+5                        clk_core   1,387
+6                        clk_core   1,371
+8                        clk_core   1,358
+9                        clk_core   1,362
+13                       clk_core   1,356
+14                       clk_fab    353
+15                       clk_fab    340
+=======================  =========  ======
 
 Crossings
 ---------

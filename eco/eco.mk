@@ -13,7 +13,7 @@ ECO_COPIED = design.json $(shell find rtl sim tests constraints -type f 2>/dev/n
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: eco-src eco-design eco-synth eco-cone eco-route eco-final eco-netlist eco-views eco-views-commit eco-views-verify \
-  eco-equivalence eco-equivalence-bad eco-except eco-unit eco-checks eco-scan-shift eco-reset-check eco-idle-power
+  eco-equivalence eco-equivalence-bad eco-except eco-unit eco-picture eco-checks eco-checks-bad eco-scan-shift eco-reset-check eco-idle-power
 
 # the released sources, copied, with the patches applied
 $(ECO_SRC)/.patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
@@ -100,11 +100,11 @@ eco-equivalence-bad: eco-netlist
 	$(ECO_EQUIVALENCE) equivalence-bad
 
 # the project's own checks on the ECO's routed database, each in a folder of its own beside the release's
-ECO_CHECKS = $(ECO_MAKE) SCAN_BUILD=$(ECO_DIR)/scan RESET_BUILD=$(ECO_DIR)/reset POWER_BUILD=$(ECO_DIR)/power \
+ECO_CHECKS = $(ECO_MAKE) SCAN_BUILD=$(ECO_DIR)/scan SCAN_LENGTHS=tests/scan/lengths_1.1.txt RESET_BUILD=$(ECO_DIR)/reset POWER_BUILD=$(ECO_DIR)/power \
   -o $(ECO_FLOW)/11_final_netlist.v
 
 eco-scan-shift: eco-netlist
-	$(ECO_CHECKS) scan-shift
+	$(ECO_CHECKS) scan-shift scan-lengths-bad
 
 $(ECO_DIR)/reset_rtl.f: tests/reset/rtl.f $(ECO_SRC)/.patched
 	sed -E 's%^(rtl|sim)/%$(ECO_SRC)/\1/%' $< > $@
@@ -119,3 +119,13 @@ eco-idle-power: eco-netlist
 eco-checks: eco-final eco-netlist
 	$(ECO_CHECKS) clock-corners check-outline
 	$(PYTHON) flow/check_slvt.py $(ECO_FLOW)/final.def 32
+
+# the refusal cases of the own checks, on the ECO's database
+eco-checks-bad: eco-final eco-netlist
+	$(ECO_CHECKS) clock-corners-bad check-outline-bad scan-shift-bad idle-power-bad
+	! $(PYTHON) flow/check_slvt.py $(ECO_FLOW)/final.def 10
+
+# the ECO's layout with its added cells marked
+eco-picture: doc/layout_eco_1.1.png
+doc/layout_eco_1.1.png: $(ECO_FLOW)/11_final.odb $(RELEASE_BUILD)/11_final.odb eco/picture.py
+	PICTURE_DEF=$(ECO_FLOW)/final.def START_DEF=$(RELEASE_BUILD)/final.def PICTURE=$@ $(PYTHON_EXE) eco/picture.py

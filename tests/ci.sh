@@ -45,9 +45,12 @@ signoff_step() {
 step documents make docs
 step reference_model python3 tests/cases/generate.py --check
 step unit_tests make unit
+step eco_unit_tests make eco-unit
 
-# function: design, bench and mutants on the RTL
-signoff_step signoff_function signoff/boleite_rtu.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
+# function: design, bench, mutants and coverage on the RTL of release 1.1 (the released RTL with the
+# ECO's patch); the released RTL of 1.0 is frozen and its own function run is not repeated here
+step eco_design make eco-design
+signoff_step signoff_function signoff/tx_parity_count.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
 
 # flow at full size, as far as it goes
 step flow make place
@@ -74,11 +77,12 @@ step views_readback_refuses make views-readback-bad
 # the RTL against the routed netlist, through the netlist synthesized without fine clock gates
 step equivalence make equivalence
 step equivalence_refuses make equivalence-bad
-# release 1.1: the ECO on the routed layout through detailed routing, its proof against the patched RTL,
-# and the function checks on the patched RTL
-step eco_route make eco-route eco-design
+# release 1.1: the ECO on the routed layout through detailed routing, its except list against the cells
+# that it swept, and its proof against the patched RTL
+step eco_route make eco-route
+step eco_except make eco-except
 step eco_equivalence make eco-equivalence
-signoff_step eco_function signoff/tx_parity_count.toml --only design,bench,mutants -j 4 --out build/signoff/ci_eco_function
+step eco_equivalence_refuses make eco-equivalence-bad
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"

@@ -34,26 +34,51 @@ step() {
   fi
 }
 
-# the layout to GDS, and its netlist
+# release: 1.1 (default), the ECO on the routed layout of 1.0, or 1.0 alone
+release=${1:-1.1}
+
+# the layout of release 1.0 to GDS, and its netlist and views
 step layout make final netlist views
 
-# the sign-off command on the routed design, both modes, every corner
-# SIGNOFF_ARGS adds options such as --release or --record
-step signoff bash -c 'signoff run signoff/boleite_rtu.toml -j 4 ${SIGNOFF_ARGS:-} | tee build/signoff_checks/signoff_report.txt; exit ${PIPESTATUS[0]}'
+if [ "$release" = "1.0" ]; then
+  # the sign-off command on the routed design, both modes, every corner
+  # SIGNOFF_ARGS adds options such as --release or --record
+  step signoff bash -c 'signoff run signoff/boleite_rtu.toml -j 4 ${SIGNOFF_ARGS:-} | tee build/signoff_checks/signoff_report.txt; exit ${PIPESTATUS[0]}'
 
-# targets that the command does not measure
-step clock_corners make clock-corners
-step clock_corners_refuses make clock-corners-bad
-step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
-step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
-step outline make check-outline
-step outline_refuses make check-outline-bad
-step scan_shift make scan-shift
-step scan_shift_refuses make scan-shift-bad
-step reset_check make reset-check reset-check-netlist
-step reset_check_refuses make reset-check-bad
-step idle_power make idle-power
-step idle_power_refuses make idle-power-bad
+  # targets that the command does not measure
+  step clock_corners make clock-corners
+  step clock_corners_refuses make clock-corners-bad
+  step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
+  step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
+  step outline make check-outline
+  step outline_refuses make check-outline-bad
+  step scan_shift make scan-shift
+  step scan_shift_refuses make scan-shift-bad scan-lengths-bad
+  step reset_check make reset-check reset-check-netlist
+  step reset_check_refuses make reset-check-bad
+  step idle_power make idle-power
+  step idle_power_refuses make idle-power-bad
+elif [ "$release" = "1.1" ]; then
+  # release 1.0 still rebuilds: its hand-off files equal its manifest
+  step views_verify_1.0 make views-verify
+  # the ECO on that layout to GDS, its views, and its except list against the cells it swept
+  step eco_layout make eco-final eco-netlist eco-views eco-except
+  step eco_views_verify make eco-views-verify
+
+  # the sign-off command on the ECO's configuration, both modes, every corner
+  step signoff bash -c 'signoff run signoff/tx_parity_count.toml -j 4 ${SIGNOFF_ARGS:-} | tee build/signoff_checks/signoff_report.txt; exit ${PIPESTATUS[0]}'
+
+  # targets that the command does not measure, on the ECO's database
+  step clocks_outline_slvt make eco-checks
+  step clocks_outline_slvt_refuse make eco-checks-bad
+  step scan_shift make eco-scan-shift
+  step reset_check make eco-reset-check
+  step reset_check_refuses make reset-check-bad
+  step idle_power make eco-idle-power
+else
+  echo "unknown release $release (1.0 or 1.1)"
+  exit 2
+fi
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"

@@ -10,7 +10,7 @@ INSTANCE = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+|\w+)(\s*\()(.*?)\);", re.S | re.M
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUTS = {"Y", "Q", "QN", "GCLK"}
 SWAPS = {"INVx1": "BUFx2", "INVx2": "BUFx2", "AND2x2": "OR2x2", "OR2x2": "AND2x2", "NAND2x1": "NOR2x1",
-         "NOR2x1": "NAND2x1", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2"}
+         "NOR2x1": "NAND2x1", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "OA33x2": "AO33x2", "AO33x2": "OA33x2"}
 
 
 def main():

@@ -8,6 +8,8 @@ YOSYS ?= yosys
 SCAN_BUILD = build/scan
 SCAN_NETLIST ?= $(BUILD)/11_final_netlist.v
 SCAN_TIMEOUT = 120
+# the chain lengths of the specification (units, section Configuration), for the release being checked
+SCAN_LENGTHS ?= tests/scan/lengths_1.0.txt
 SCAN_MARGIN = 100
 
 # cell models from the typical Liberty files, with the clock gate and the macros by hand
@@ -17,7 +19,7 @@ SCAN_MODELS = $(SCAN_BUILD)/cells.v $(MACROS:%=sim/%.v)
 
 SCAN_VERILATOR_FLAGS = --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-MODDUP
 
-.PHONY: scan-shift scan-shift-bad scan-case scan-netlist
+.PHONY: scan-shift scan-shift-bad scan-lengths-bad scan-case scan-netlist
 
 $(SCAN_BUILD)/cells.v: $(SCAN_LIBS)
 	@mkdir -p $(@D)
@@ -40,8 +42,8 @@ $(SCAN_BUILD)/bad_%/netlist.v: $(SCAN_BUILD)/shift/netlist.v tests/cases/scan_br
 $(SCAN_BUILD)/%/clock_gates.v: $(SCAN_BUILD)/%/netlist.v sim/ICGx2_ASAP7_75t_SL.v tests/scan/clock_gate_models.py
 	@$(PYTHON) tests/scan/clock_gate_models.py sim/ICGx2_ASAP7_75t_SL.v $< $@
 
-$(SCAN_BUILD)/%/chains.txt: $(SCAN_BUILD)/%/netlist.v tests/scan/trace_chains.py $(SCAN_MODELS) $(SCAN_BUILD)/%/clock_gates.v
-	@status=0; $(PYTHON) tests/scan/trace_chains.py $< --models $(SCAN_MODELS) $(@D)/clock_gates.v --out $@ \
+$(SCAN_BUILD)/%/chains.txt: $(SCAN_BUILD)/%/netlist.v tests/scan/trace_chains.py $(SCAN_MODELS) $(SCAN_BUILD)/%/clock_gates.v $(SCAN_LENGTHS)
+	@status=0; $(PYTHON) tests/scan/trace_chains.py $< --models $(SCAN_MODELS) $(@D)/clock_gates.v --out $@ --expect $(SCAN_LENGTHS) \
 	  --domain clk_core:$(SCAN_CHAINS_CORE) --domain clk_fab:$(SCAN_CHAINS_FAB) > $(@D)/trace.log 2>&1 || status=$$?; \
 	  cat $(@D)/trace.log; exit $$status
 
@@ -78,3 +80,13 @@ scan-shift-bad: $(SCAN_BUILD)/bad_swap/netlist.v $(SCAN_BUILD)/bad_enable/netlis
 	fi; \
 	grep -qx 'scan trace: PASS' $$log && grep -E '^chain .* FAIL$$' $$log || { cat $$log; echo "the tied scan enable was not refused by the shift"; exit 1; }
 	@echo "the scan shift check refused both bad netlists, as it should"
+
+# the specified lengths with chain 0 one flop longer must be refused by the trace
+scan-lengths-bad: $(SCAN_BUILD)/shift/netlist.v $(SCAN_LENGTHS) $(SCAN_BUILD)/shift/clock_gates.v
+	@awk '$$1 == "0" && NF == 2 { $$2 = $$2 + 1 } { print }' $(SCAN_LENGTHS) > $(SCAN_BUILD)/lengths_bad.txt
+	@if $(PYTHON) tests/scan/trace_chains.py $< --models $(SCAN_MODELS) $(SCAN_BUILD)/shift/clock_gates.v --out $(SCAN_BUILD)/lengths_bad_chains.txt \
+	    --expect $(SCAN_BUILD)/lengths_bad.txt --domain clk_core:$(SCAN_CHAINS_CORE) --domain clk_fab:$(SCAN_CHAINS_FAB) > $(SCAN_BUILD)/lengths_bad.log 2>&1; then \
+	  cat $(SCAN_BUILD)/lengths_bad.log; echo "the trace passed a chain length other than the specified one"; exit 1; \
+	fi
+	@grep "MISS chain 0 " $(SCAN_BUILD)/lengths_bad.log
+	@echo "the trace refused the altered chain length, as it should"

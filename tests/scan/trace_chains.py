@@ -266,6 +266,30 @@ def trace(netlist, model_paths, domains):
     return chains, len(owner), len(all_flops), problems
 
 
+# the traced lengths against the specified ones, chain by chain
+def compare_lengths(path, chains):
+    expected = {}
+    with open(path) as listing:
+        for line in listing:
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                return [f"cannot read the line {line!r} of {path}"]
+            expected[int(fields[0])] = int(fields[1])
+    if not expected:
+        return [f"{path} specifies no chain"]
+    traced = {index: length for index, _, length, _ in chains}
+    problems = []
+    for index in sorted(set(expected) | set(traced)):
+        if expected.get(index) != traced.get(index):
+            problems.append(f"MISS chain {index} has {traced.get(index)} flops, the specification {expected.get(index)} ({path})")
+    if not problems:
+        print(f"scan trace: every chain has the length that {path} specifies")
+    return problems
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(description=__doc__)
@@ -273,6 +297,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--domain", action="append", required=True, help="clock port and chain count, as clk_core:14")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--expect", help="file of the specified chain lengths, a chain index and its length on each line")
     arguments = parser.parse_args()
 
     domains = []
@@ -291,6 +316,8 @@ def main():
     print(f"traced {traced} of {all_flops} scan flops")
     for problem in problems:
         print(f"scan trace: {problem}")
+    if arguments.expect:
+        problems += compare_lengths(arguments.expect, chains)
     if problems or traced == 0:
         sys.exit("scan trace: FAIL")
 
