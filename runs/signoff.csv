@@ -22,3 +22,26 @@ boleite_rtu,setup_slack_ns,0.015398
 boleite_rtu,synth_cells,78050
 boleite_rtu,timed_endpoints,84058
 boleite_rtu,wire_length_um,735986
+tx_parity_count,bench_hit_latency_cycles,6
+tx_parity_count,bench_idle_window_end_ns,2562
+tx_parity_count,bench_idle_window_start_ns,642
+tx_parity_count,bench_miss_table_entries,40
+tx_parity_count,bench_misses_per_us,39.2
+tx_parity_count,bench_translations_per_kcycle,2000
+tx_parity_count,bench_workload_window_end_ns,4564
+tx_parity_count,bench_workload_window_start_ns,1364
+tx_parity_count,cell_area_um2,14374.7
+tx_parity_count,core_area_um2,47868.2
+tx_parity_count,die_area_um2,49822.8
+tx_parity_count,die_aspect,1.50001
+tx_parity_count,excepted_endpoints,936
+tx_parity_count,exceptions,21
+tx_parity_count,hold_slack_ns,0.005776
+tx_parity_count,max_delays_ns,0.64
+tx_parity_count,misses_per_entry_us,0.98
+tx_parity_count,period_ns,0.64
+tx_parity_count,power_mw,186.789
+tx_parity_count,setup_slack_ns,0.012546
+tx_parity_count,synth_cells,78428
+tx_parity_count,timed_endpoints,84390
+tx_parity_count,wire_length_um,743667
