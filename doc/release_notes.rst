@@ -12,32 +12,43 @@ word is still sent as it was read. The register, its latency and its behaviour i
 reset are specified in *Boleite-RTU interface*, section *Transmit parity count*, and
 the logic in *Unit interfaces*, section *Configuration*.
 
-The function is made as an ECO on the routed layout of release 1.0. The frozen check of
-the sign-off run of 1.1 compares the ports, pins, pin order, outline, placement and
-clock tree of the ECO layout with those of 1.0.
+The function is made as an ECO on the routed layout of release 1.0, which keeps every
+start cell in place. Only the swept cells are removed, and the added flops hang on leaf
+nets of the existing clock tree. The transmit FIFO now checks parity on its output
+register instead of on the macro output, with the same result in every cycle.
 
 Release 1.1 is compatible with 1.0 at the ports and on the fabric. The only change that
 software sees is the register at 0x03C, which 1.0 answered with ERROR as an unmapped
 address. The ID register has no revision field, so it still reads 0x52545501, and
 software tells 1.1 from 1.0 by the OKAY response to a word read of 0x03C.
 
+The whole sign-off run of the ECO layout of commit ``da824ec``, ``signoff run
+signoff/tx_parity_count.toml -j 4 --record`` on commit ``188da67``, ended::
+
+   SIGNOFF PASS tx_parity_count: 30 passed; not applicable: antenna, levels, faults, record
+
 =====================================  ===============================================
-Figure                                 Release 1.1, ECO layout of commit ``483e480``
+Figure                                 Release 1.1, ECO layout of commit ``da824ec``
 =====================================  ===============================================
-Sign-off status                        not signed off; the whole sign-off run has not
-                                       been made
-Setup at SS (flow timing)              clk_core -89.8 ps on the counter's add, clk_fab
-                                       -106.0 ps on the FIFO's parity check
-Equivalence with the patched RTL       proved (RTL, gating and layout jobs)
-Frozen check against release 1.0       ports, pins, pin order and outline unchanged;
-                                       swept cells removed, 5 start cells moved by one
-                                       or two sites, 50 flops added to the clock tree
-Cells added by the ECO                 548 (50 registers, 498 gates), the count of
-                                       the patched synthesis's cone
+Setup slack, sign-off                  +12.5 ps (SS), on a counter of release 1.0
+Hold slack, sign-off                   +5.8 ps (FF), at a cache macro's address pin
+                                       whose view is typical only (an estimate)
+Frozen check against release 1.0       ports, pins, pin order, outline, placement and
+                                       clock tree unchanged but for the 194 swept cells
+                                       and 83 added flops that ``[frozen] except`` lists;
+                                       no start cell moved or resized
+Cells added                            630 (83 registers, 510 gates, 37 buffers)
+Equivalence with the patched RTL       proved (RTL, gating and layout jobs), and by the
+                                       sign-off command's rtl and equiv checks
+Power at TT, workload                  186.8 mW (an estimate, the macros' power is only
+                                       what their Liberty gives)
+IR drop                                VDD 1.26%, VSS 1.19%
+Idle power, own check                  12.9% of the sustained power
 =====================================  ===============================================
 
-The misses stand in ``signoff/pending``. Release 1.1 is not a release until its
-sign-off run passes.
+The hand-off views of 1.1 are in ``views/1.1``, beside those of 1.0, with the manifest of
+the GDS, netlist and SPEF. The scan chains of 1.1 are listed in *Unit interfaces*, section
+*Configuration*.
 
 Release 1.0
 -----------

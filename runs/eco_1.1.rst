@@ -146,6 +146,30 @@ standard-cell power 12.9% of the sustained power (limit 15%). The equivalence of
 patched RTL with the routed netlist passes in all three jobs (RTL 30 s, gating 5 s,
 layout 4 s).
 
+Sign-off
+--------
+
+The whole sign-off command on the ECO's configuration, ``signoff run
+signoff/tx_parity_count.toml -j 4 --record`` on commit ``188da67`` (layout of
+``da824ec``), with nothing else running, took 75 minutes and ended::
+
+   PASS  frozen       7 of 7 items passed, 283 s
+           note: placement: frozen.except allows 194 changes
+           note: clock_tree: frozen.except allows 83 changes
+   PASS  rtl          7 of 7 items passed, 1292 s
+   PASS  slack        36 of 36 items passed, 1418 s
+   PASS  mutants      2 of 2 items passed, 3607 s
+   PASS  goals        11 of 11 items passed, 0 s
+           note: nets_rerouted = 1645, with no bound
+   SIGNOFF PASS tx_parity_count: 30 passed; not applicable: antenna, levels, faults, record
+
+Its worst setup path is a counter of release 1.0 (``u_config.counter_q[4][1]`` to
+``[31]``, +12.5 ps at SS), and its worst hold a cache macro's address pin (+5.8 ps at
+FF), both as in 1.0. The mutants of the patched RTL were caught at 26 of 30 and 16 of 20;
+the eight survivors (8, 10, 15, 17, 93, 97, 101 and 109) are in logic of 1.0 and are the
+ones that release 1.0 lists with their reasons in the testbench README; none is in the new
+logic.
+
 Not run
 -------
 

@@ -29,6 +29,9 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-22  closure                routed   +10.8 / +51  0 / 0        +5.2 / +10.1  3       0         14,306      packed words, 747 spare cells
 2026-12-22  eco_1.1                routed   -136 / -91   -877 / -312  +5.0 / +9.8   0       0         14,358      1.1 ECO, 480 cells added
 2026-12-22  eco_1.1                routed   -90 / -106   -286 / -250  +5.2 / +10.5  0       0         14,361      548 cells added, proved
+2026-12-22  eco_1.1                routed   -15.6 / -38  -16 / -205   +5.2 / +7.4   0       0         not kept    parity at FIFO output, blocks
+2026-12-22  eco_1.1                routed   -130 / +44   -3,598 / 0   +5.2 / +10.3  0       0         not kept    buffers, reset from deep net
+2026-12-22  eco_1.1                routed   +8.3 / +44   0 / 0        +5.2 / +11.0  0       0         14,375      630 cells added, signed off
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
 Area is the placed standard-cell and macro area that the layout tool reports for the

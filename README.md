@@ -9,39 +9,50 @@ which answers with fills and revokes translations with shootdowns. The block is 
 level in ASAP7 at 1.5625 GHz (640 ps), with 18 SRAM macros, two asynchronous clocks
 (clk_core and clk_fab) and a scan clock.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1
 
 Release 1.1 adds TX_PARITY_COUNT at 0x03C, a count of the words whose parity check failed
 in the transmit FIFO (*Boleite-RTU interface*, section *Transmit parity count*). It is
 made as an ECO on the routed layout of release 1.0: `make eco-final` applies the patches
 in `eco/` to a copy of the released sources, synthesizes it with the release's settings,
 finds the changed registers and their cones (`eco/cone.py`), copies them into the 1.0
-database, places, clocks, stitches, sizes and routes them (`eco/insert.tcl`), and runs the
-release's ECO repair, fill, extraction and GDS stages in `build/eco/flow`. `rtl/` and
-`tests/tb/` are unchanged, and `make views-verify` of the 1.0 layout still compares 11 of
-11 files equal. The ECO figures below are from the layout built at commit `483e480`, and
-`runs/eco_1.1.rst` records the tries.
+database, places, clocks, stitches, sizes and routes them with every start cell locked
+(`eco/insert.tcl`), and runs the release's ECO repair, fill, extraction and GDS stages in
+`build/eco/flow`. `rtl/` and `tests/tb/` are unchanged, and `make views-verify` of the 1.0
+layout still compares its 11 hand-off files equal.
 
-| Item | Result |
+Release 1.1 is **signed off** on the ECO layout built from commit `da824ec`. The whole
+sign-off command on its configuration (`signoff run signoff/tx_parity_count.toml -j 4
+--record`, run on commit `188da67` in this checkout with nothing else running, 75
+minutes) ended
+
+    SIGNOFF PASS tx_parity_count: 30 passed; not applicable: antenna, levels, faults, record
+
+and its 23 main figures stand under `tx_parity_count` in `runs/signoff.csv` (commit
+`fc1ac08`).
+
+| Item | Result (ECO layout of `da824ec`) |
 |---|---|
-| Cells added (cone of the patched synthesis) | 548: 50 registers, 498 gates |
-| Cells swept; flavour swaps of the ECO repair | 198; 2 |
-| Nets routed again by the ECO script; router violations | 1,252; 0 |
-| Setup, SS, flow timing of the routed ECO | clk_core -89.8 ps (`tx_parity_count_q[31]`, the counter's add), clk_fab -106.0 ps (`u_fab_tx.error0_q`, the FIFO's parity check), crossings +17.9 ps |
-| Hold, FF, flow timing | clk_core +5.2 ps, clk_fab +10.5 ps |
-| Equivalence, patched RTL against the ECO netlist (`make eco-equivalence`) | RTL, gating and layout jobs EQUIVALENT |
-| Frozen check (`--only frozen,goals`, layout of `a8325b7`) | ports, pins, pin order, outline unchanged; 168 swept, 5 start cells moved by one or two sites; clock tree 50 added flops |
-| Bench on the patched RTL (`--only design,bench`) | 12 runs pass; workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us |
-| Mutants on the patched RTL | 26 of 30 and 16 of 20 |
+| Setup, sign-off, worst of SS, TT, FF | +12.5 ps at SS (`u_config.counter_q[4]`, a counter of 1.0) |
+| Hold, sign-off | +5.8 ps at FF (a cache macro's address pin, typical-only view) |
+| Setup of the new logic, flow timing at SS | clk_core +8.3 ps, clk_fab +44.1 ps, crossings +50.5 ps |
+| Frozen check against the 1.0 layout | ports, pins, pin order, outline unchanged; no start cell moved or resized; 194 swept cells and 83 added flops listed under `[frozen] except` |
+| Cells added | 630: 83 registers and 510 gates of the patched synthesis's cone, 37 buffers of the ECO's sizing; 1,645 nets rerouted |
+| Equivalence of the patched RTL with the ECO netlist (`make eco-equivalence`) | RTL, gating and layout jobs EQUIVALENT |
+| Bench, gate-level runs, mutants on the patched RTL | 12 runs pass, workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us; mutants 26 of 30 and 16 of 20 |
+| Power (TT, workload), IR drop | 186.8 mW; VDD 1.26%, VSS 1.19% |
+| Own checks on the ECO layout | scan shift of 16 chains, 19,740 flops, at the specified lengths; reset of RTL and netlist; idle power 12.9% (limit 15%); clocks per region and corner; SLVT 20.5%; outline 62.5% at 1.5 |
 
-Release 1.1 is **not signed off**. Its routed ECO netlist is proved equal to the patched
-RTL; the setup misses and the frozen check stand in `signoff/pending`. The refusal case of
-that proof (`make eco-equivalence-bad`) did not run: the gate on `fab_tx_valid` that it
-flips is an OA33 in the patched synthesis, which the flipping script has no twin for. Not yet run on the ECO layout: the
-whole sign-off command (`--record` and `--release`), the scan shift, reset, idle power,
-clock, SLVT and outline checks, the views of 1.1 and `make signoff` from a clean clone.
-CI builds the ECO through detailed routing, runs its equivalence job and the function
-checks of its configuration; that CI has not yet been run from a clean clone.
+`runs/eco_1.1.rst` records the five tries of the ECO, and `doc/release_notes.rst` the
+release. The layout picture marks the 630 added cells in red (`make eco-picture`): the
+configuration block's group at the bottom left, the transmit FIFO's along the small
+macros at the bottom right.
+
+![ECO layout of release 1.1](doc/layout_eco_1.1.png)
+
+The release run (`make signoff SIGNOFF_ARGS=--release` in a clean clone, which rebuilds
+1.0 and the ECO, runs the command with `--release` and the own checks) and CI from a
+clean clone of release 1.1 are reported below once they have run.
 
 ## Release 1.0
 
@@ -150,24 +161,35 @@ The test command, which CI runs, is
     make ci
 
 It builds the documents, checks the reference model against the case files, runs the unit
-testbenches, runs `signoff run signoff/boleite_rtu.toml --only lock,design,bench,mutants,coverage`,
-takes the full design through detailed placement, holds the placed design to the floorplan
-and scan targets, runs `signoff run --early` on the placed DEF, then builds the clock tree,
-routes, runs the ECO stage and its planted hold case, writes the DEF and GDS, holds the
-routed design to non-negative slack in both modes, the insertion and skew limits and the
-SLVT share, writes the hand-off views and holds them to the committed ones and to the
-block's own port timing, and proves the RTL equal to the routed netlist. Each of the
-project's own checks is also seen to refuse a bad input. It ends on a line with the
-passed and failed counts.
+testbenches on the released RTL and on the patched copy of release 1.1, runs `signoff run
+signoff/tx_parity_count.toml --only lock,design,bench,mutants,coverage` on the RTL of 1.1,
+takes the full design of 1.0 through detailed placement, holds the placed design to the
+floorplan and scan targets, runs `signoff run --early` on the placed DEF, then builds the
+clock tree, routes, runs the ECO stage and its planted hold case, writes the DEF and GDS,
+holds the routed design to non-negative slack in both modes, the insertion and skew
+limits and the SLVT share, writes the hand-off views and holds them to the committed ones
+and to the block's own port timing, and proves the RTL equal to the routed netlist. It
+then builds the ECO of 1.1 through detailed routing, holds its `[frozen] except` list to
+the cells that it swept, and proves the patched RTL equal to the ECO's routed netlist.
+Each of the project's own checks is also seen to refuse a bad input. It ends on a line
+with the passed and failed counts. The released RTL of 1.0 is frozen, so its own function
+run is not repeated in CI.
 
-`make signoff` rebuilds the routed design and its views, runs the whole `signoff run`
-(with `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release`; the command takes the two only in separate runs) and then the project's own
-checks (clock tables at SS, TT and FF, SLVT share, outline, scan shift, the four-state
-reset check, idle power), each with its refusal case. `make views` writes the hand-off
-views into `build/flow/views` (`views/README.rst`), and `make views-verify` rebuilds them
-against `views/manifest.txt`. Other targets: `make bench` (the twelve testbench runs in
-Verilator), `make unit`, `make model` (protocol model checks, outside CI), `make synth`,
-`make place`, `make final`, `make eco-case`, `make equivalence`, `make picture`.
+`make signoff` rebuilds the routed design of 1.0 and its views, compares them with the
+manifest of 1.0, builds the ECO of 1.1 with its views and compares them with the manifest
+of 1.1, runs the whole `signoff run signoff/tx_parity_count.toml` (with
+`SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release`; the command takes the two only in
+separate runs) and then the project's own checks on the ECO's database (clock tables at
+SS, TT and FF, SLVT share, outline, scan shift at the specified chain lengths, the
+four-state reset check of the patched RTL and of the netlist, idle power), each with its
+refusal case. `make signoff-1.0` does the same for release 1.0 alone on its own
+configuration. `make views` writes the hand-off views into `build/flow/views`
+(`views/README.rst`), and `make views-verify` rebuilds them against `views/manifest.txt`;
+`make eco-views-commit` and `make eco-views-verify` do so for `views/1.1`. Other targets:
+`make bench` (the twelve testbench runs in Verilator), `make unit`, `make model` (protocol
+model checks, outside CI), `make synth`, `make place`, `make final`, `make eco-case`,
+`make equivalence`, `make picture`, `make eco-route`, `make eco-final`, `make
+eco-equivalence`, `make eco-picture`.
 
 ## Where things are
 
@@ -181,8 +203,9 @@ Verilator), `make unit`, `make model` (protocol model checks, outside CI), `make
 | `model/` | Murphi protocol models and the Python reference model |
 | `constraints/` | SDC for the functional and the scan shift modes |
 | `flow/` | Layout stages, floorplan, spare cells, ECO stage, views and checks, with their settings |
-| `views/` | Committed hand-off views (abstract, timing views, resolved constraints) and the manifest |
+| `views/`, `views/1.1/` | Committed hand-off views (abstract, timing views, resolved constraints) and the manifests of releases 1.0 and 1.1 |
 | `tools/` | Everything that names the team's tools |
-| `signoff/` | Sign-off configurations of release 1.0 and of the 1.1 ECO, the locked limits, and the pending list of the ECO |
+| `eco/` | Patches of release 1.1 to the RTL, constraints and testbench, and the ECO's scripts |
+| `signoff/` | Sign-off configurations of release 1.0 and of the 1.1 ECO, the locked limits, and the pending list |
 | `doc/` | Specification, interface, unit interfaces, integration notes, release notes and design review |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off record |
