@@ -14,7 +14,7 @@ the logic in *Unit interfaces*, section *Configuration*.
 
 The function is made as an ECO on the routed layout of release 1.0, which keeps every
 start cell in place. Only the swept cells are removed, and the added flops hang on leaf
-nets of the existing clock tree. The transmit FIFO now checks parity on its output
+nets of the existing clock tree. The spare cells of 1.0 are not used and stay in place. The transmit FIFO now checks parity on its output
 register instead of on the macro output, with the same result in every cycle.
 
 Release 1.1 is compatible with 1.0 at the ports and on the fabric. The only change that

@@ -118,7 +118,9 @@ buffers from the sizing. 194 cells are swept, mostly the read mux of the configu
 registers that the cone copies anew with the 0x03C entry. The new cells stand at the mean
 place of their drivers and loads, legalized with every start cell locked: 161 of them moved
 up to 31.7 um, the transmit FIFO's ``check2_q`` flops furthest, since the rows beside its
-output stage are full. 1,382 nets were routed again, with no router violation.
+output stage are full. 1,382 nets were routed again, with no router violation. The spare cells of release 1.0
+are not used: the new logic is copied as new cells, and every spare cell is still in the
+ECO's DEF where 1.0 placed it.
 ``doc/layout_eco_1.1.png`` (``make eco-picture``) marks the added cells in red: the
 configuration block's group at the bottom left, the transmit FIFO's along the row of
 small macros at the bottom right.

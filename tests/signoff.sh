@@ -62,7 +62,7 @@ elif [ "$release" = "1.1" ]; then
   # release 1.0 still rebuilds: its hand-off files equal its manifest
   step views_verify_1.0 make views-verify
   # the ECO on that layout to GDS, its views, and its except list against the cells it swept
-  step eco_layout make eco-final eco-netlist eco-views eco-except
+  step eco_layout make eco-final eco-netlist eco-views eco-except eco-design
   step eco_views_verify make eco-views-verify
 
   # the sign-off command on the ECO's configuration, both modes, every corner
