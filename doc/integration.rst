@@ -18,6 +18,15 @@ placed and an ECO stage was added to the flow. The whole sign-off run of this la
 ended ``SIGNOFF PASS`` with 29 checks passed (section *Open items and known
 weaknesses*).
 
+Release 1.1 is an ECO on this layout and keeps its outline, pins, pin order, placement
+and clock tree (frozen check of its sign-off run). Its layout, built from commit
+``da824ec``, holds 91,145 standard cells without fill and taps, among them 19,740 scan
+flops, and 20.5% of them are SLVT. Its views are committed in ``views/1.1`` and are written
+by the same scripts, so the rest of this section holds for both releases. Its port timing
+changes little: the worst setup slack at sign-off is +12.5 ps and the worst hold slack
++5.8 ps at FF, at the same cache macro pin as in 1.0. Its scan chains are listed in *Unit
+interfaces*, section *Configuration*. The figures below are those of release 1.0.
+
 Views
 -----
 
