@@ -317,7 +317,10 @@ def main():
     for problem in problems:
         print(f"scan trace: {problem}")
     if arguments.expect:
-        problems += compare_lengths(arguments.expect, chains)
+        misses = compare_lengths(arguments.expect, chains)
+        for problem in misses:
+            print(f"scan trace: {problem}")
+        problems += misses
     if problems or traced == 0:
         sys.exit("scan trace: FAIL")
 
