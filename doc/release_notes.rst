@@ -27,6 +27,14 @@ signoff/tx_parity_count.toml -j 4 --record`` on commit ``188da67``, ended::
 
    SIGNOFF PASS tx_parity_count: 30 passed; not applicable: antenna, levels, faults, record
 
+The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ``07b4e3d``,
+rebuilt both layouts from an empty build folder, found their hand-off files equal to the
+committed manifests, and ended::
+
+   SIGNOFF PASS tx_parity_count: 31 passed; not applicable: antenna, levels, faults
+
+Its record check passed 25 of 25 items. Release 1.1 is named by commit; it has no tag.
+
 =====================================  ===============================================
 Figure                                 Release 1.1, ECO layout of commit ``da824ec``
 =====================================  ===============================================

@@ -172,9 +172,26 @@ the eight survivors (8, 10, 15, 17, 93, 97, 101 and 109) are in logic of 1.0 and
 ones that release 1.0 lists with their reasons in the testbench README; none is in the new
 logic.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ``07b4e3d`` (a first clone of
+``fc1ac08`` stopped at the sign-off step, since ``make signoff`` did not yet write the
+ECO's design description) rebuilt 1.0 in 260 s and the ECO in 168 s, compared both
+releases' hand-off files with their manifests (equal), and ended::
+
+   PASS  frozen       7 of 7 items passed, 300 s
+   PASS  slack        36 of 36 items passed, 1416 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS tx_parity_count: 31 passed; not applicable: antenna, levels, faults
+
+Its own checks passed but for the scan shift step, whose shift passed and whose new
+chain-length refusal failed: the trace left the miss unprinted. Fixed in ``f4910e3``.
+
 Not run
 -------
 
-The refusal cases of the own checks on the ECO database (``make eco-checks-bad``) and of
-the ECO's equivalence (``make eco-equivalence-bad``, whose flipping script now has a twin
-for the OA33 before ``u_fab_tx.valid0_q``) had not been run when this record was written.
+``make signoff`` from a clean clone after ``f4910e3``. The refusal cases of the own checks
+on the ECO database ran in the release run (clocks, outline, SLVT, reset) and the
+chain-length refusal afterwards; the ECO's equivalence refusal (``make
+eco-equivalence-bad``) runs in CI.

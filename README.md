@@ -50,9 +50,22 @@ macros at the bottom right.
 
 ![ECO layout of release 1.1](doc/layout_eco_1.1.png)
 
-The release run (`make signoff SIGNOFF_ARGS=--release` in a clean clone, which rebuilds
-1.0 and the ECO, runs the command with `--release` and the own checks) and CI from a
-clean clone of release 1.1 are reported below once they have run.
+The release run was made by `make signoff SIGNOFF_ARGS=--release` in a clean clone of
+commit `07b4e3d` with an empty build folder. It rebuilt the 1.0 layout (its 11 hand-off
+files equal to `views/manifest.txt`) and the ECO (its 11 files equal to
+`views/1.1/manifest.txt`, the same layout as the one recorded), and the sign-off command
+on the ECO's configuration with `--release` ended, after 3,945 s,
+
+    SIGNOFF PASS tx_parity_count: 31 passed; not applicable: antenna, levels, faults
+
+with the record check passing 25 of 25 items. Of the own checks in that run, the clocks,
+outline and SLVT checks with their refusal cases, the reset check of the patched RTL and
+the netlist with its refusal case, and the idle power check passed. The scan shift itself
+passed, but the step failed on its new chain-length refusal case, because the trace did
+not print the miss that the case looks for; that was fixed in `f4910e3`, after which
+`make eco-scan-shift` passes with its refusal, and `make scan-shift scan-lengths-bad` of
+1.0 passes at the lengths of 1.0. `make signoff` has not been run again from a clean
+clone since that fix. Nothing is on the pending list.
 
 ## Release 1.0
 
