@@ -67,6 +67,18 @@ not print the miss that the case looks for; that was fixed in `f4910e3`, after w
 1.0 passes at the lengths of 1.0. `make signoff` has not been run again from a clean
 clone since that fix. Nothing is on the pending list.
 
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `f4910e3` in 35
+minutes (2,089 s in its steps): 30 steps passed, 0 failed. Its steps, in seconds:
+documents 3, reference model 1, unit tests 38 and on the 1.1 copy 48, 1.1 design
+description 1, function run of 1.1 (lock, design, bench, mutants, coverage) 766, flow to
+placement 34, floorplan check 36 and refusal 41, early sign-off 210, route to GDS 195,
+routed slack, clock tree and their refusals 0 each, ECO stage case 53 and refusal 1, SLVT
+share and refusal 2 each, views 35, rebuilt views 2, views check 8 and refusal 1,
+read-back refusal 2, equivalence 44 and refusal 156, ECO of 1.1 through detailed routing
+84, except list 0, ECO equivalence 93 and refusal 233. The earlier CI of 1.0 took 56
+minutes with a function run of each release; the released RTL of 1.0 is frozen, so its
+function run was cut. The commits after `f4910e3` change only documents.
+
 ## Release 1.0
 
 The design is **signed off** on the routed design of commit `8dc9415` (RTL of `9d33f2f`).
@@ -89,18 +101,6 @@ the record) ended
 
 with the record check passing 25 of 25 items. `runs/closure.rst` records the closure from the first whole run to this one,
 with excerpts of the timing reports, and `doc/release_notes.rst` lists the deliverables.
-
-CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `f4910e3` in 35
-minutes (2,089 s in its steps): 30 steps passed, 0 failed. Its steps, in seconds:
-documents 3, reference model 1, unit tests 38 and on the 1.1 copy 48, 1.1 design
-description 1, function run of 1.1 (lock, design, bench, mutants, coverage) 766, flow to
-placement 34, floorplan check 36 and refusal 41, early sign-off 210, route to GDS 195,
-routed slack, clock tree and their refusals 0 each, ECO stage case 53 and refusal 1, SLVT
-share and refusal 2 each, views 35, rebuilt views 2, views check 8 and refusal 1,
-read-back refusal 2, equivalence 44 and refusal 156, ECO of 1.1 through detailed routing
-84, except list 0, ECO equivalence 93 and refusal 233. The earlier CI of 1.0 took 56
-minutes with a function run of each release; the released RTL of 1.0 is frozen, so its
-function run was cut. The commits after `f4910e3` change only documents.
 
 | Routed layout | Global-route demand |
 |---|---|
