@@ -193,5 +193,6 @@ Not run
 
 ``make signoff`` from a clean clone after ``f4910e3``. The refusal cases of the own checks
 on the ECO database ran in the release run (clocks, outline, SLVT, reset) and the
-chain-length refusal afterwards; the ECO's equivalence refusal (``make
-eco-equivalence-bad``) runs in CI.
+chain-length refusal afterwards. The ECO's equivalence refusal (``make
+eco-equivalence-bad``) passed in CI from a clean clone of ``f4910e3``: the flipped AO33
+before ``u_fab_tx.valid0_q`` was found NOT-EQUIVALENT by the RTL and gating jobs.
