@@ -187,3 +187,4 @@ signoff:
 signoff-1.0:
 	bash tests/signoff.sh 1.0
 
+include eco/1.2/eco.mk

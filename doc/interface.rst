@@ -6,8 +6,8 @@ translated on two translated ports at the east edge, one port pair for each lane
 It talks to the translation agent through a fabric port in each direction and is
 configured through an AHB-Lite slave, both at the south edge. The function behind
 these ports is described in *Boleite-RTU specification*. Field positions and sizes
-are those of ``rtu_pkg``. This document describes release 1.1, and says where release
-1.0 differs.
+are those of ``rtu_pkg``. This document describes release 1.2, and says where releases
+1.1 and 1.0 differ.
 
 Ports
 -----
@@ -224,7 +224,8 @@ Configuration registers
 -----------------------
 
 The registers are 32 bits wide at byte addresses on the AHB-Lite port. Bits not
-listed read as 0 and ignore writes.
+listed read as 0 and ignore writes. RO registers are read only. A write to one of
+them is refused with ERROR, and releases 1.1 and 1.0 ignore it and answer OKAY.
 
 =======  ===============  ======  ==============  ======================================
 Address  Name             Access  Reset           Fields
@@ -269,12 +270,19 @@ IDLE and BUSY get a zero-wait OKAY. A word access (``ahb_hsize`` of 2, address b
 1:0 zero) to a mapped address is answered with OKAY after wait states, while the
 request crosses to the core domain and its acknowledge returns, and completes within
 12 clk_fab cycles of its address phase. A write takes effect in the core domain
-before ``ahb_hreadyout`` rises. Writes to ID, STATUS and CAPABILITY are ignored and
-answered with OKAY. Any other size, a misaligned or unmapped address (above 0x03C),
-and any transfer while the core domain is in reset get the two-cycle ERROR response
-(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and change nothing.
-``ahb_hrdata`` is defined only in the last cycle of a read answered with OKAY. In
-release 1.0 the mapped range ends at 0x038, and 0x03C is answered with ERROR.
+before ``ahb_hreadyout`` rises. The following get the two-cycle ERROR response
+(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and change nothing:
+
+- any size other than a word, and a misaligned or unmapped address (above 0x03C)
+- a word write to ID (0x000), STATUS (0x010) or CAPABILITY (0x038)
+- any transfer while the core domain is in reset
+
+The ERROR response starts in the second cycle after the address phase, as for an
+unmapped address. A refused write leaves the next transfer unaffected, and reads of
+the three registers are answered with OKAY as before. ``ahb_hrdata`` is defined only
+in the last cycle of a read answered with OKAY. Releases 1.1 and 1.0 ignore a write
+to ID, STATUS or CAPABILITY and answer it with OKAY. In release 1.0 the mapped range
+ends at 0x038, and 0x03C is answered with ERROR.
 
 Transmit parity count
 ---------------------
@@ -296,9 +304,17 @@ clk_core runs at no less than a sixth of the clk_fab frequency whenever the fabr
 takes words. With clk_core stopped or slower, more than 7 failures between two core
 samples are undercounted by a multiple of 8.
 
-The ID register has no revision field and reads 0x52545501 in both releases. Software
-tells release 1.1 from 1.0 by the response to a word read of 0x03C outside a core
-reset, which is OKAY in 1.1 and ERROR in 1.0.
+The ID register has no revision field and reads 0x52545501 in every release. Outside
+a core reset, software tells the releases apart by two transfers:
+
+=====================================  =======  =======  =======
+Transfer                               1.0      1.1      1.2
+=====================================  =======  =======  =======
+Word write of any value to ID (0x000)  OKAY     OKAY     ERROR
+Word read of 0x03C                     ERROR    OKAY     OKAY
+=====================================  =======  =======  =======
+
+Neither transfer changes any state, in any release.
 
 Resets at the ports
 -------------------

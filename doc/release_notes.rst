@@ -1,6 +1,31 @@
 Boleite-RTU release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 refuses a word write to a read-only register. In releases 1.1 and 1.0 a
+write to ID (0x000), STATUS (0x010) or CAPABILITY (0x038) was ignored and answered with
+OKAY. In 1.2 it gets the two-cycle ERROR response of an unmapped address and changes
+nothing. Reads of these registers and every other transfer behave as in 1.1. The rule
+is specified in *Boleite-RTU interface*, section *Configuration registers*, with the
+transfers by which software tells the three releases apart.
+
+In the RTL the change is one term of the configuration slave's decode. In the state
+that follows the address phase, a word write to one of the three addresses is taken as
+illegal, so the bus state moves to its ERROR state and ``hresp`` rises, as for an
+unmapped address. The request to the core domain is never raised, so no core register
+is written. The fabric reset and the core-busy view take precedence as before.
+
+The change is made as a metal-only ECO on the routed, filled layout of release 1.1. Of
+the registers, only the next state of the bus state's low bit and of ``hresp`` changes.
+Their new cones are taken from a synthesis of the patched RTL, nets that the layout
+already holds are reused, and the remaining gates are mapped onto the types of the spare
+cells that release 1.0 placed (inverter, buffer, NAND2, NOR2, AOI21, OAI21, AOI22,
+OAI22 and the tie cell). The spares nearest to the connected pins are used. Only the
+changed nets are routed again, on M2 to M4, with every other wire held, so that the base
+layers and the masks from V4 up stay as they were.
+
 Release 1.1
 -----------
 

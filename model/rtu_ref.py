@@ -50,8 +50,10 @@ REG_TX_PARITY_COUNT = 0x03C
 ID_VALUE = 0x52545501
 COUNTER_MASK = (1 << 32) - 1
 
-# release 1.1 adds TX_PARITY_COUNT, which release 1.0 answered with ERROR
-RELEASE = (1, 1)
+# release 1.1 adds TX_PARITY_COUNT, which release 1.0 answered with ERROR, and release 1.2
+# refuses writes to the read-only registers
+RELEASE = (1, 2)
+READ_ONLY = (REG_ID, REG_STATUS, REG_CAPABILITY)
 
 
 def field(word, lsb, width):
@@ -178,8 +180,11 @@ def map_end(release=RELEASE):
     return REG_TX_PARITY_COUNT if release >= (1, 1) else REG_CAPABILITY
 
 
-def register_okay(address, size=2, release=RELEASE):
-    """True where a transfer gets OKAY: a word, aligned, inside the map."""
+def register_okay(address, size=2, release=RELEASE, write=False):
+    """True where a transfer outside a core reset gets OKAY: a word, aligned, inside the map, and from
+    release 1.2 on not a write to a read-only register."""
+    if write and release >= (1, 2) and address in READ_ONLY:
+        return False
     return size == 2 and address % 4 == 0 and address <= map_end(release)
 
 
