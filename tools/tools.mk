@@ -6,6 +6,7 @@ EQCHECK ?= eqcheck
 THREADS ?= 8
 
 SYNTH = $(GATESYN) tools/synth.tcl
+SPARE_MAP = $(GATESYN) tools/spare_map.tcl
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 SIMULATE = $(POPPY) sim
 VERILATE = $(POPPY) verilate
