@@ -42,7 +42,7 @@ $(ECO_FLOW)/0_start.odb: $(RELEASE_BUILD)/10_eco.odb
 $(ECO_FLOW)/start_cells.txt: $(ECO_FLOW)/0_start.odb eco/db_cells.tcl
 	ECO_START=0_start ECO_CELLS=$@ BUILD=$(ECO_FLOW) $(LAYOUT) eco/db_cells.tcl > $(ECO_FLOW)/start_cells.log
 
-$(ECO_FLOW)/cone.tcl: $(RELEASE_BUILD)/10_eco_netlist.v $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt eco/cone.py
+$(ECO_FLOW)/cone.tcl: $(RELEASE_BUILD)/10_eco_netlist.v $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt eco/cone.py eco/netlist_values.py
 	$(PYTHON) eco/cone.py $(RELEASE_BUILD)/10_eco_netlist.v $(ECO_SYNTH)/$(DESIGN).v $(ECO_FLOW)/start_cells.txt $(LIB_DIR) $@ | tee $(ECO_FLOW)/cone.txt
 eco-cone: $(ECO_FLOW)/cone.tcl
 
