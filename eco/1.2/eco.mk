@@ -149,3 +149,25 @@ spare-checks: spare-final spare-netlist
 spare-checks-bad: spare-final spare-netlist
 	$(SPARE_CHECKS) clock-corners-bad check-outline-bad scan-shift-bad idle-power-bad
 	! $(PYTHON) flow/check_slvt.py $(SPARE_FLOW)/final.def 10
+
+# the layout of 1.2 with the spares that it uses and the nets that it routed again
+spare-picture: doc/layout_eco_1.2.png
+doc/layout_eco_1.2.png: $(SPARE_FLOW)/11_final.odb eco/1.2/picture.py
+	PICTURE_DEF=$(SPARE_FLOW)/final.def PICTURE_NETS=$(SPARE_FLOW)/eco12_nets.txt PICTURE=$@ \
+	  PICTURE_DETAIL=doc/layout_eco_1.2_detail.png $(PYTHON_EXE) eco/1.2/picture.py
+
+# the spare cells used and left, by type and by area of the core
+spare-inventory: doc/spares_1.2.txt
+doc/spares_1.2.txt: $(SPARE_FLOW)/11_final.odb eco/1.2/spare_inventory.py
+	$(PYTHON) eco/1.2/spare_inventory.py $(SPARE_FLOW)/final.def $@
+
+# the mask list: the GDS of 1.1 and 1.2 compared layer by layer; every base layer and every layer from V4
+# up must be equal
+SPARE_KEPT_LAYERS = V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9,Pad
+spare-masks: doc/masks_1.2.txt
+doc/masks_1.2.txt: $(SPARE_FLOW)/11_final.odb $(ECO_FLOW)/11_final.odb eco/1.2/masks.py
+	$(PYTHON_EXE) eco/1.2/masks.py --keep $(SPARE_KEPT_LAYERS) $(ECO_FLOW)/final.gds $(SPARE_FLOW)/final.gds $@
+
+# the same comparison must refuse 1.0 against 1.1, whose base layers differ
+spare-masks-bad: $(ECO_FLOW)/11_final.odb
+	! $(PYTHON_EXE) eco/1.2/masks.py --keep $(SPARE_KEPT_LAYERS) $(RELEASE_BUILD)/final.gds $(ECO_FLOW)/final.gds $(SPARE_DIR)/masks_bad.txt
