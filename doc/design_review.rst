@@ -53,3 +53,28 @@ patch at hand. The reviewer's simulation found no fault in a burst of one failur
 clk_fab cycle (500 of 500 counted), in either reset alone, in a clear racing an event,
 in the wrap, in the first read after reset, in the AHB responses at 0x03C and 0x040, or in
 scan and test mode.
+
+.. csv-table:: Review of the release 1.2 change (read-only registers refuse writes)
+   :header: "", "Failing case", "Severity", "Fix", "Covered by", "Status"
+   :widths: 3 30 7 25 22 13
+
+   25, "The table by which software tells the releases apart is said to hold outside a core reset. The fabric side still sees the core domain in reset for up to 16 clk_fab cycles after rst_core_n rises, and the fabric reset refuses every transfer in its first cycles after rst_fab_n rises (row 26). A word write to ID in either window gets ERROR from 1.0 and 1.1, which then read as 1.2, and a word read of 0x03C gets ERROR from 1.1 and 1.2, which then read as 1.0.", minor, "The table is stated for transfers more than 16 clk_fab cycles after the last edge of rst_core_n and after the window of row 26.", "A configuration case that runs both probe transfers in each window and after it, on all three releases.", "Fixed in the specification. The bench's config run makes a refused write on the 17th clk_fab edge after rst_core_n (check ``read_only_after_core_reset``). The probes inside the windows are not run on 1.0 and 1.1."
+   26, "No rule covers the first clk_fab cycles after rst_fab_n rises. The unit refuses every transfer whose address phase comes while its synchronized fabric reset is still high, which by design lasts two cycles past the pin. A word read of ID, STATUS, CAPABILITY or 0x03C there gets ERROR in every release, although the reads of these registers are specified as OKAY, and the ERROR starts in the first cycle after the address phase instead of the second.", minor, "None in the RTL, which behaves as in 1.1 and 1.0. *Resets at the ports* states the number of cycles after rst_fab_n rises in which every transfer gets ERROR, and that this ERROR starts in the first cycle after the address phase.", "A fabric reset case with a read and a word write of each read-only register in the last cycle of the synchronized reset and in the first cycle after it.", "Fixed in the specification (three clk_fab edges after rst_fab_n). The bench's config run makes a refused write in the first clk_fab cycle after rst_fab_n (check ``read_only_after_fabric_reset``). A read in that window is not run."
+   27, "The rule that the ERROR response starts in the second cycle after the address phase follows the whole list, the core reset included. A read of CONTROL whose core-busy view rose k cycles after its address phase (k from 2 to 6) got its ERROR k + 1 cycles after the address phase, 7 at the latest.", minor, "The rule is limited to the refused decodes and to a transfer whose address phase finds the core domain seen in reset. Within 16 clk_fab cycles of rst_core_n falling, an ERROR can start in any cycle up to the 12-cycle completion limit.", "A core reset case with the busy view rising in each wait state of a read and of a write.", "Fixed in the specification. Not run: the bench checks the shape of the ERROR only for refused decodes and in and right after a reset (check ``read_only_error_shape``)."
+   28, "The opening of *Configuration registers* says that a write to a RO register is refused and that releases 1.1 and 1.0 answer it with OKAY, and the release 1.2 notes say the same. A byte, halfword or doubleword write to ID, STATUS or CAPABILITY gets ERROR in every release, so a test written from that sentence expects OKAY from 1.1. The sentence that a word access to a mapped address gets OKAY also lacks an exception for the refused writes listed after it.", minor, "Both places say word write, and the OKAY sentence excepts the transfers listed after it.", "Text only. The size cases of the configuration test expect ERROR on all three releases.", "Fixed in the specification. The bench's config run makes a refused write on the 17th clk_fab edge after rst_core_n (check ``read_only_after_core_reset``). The probes inside the windows are not run on 1.0 and 1.1."
+
+The change was reviewed with *Boleite-RTU interface*, the release 1.2 section of the
+release notes and the RTL patch of commit ``6c87424``. The configuration unit of
+releases 1.0, 1.1 and 1.2 was simulated side by side with 4,091 directed and random
+transfers, each checked against the interface rules. No fault was found in the refused
+word writes to the three registers (ERROR from the second cycle after the address phase,
+no request to the core domain, no register changed), in transfers whose address phase
+falls in the second cycle of an ERROR (2,634 cases) or in the last cycle of an OKAY
+(650), in refused writes after OKAY reads and writes and after an unmapped, wrong-size or
+misaligned ERROR, in the first cycle after the synchronized fabric reset ends and after
+the core-busy view falls, in transfers while the core domain is seen in reset, in non-word and misaligned writes next to 0x000, 0x010 and 0x038
+(ERROR in every release), in the aliases of the three addresses in bits 11:6, in reads of
+the three registers and of 0x03C, in writes and read-back of the read-write registers and
+counters, or in the two probe transfers outside the windows of row 25. The unit does not
+use ``test_mode``, and the change alters only the next state of the bus state's low bit
+and of ``hresp``, so scan and test mode add no case.

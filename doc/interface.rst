@@ -224,8 +224,8 @@ Configuration registers
 -----------------------
 
 The registers are 32 bits wide at byte addresses on the AHB-Lite port. Bits not
-listed read as 0 and ignore writes. RO registers are read only. A write to one of
-them is refused with ERROR, and releases 1.1 and 1.0 ignore it and answer OKAY.
+listed read as 0 and ignore writes. RO registers are read only. A word write to one of
+them is refused with ERROR, where releases 1.1 and 1.0 ignore it and answer OKAY.
 
 =======  ===============  ======  ==============  ======================================
 Address  Name             Access  Reset           Fields
@@ -267,7 +267,8 @@ during the reset sweep and then 0 until the JOIN_ACK arrives.
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 IDLE and BUSY get a zero-wait OKAY. A word access (``ahb_hsize`` of 2, address bits
-1:0 zero) to a mapped address is answered with OKAY after wait states, while the
+1:0 zero) to a mapped address, other than the refused writes listed below, is answered
+with OKAY after wait states, while the
 request crosses to the core domain and its acknowledge returns, and completes within
 12 clk_fab cycles of its address phase. A write takes effect in the core domain
 before ``ahb_hreadyout`` rises. The following get the two-cycle ERROR response
@@ -277,12 +278,16 @@ before ``ahb_hreadyout`` rises. The following get the two-cycle ERROR response
 - a word write to ID (0x000), STATUS (0x010) or CAPABILITY (0x038)
 - any transfer while the core domain is in reset
 
-The ERROR response starts in the second cycle after the address phase, as for an
-unmapped address. A refused write leaves the next transfer unaffected, and reads of
-the three registers are answered with OKAY as before. ``ahb_hrdata`` is defined only
-in the last cycle of a read answered with OKAY. Releases 1.1 and 1.0 ignore a write
-to ID, STATUS or CAPABILITY and answer it with OKAY. In release 1.0 the mapped range
-ends at 0x038, and 0x03C is answered with ERROR.
+For a refused size, address or write, and for a transfer whose address phase finds the
+core domain seen in reset, the ERROR response starts in the second cycle after the
+address phase. A transfer that is already in its wait states when the view of the core
+reset rises gets ERROR too, starting in any cycle up to its 12-cycle completion limit
+(section *Resets at the ports*). A refused write leaves the next transfer unaffected,
+and reads of the three registers are answered with OKAY as before. ``ahb_hrdata`` is
+defined only in the last cycle of a read answered with OKAY. Releases 1.1 and 1.0
+ignore a word write to ID, STATUS or CAPABILITY and answer it with OKAY, and refuse
+every other size there, as 1.2 does. In release 1.0 the mapped range ends at 0x038,
+and 0x03C is answered with ERROR.
 
 Transmit parity count
 ---------------------
@@ -304,8 +309,10 @@ clk_core runs at no less than a sixth of the clk_fab frequency whenever the fabr
 takes words. With clk_core stopped or slower, more than 7 failures between two core
 samples are undercounted by a multiple of 8.
 
-The ID register has no revision field and reads 0x52545501 in every release. Outside
-a core reset, software tells the releases apart by two transfers:
+The ID register has no revision field and reads 0x52545501 in every release. Software
+tells the releases apart by two transfers, made more than 16 clk_fab cycles after the
+last edge of ``rst_core_n`` and after the first three clk_fab edges that follow the
+release of ``rst_fab_n`` (section *Resets at the ports*):
 
 =====================================  =======  =======  =======
 Transfer                               1.0      1.1      1.2
@@ -323,7 +330,10 @@ A reset is held for at least 8 cycles of its clock, with both clocks running.
 An AHB-Lite transfer gets ERROR while the fabric domain sees the core domain in
 reset. That view follows ``rst_core_n`` within 16 clk_fab cycles of each of its
 edges. A transfer within 16 clk_fab cycles of either edge can get either response,
-and all transfers between the two windows get ERROR.
+and all transfers between the two windows get ERROR. The fabric domain leaves its own
+reset three clk_fab edges after ``rst_fab_n`` rises. A transfer whose address phase is
+taken at one of these three edges gets ERROR in every release, reads of every register
+included, and that ERROR starts in the first cycle after the address phase.
 
 +------------------+---------------------------------+---------------------------------+
 | Port             | rst_core_n                      | rst_fab_n                       |

@@ -5,8 +5,8 @@ Release 1.2
 -----------
 
 Release 1.2 refuses a word write to a read-only register. In releases 1.1 and 1.0 a
-write to ID (0x000), STATUS (0x010) or CAPABILITY (0x038) was ignored and answered with
-OKAY. In 1.2 it gets the two-cycle ERROR response of an unmapped address and changes
+word write to ID (0x000), STATUS (0x010) or CAPABILITY (0x038) was ignored and answered
+with OKAY. In 1.2 it gets the two-cycle ERROR response of an unmapped address and changes
 nothing. Reads of these registers and every other transfer behave as in 1.1. The rule
 is specified in *Boleite-RTU interface*, section *Configuration registers*, with the
 transfers by which software tells the three releases apart.
