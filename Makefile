@@ -177,10 +177,14 @@ clock-corners-bad: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_$(corner).tx
 $(BUILD)/clock_%.txt: $(BUILD)/11_final.odb flow/clock_corners.tcl flow/clock_report.tcl
 	CLOCK_CORNER=$* $(LAYOUT) flow/clock_corners.tcl > $@
 
-# the routed design from this checkout (release 1.0, then the ECO of release 1.1), the sign-off command
-# on the ECO's configuration and the project's own checks on the ECO's database
-.PHONY: signoff signoff-1.0 check-outline check-outline-bad clock-corners clock-corners-bad
+# the routed design from this checkout (release 1.0, the ECO of 1.1 and the metal-only ECO of 1.2), the
+# sign-off command on the configuration of 1.2 and the project's own checks on its database
+.PHONY: signoff signoff-1.1 signoff-1.0 check-outline check-outline-bad clock-corners clock-corners-bad
 signoff:
+	bash tests/signoff.sh 1.2
+
+# release 1.1, on its own configuration
+signoff-1.1:
 	bash tests/signoff.sh 1.1
 
 # release 1.0 alone, on its own configuration

@@ -45,12 +45,16 @@ signoff_step() {
 step documents make docs
 step reference_model python3 tests/cases/generate.py --check
 step unit_tests make unit
-step eco_unit_tests make eco-unit
+step spare_unit_tests make spare-unit
 
-# function: design, bench, mutants and coverage on the RTL of release 1.1 (the released RTL with the
-# ECO's patch); the released RTL of 1.0 is frozen and its own function run is not repeated here
-step eco_design make eco-design
-signoff_step signoff_function signoff/tx_parity_count.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
+# function: design, bench, mutants and coverage on the RTL of release 1.2 (the released RTL with the
+# patches of 1.1 and 1.2), in the background while the layout steps run; the RTL of 1.0 and of 1.1 is
+# frozen and its function run is not repeated here
+step spare_design make spare-design
+signoff run signoff/read_only_error.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function \
+  > build/ci/signoff_function.run.log 2>&1 &
+function_run=$!
+function_start=$SECONDS
 
 # flow at full size, as far as it goes
 step flow make place
@@ -74,15 +78,21 @@ signoff_step signoff_views signoff/boleite_rtu.toml --only rebuilt --out build/s
 step views_check make views-check
 step views_check_refuses make views-check-bad
 step views_readback_refuses make views-readback-bad
-# the RTL against the routed netlist, through the netlist synthesized without fine clock gates
+# the RTL against the routed netlist, through the netlist synthesized without fine clock gates; the
+# refusal cases of this proof and of the ECO of 1.1 run in make signoff
 step equivalence make equivalence
-step equivalence_refuses make equivalence-bad
-# release 1.1: the ECO on the routed layout through detailed routing, its except list against the cells
-# that it swept, and its proof against the patched RTL
-step eco_route make eco-route
+# release 1.1: the ECO on the routed layout to its final database, and its except list against the cells
+# that it swept
+step eco_layout make eco-final eco-netlist
 step eco_except make eco-except
-step eco_equivalence make eco-equivalence
-step eco_equivalence_refuses make eco-equivalence-bad
+# release 1.2: the metal-only ECO on the layout of 1.1 through detailed routing, and its proof against the
+# patched RTL
+step spare_equivalence make spare-equivalence
+
+wait "$function_run"
+function_status=$?
+echo "function run of 1.2 ended after $((SECONDS - function_start)) s, beside the layout steps"
+step signoff_function bash -c 'cat build/ci/signoff_function.run.log; exit "$1"' _ "$function_status"
 
 if [ "${#open_items[@]}" -ne 0 ]; then
   echo "open and listed in signoff/pending: ${open_items[*]}"
