@@ -25,7 +25,14 @@ flops, and 20.5% of them are SLVT. Its views are committed in ``views/1.1`` and 
 by the same scripts, so the rest of this section holds for both releases. Its port timing
 changes little: the worst setup slack at sign-off is +12.5 ps and the worst hold slack
 +5.8 ps at FF, at the same cache macro pin as in 1.0. Its scan chains are listed in *Unit
-interfaces*, section *Configuration*. The figures below are those of release 1.0.
+interfaces*, section *Configuration*.
+
+Release 1.2 is a metal-only ECO on the layout of 1.1, built from commit ``1e7c8d8``. It
+keeps every cell, fill cell and base layer of 1.1 and the masks from V4 up, and differs
+in M2, M3 and M4 and the vias V1 to V3 (``doc/masks_1.2.txt``). Its scan chains, clock
+tree and pins are those of 1.1. Its views are written again from its own layout and
+committed in ``views/1.2``; the abstract's obstructions on M2 to M4 and the timing tables
+differ from those of 1.1. The figures below are those of release 1.0.
 
 Views
 -----
@@ -134,12 +141,34 @@ Signals are routed on M2 to M7, so the chip routes over the block on M8 and M9 o
 The ten tall macros stand in a row along the north edge of the core, and the FIFO and
 link macros on the south edge (*Boleite-RTU specification*, section *Floorplan*).
 
+Spare cells
+-----------
+
 Spare cells are placed for metal-only changes, in 83 groups spread on a grid over the
 core and beside the macros. Each group holds nine RVT cells (a tie-low cell, INVx2,
 BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1), named
-``spare_<group>_<cell>`` and with every input tied low. The release layout holds all
-747 of them, 72.6 um2 in all. There is no spare flop, so a change that needs a register
-takes a new layout (*Boleite-RTU specification*, section *Spare cells and ECO*).
+``spare_<group>_<cell>`` and with every input tied low. Release 1.0 placed all 747 of
+them, 72.6 um2 in all, and release 1.1 used none. There is no spare flop, so a change
+that needs a register takes a new layout (*Boleite-RTU specification*, section *Spare
+cells and ECO*).
+
+Release 1.2 uses 7 of them, in groups 3 and 4 at the south edge next to the
+configuration unit. A spare can stand for a simpler gate with the inputs that the change
+does not use left on the group's tie-low net. An AOI21 with B low is a NAND2, and with A1
+and A2 low an inverter. An OAI21 with A2 low, and an AOI22 or OAI22 with one input of
+each pair low, are NAND2s. A NOR2 with one input low is an inverter, and an OAI22 with
+B2 low is an OAI21. There is no tie-high cell, so a NAND2 can not stand for an inverter.
+The table gives the spares left after release 1.2 by type and by ninth of the core, with
+the ones that 1.2 used in parentheses. The 83 tie cells are not listed. The south
+centre holds 83 of the 657 left.
+
+.. include:: spares_1.2.txt
+
+The next change in the configuration unit should take the spares of groups 2, 3 and 5
+(x = 59, 81 and 126 um, y = 13 um) and of the row above (y = 35 um) first, since the
+unit lies along the south edge and the nearest spare is 10 um above it. A cone of more
+than a few gates with late inputs fits only where it can be mapped onto the AOI and OAI
+cells as well, because each group holds one cell of each type (``runs/eco_1.2.rst``).
 
 Clocks and port budgets
 -----------------------

@@ -209,6 +209,15 @@ with the word instead (``check0_q`` to ``check2_q``) and checks the word in plac
 the check starts at a register rather than at the macro's late output. The flag is the
 same in every cycle. The receive FIFO is unchanged.
 
+Release 1.2 adds a term to the slave's ``legal`` decode. ``read_only`` is set when
+``address_q`` is ``REG_ID``, ``REG_STATUS`` or ``REG_CAPABILITY``, and a transfer is legal
+only if it is not a write with ``read_only`` set. In ``BUS_DECODE`` such a write takes the
+path of any illegal transfer: the state moves to ``BUS_ERROR`` with ``hresp_q`` high, and
+the request toggle is never raised, so no core register is written and the core domain
+sees nothing of it. Only the next state of ``state_q[0]`` and of ``hresp_q`` changes. The
+layout of 1.2 makes the change with seven spare cells (*Boleite-RTU integration*, section
+*Spare cells*), and its scan chains are those of release 1.1.
+
 The scan chains of release 1.0 hold 1,357 flops on chains 0 to 12, 1,356 on chain 13
 and 330 on chains 14 and 15 (*Boleite-RTU integration*, section *Test mode and scan*).
 Release 1.1 adds 50 clk_core flops and 33 clk_fab flops, each stitched after the nearest

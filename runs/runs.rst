@@ -32,9 +32,21 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-22  eco_1.1                routed   -15.6 / -38  -16 / -205   +5.2 / +7.4   0       0         not kept    parity at FIFO output, blocks
 2026-12-22  eco_1.1                routed   -130 / +44   -3,598 / 0   +5.2 / +10.3  0       0         not kept    buffers, reset from deep net
 2026-12-22  eco_1.1                routed   +8.3 / +44   0 / 0        +5.2 / +11.0  0       0         14,375      630 cells added, signed off
+2026-12-23  eco_1.2                routed   +8.2 / -57   0 / -408     +5.2 / +10.7  1       0         14,375      1.2 ECO, 27 spares, cones
+2026-12-23  eco_1.2                routed   +8.0 / -83   0 / -874     +5.2 / +11.0  n/k     0         14,375      29 spares, pins moved
+2026-12-23  eco_1.2                routed   +8.2 / +44   0 / 0        +5.2 / +11.1  n/k     0         14,375      one point, M5 and M6 hit
+2026-12-23  eco_1.2                routed   +7.9 / -307  0 / -609     +5.2 / +11.1  n/k     0         14,375      below M5, 100 ps reuse
+2026-12-23  eco_1.2                routed   +8.0 / -133  0 / -261     not kept      n/k     0         14,375      50 ps reuse
+2026-12-23  eco_1.2                routed   +8.1 / -94   0 / -183     not kept      n/k     0         14,375      spares for other types
+2026-12-23  eco_1.2                routed   +8.0 / -5.1  0 / -5.5     +5.2 / +11.1  n/k     0         14,375      late paths weighted
+2026-12-23  eco_1.2                routed   +8.1 / -329  0 / -652     not kept      n/k     0         14,375      80 ps reuse
+2026-12-23  eco_1.2                routed   +8.1 / +44   0 / 0        not kept      n/k     0         14,375      leaves tied off, 50 ps
+2026-12-23  eco_1.2                routed   +8.2 / +44   0 / 0        +5.2 / +11.0  6       0         14,375      7 spares, 90 ps, kept
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
 Area is the placed standard-cell and macro area that the layout tool reports for the
 placed runs, and the standard-cell area without taps and fill for the routed ones.
 Hold is the worst of clk_core and clk_fab at FF. Overflow is global-route overflow
-against the real capacity, and DRC the router's count.
+against the real capacity, and DRC the router's count. For the ECO of 1.2 the area is
+that of 1.1, since no cell is added, and the overflow is that of the first global routes of the changed nets alone (n/k: not
+kept).
