@@ -17,14 +17,41 @@ illegal, so the bus state moves to its ERROR state and ``hresp`` rises, as for a
 unmapped address. The request to the core domain is never raised, so no core register
 is written. The fabric reset and the core-busy view take precedence as before.
 
-The change is made as a metal-only ECO on the routed, filled layout of release 1.1. Of
-the registers, only the next state of the bus state's low bit and of ``hresp`` changes.
-Their new cones are taken from a synthesis of the patched RTL, nets that the layout
-already holds are reused, and the remaining gates are mapped onto the types of the spare
-cells that release 1.0 placed (inverter, buffer, NAND2, NOR2, AOI21, OAI21, AOI22,
-OAI22 and the tie cell). The spares nearest to the connected pins are used. Only the
-changed nets are routed again, on M2 to M4, with every other wire held, so that the base
-layers and the masks from V4 up stay as they were.
+The change is made as a metal-only ECO on the routed, filled layout of release 1.1
+(``make spare-final``, scripts in ``eco/1.2``). Of the registers, only the next state of
+the bus state's low bit and of ``hresp`` changes. One net of their cone in the layout is
+given a new driver, taken from a synthesis of the patched RTL with nets that the layout
+already holds reused, mapped onto the types of the spare cells that release 1.0 placed,
+and built from the spares nearest to the pins that it connects. Only the changed nets
+are routed again, on M2 to M4, with every other wire held. No cell is added, removed,
+resized or moved, and the fill is that of 1.1. ``runs/eco_1.2.rst`` records the ten tries.
+
+Seven spare cells of groups 3 and 4, at the south edge above the configuration unit, are
+used: two AOI21 (one as an inverter), an AOI22, an inverter, two NOR2 and an OAI21. One
+pin of the old logic moves to the new net, and no gate of the old logic is left without
+a load. 18 nets are routed again. The spares left for the next change are listed in
+*Boleite-RTU integration*, section *Spare cells*.
+
+The mask list of 1.2 against 1.1 comes from a layer-by-layer comparison of the two GDS
+files (``make spare-masks``, ``doc/masks_1.2.txt``). Only these masks are made again:
+
+=====  ==============  ==============  ============
+Layer  Layer/datatype  Shapes removed  Shapes added
+=====  ==============  ==============  ============
+M2     20/0            35              75
+V1     21/0            27              34
+V2     25/0            39              91
+M3     30/0            22              125
+V3     35/0            6               163
+M4     40/0            3               76
+=====  ==============  ==============  ============
+
+Every base layer (wells, fins, gates, active, implants, the threshold layers, V0), M1,
+and every layer from V4 up, pins and labels included, is equal to that of 1.1.
+
+Release 1.2 is compatible with 1.1 at the ports and on the fabric. The only change that
+software sees is the ERROR response to a word write to ID, STATUS or CAPABILITY, by which
+it also tells 1.2 from 1.1.
 
 Release 1.1
 -----------
