@@ -22,6 +22,29 @@ boleite_rtu,setup_slack_ns,0.015398
 boleite_rtu,synth_cells,78050
 boleite_rtu,timed_endpoints,84058
 boleite_rtu,wire_length_um,735986
+read_only_error,bench_hit_latency_cycles,6
+read_only_error,bench_idle_window_end_ns,2562
+read_only_error,bench_idle_window_start_ns,642
+read_only_error,bench_miss_table_entries,40
+read_only_error,bench_misses_per_us,39.2
+read_only_error,bench_translations_per_kcycle,2000
+read_only_error,bench_workload_window_end_ns,4564
+read_only_error,bench_workload_window_start_ns,1364
+read_only_error,cell_area_um2,14374.7
+read_only_error,core_area_um2,47868.2
+read_only_error,die_area_um2,49822.8
+read_only_error,die_aspect,1.50001
+read_only_error,excepted_endpoints,936
+read_only_error,exceptions,21
+read_only_error,hold_slack_ns,0.005776
+read_only_error,max_delays_ns,0.64
+read_only_error,misses_per_entry_us,0.98
+read_only_error,period_ns,0.64
+read_only_error,power_mw,186.79
+read_only_error,setup_slack_ns,0.012399
+read_only_error,synth_cells,78220
+read_only_error,timed_endpoints,84390
+read_only_error,wire_length_um,743855
 tx_parity_count,bench_hit_latency_cycles,6
 tx_parity_count,bench_idle_window_end_ns,2562
 tx_parity_count,bench_idle_window_start_ns,642
