@@ -9,6 +9,73 @@ which answers with fills and revokes translations with shootdowns. The block is 
 level in ASAP7 at 1.5625 GHz (640 ps), with 18 SRAM macros, two asynchronous clocks
 (clk_core and clk_fab) and a scan clock.
 
+## Release 1.2
+
+Release 1.2 answers a word write to ID (0x000), STATUS (0x010) or CAPABILITY (0x038) with
+the two-cycle ERROR response and changes nothing; releases 1.1 and 1.0 ignored such a
+write and answered OKAY (*Boleite-RTU interface*, section *Configuration registers*). It
+is made as a metal-only ECO on the routed, filled layout of release 1.1, from the spare
+cells that release 1.0 placed: `make spare-final` applies the patches of 1.1 and then
+those in `eco/1.2/` to a copy of the released sources, synthesizes it with the release's
+settings, finds the changed registers and their cones as 1.1 did (`eco/cone.py`), gives
+one net of that cone a new driver (`eco/1.2/rectify.py`), maps it onto the spare types
+(`tools/spare_map.tcl`), chooses the nearest spares (`eco/1.2/spare_place.py`), rewires
+the 1.1 database (`eco/1.2/rewire.tcl`) and routes only the changed nets on M2 to M4 in
+a session in which every other net is held as a special net (`eco/1.2/route.tcl`). `rtl/`,
+`tests/tb/` and the patches of 1.1 are unchanged, and 1.0 and 1.1 still rebuild to their
+manifests (`make views-verify`, `make eco-views-verify`).
+
+Release 1.2 is **signed off** on the ECO layout built from commit `1e7c8d8`. The whole
+sign-off command on its configuration (`signoff run signoff/read_only_error.toml -j 4
+--record`, started on commit `fac30f9` in this checkout, 74 minutes) ended
+
+    SIGNOFF PASS read_only_error: 30 passed; not applicable: antenna, levels, faults, record
+
+and its 23 main figures stand under `read_only_error` in `runs/signoff.csv` (commit
+`d3b812f`).
+
+| Item | Result (ECO layout of `1e7c8d8`) |
+|---|---|
+| Setup, sign-off, worst of SS, TT, FF | +12.4 ps at SS (`u_config.counter_q[4]`, the counter of 1.0 that is also the worst path of 1.1 at +12.5 ps) |
+| Hold, sign-off | +5.8 ps at FF (5.776 ps; 1.1: 5.8 ps) |
+| New paths, flow timing at SS | +61.5 ps to `state_q[0]`, +66.0 ps to `hresp_q`; clk_core +8.2 (1.1: +8.3), clk_fab +44.1 (+44.1), crossings +33.3 ps (+50.5) |
+| Frozen check against the 1.1 layout | ports, pins, pin order, outline, placement, base layers, clock tree and every layer from V4 up unchanged; nothing under `except` |
+| Cells added, removed, resized, moved | 0, 0, 0, 0; 7 spare cells used, 18 nets rerouted |
+| Mask list against 1.1 (`doc/masks_1.2.txt`) | M2, V1, V2, M3, V3 and M4 differ; every base layer, M1 and V4 up equal |
+| Equivalence of the patched RTL with the ECO netlist (`make spare-equivalence`) | RTL, gating and layout jobs EQUIVALENT; the refusal case (`make spare-equivalence-bad`) refused |
+| Bench, gate-level runs, mutants on the patched RTL | 12 runs pass, workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us; mutants 26 of 30 and 16 of 20, survivors those of 1.1 |
+| Power (TT, workload), IR drop | 186.8 mW; VDD 1.26%, VSS 1.19% |
+| Own checks on the ECO layout (`make spare-checks spare-scan-shift spare-reset-check spare-idle-power` in this checkout) | scan shift of 16 chains, 19,740 flops, at the lengths of 1.1; reset of RTL and netlist; idle power 12.9% (limit 15%); clocks per region and corner; SLVT 20.5%; outline 62.54% at 1.5 |
+
+The testbench patch (`eco/1.2/tb.patch`) adds eleven checks of the refused writes, the
+reads, every read-write register and counter, back-to-back transfers and the cycles
+after each reset; on the RTL of 1.1 seven of them fail (47 failed checks). No mutant of
+the sign-off draw lies in the new decode term. The review of the change found four faults
+in the interface text and none in the RTL (`doc/design_review.rst`, rows 25 to 28), and
+all four were fixed in the specification. `runs/eco_1.2.rst` records the ten tries, and
+`doc/release_notes.rst` the release. The picture marks the seven used spares in red, the
+rerouted nets in green and the spares left in blue (`make spare-picture`), with a close
+view of the changed corner in `doc/layout_eco_1.2_detail.png`.
+
+![ECO layout of release 1.2](doc/layout_eco_1.2.png)
+
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `d3b812f` in 19
+minutes 26 seconds: 28 steps passed, 0 failed. The function run of 1.2 (lock, design,
+bench, mutants, coverage) took 1,035 s beside the layout steps. The steps, in seconds:
+documents 4, reference model 0, unit tests 54 and on the 1.2 copy 67, 1.2 design
+description 1, flow to placement 51, floorplan check 55 and refusal 40, early sign-off
+233, route to GDS 176, routed slack, clock tree and their refusals 0 or 1 each, ECO stage
+case 49 and refusal 1, SLVT share and refusal 1 each, views 33, rebuilt views 2, views
+check 6 and refusal 1, read-back refusal 2, equivalence 30, ECO of 1.1 to its final
+database 123, except list 0, ECO of 1.2 with its proof 230, and the function run's
+verdict 0 after it. The refusal cases of the three proofs and the proof of 1.1, which CI
+ran under 1.1, now run in `make signoff`.
+
+Known weaknesses of 1.2: the spare NOR2 in group 4 has the worst slew of the block at SS
+(295 ps against the limit of 320 ps), and the worst crossing path, through a reused
+address decode, has +33.3 ps of flow margin against +50.5 ps in 1.1. The leaves that the change
+ties off were chosen on random patterns; the equivalence proof is what holds them.
+
 ## Release 1.1
 
 Release 1.1 adds TX_PARITY_COUNT at 0x03C, a count of the words whose parity check failed
@@ -183,35 +250,41 @@ The test command, which CI runs, is
     make ci
 
 It builds the documents, checks the reference model against the case files, runs the unit
-testbenches on the released RTL and on the patched copy of release 1.1, runs `signoff run
-signoff/tx_parity_count.toml --only lock,design,bench,mutants,coverage` on the RTL of 1.1,
-takes the full design of 1.0 through detailed placement, holds the placed design to the
+testbenches on the released RTL and on the patched copy of release 1.2, starts `signoff run
+signoff/read_only_error.toml --only lock,design,bench,mutants,coverage` on the RTL of 1.2
+in the background, takes the full design of 1.0 through detailed placement, holds the placed design to the
 floorplan and scan targets, runs `signoff run --early` on the placed DEF, then builds the
 clock tree, routes, runs the ECO stage and its planted hold case, writes the DEF and GDS,
 holds the routed design to non-negative slack in both modes, the insertion and skew
 limits and the SLVT share, writes the hand-off views and holds them to the committed ones
 and to the block's own port timing, and proves the RTL equal to the routed netlist. It
-then builds the ECO of 1.1 through detailed routing, holds its `[frozen] except` list to
-the cells that it swept, and proves the patched RTL equal to the ECO's routed netlist.
-Each of the project's own checks is also seen to refuse a bad input. It ends on a line
-with the passed and failed counts. The released RTL of 1.0 is frozen, so its own function
-run is not repeated in CI.
+then builds the ECO of 1.1 to its final database and holds its `[frozen] except` list to
+the cells that it swept, builds the metal-only ECO of 1.2 through detailed routing to its
+final netlist and proves the patched RTL equal to it, and waits for the function run.
+Each of the project's own checks is also seen to refuse a bad input, in CI or in `make
+signoff`. It ends on a line with the passed and failed counts. The RTL of 1.0 and 1.1 is
+frozen, so their own function runs are not repeated in CI. The refusal cases of the three
+equivalence proofs and the proof of 1.1 run in `make signoff` instead of CI.
 
-`make signoff` rebuilds the routed design of 1.0 and its views, compares them with the
+`make signoff` rebuilds the routed design of 1.0 and its views and compares them with the
 manifest of 1.0, builds the ECO of 1.1 with its views and compares them with the manifest
-of 1.1, runs the whole `signoff run signoff/tx_parity_count.toml` (with
+of 1.1, builds the metal-only ECO of 1.2 with its views and compares them with the
+manifest of 1.2, runs the whole `signoff run signoff/read_only_error.toml` (with
 `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release`; the command takes the two only in
-separate runs) and then the project's own checks on the ECO's database (clock tables at
+separate runs) and then the project's own checks on the database of 1.2 (clock tables at
 SS, TT and FF, SLVT share, outline, scan shift at the specified chain lengths, the
-four-state reset check of the patched RTL and of the netlist, idle power), each with its
-refusal case. `make signoff-1.0` does the same for release 1.0 alone on its own
-configuration. `make views` writes the hand-off views into `build/flow/views`
+four-state reset check of the patched RTL and of the netlist, idle power, the mask list
+and the spare inventory against the committed ones, the equivalence proofs of 1.2 and
+1.1), each with its refusal case. `make signoff-1.1` and `make signoff-1.0` do the same
+for release 1.1 or 1.0 alone on its own configuration. `make views` writes the hand-off views into `build/flow/views`
 (`views/README.rst`), and `make views-verify` rebuilds them against `views/manifest.txt`;
-`make eco-views-commit` and `make eco-views-verify` do so for `views/1.1`. Other targets:
+`make eco-views-commit` and `make eco-views-verify` do so for `views/1.1`, and `make
+spare-views-commit` and `make spare-views-verify` for `views/1.2`. Other targets:
 `make bench` (the twelve testbench runs in Verilator), `make unit`, `make model` (protocol
 model checks, outside CI), `make synth`, `make place`, `make final`, `make eco-case`,
 `make equivalence`, `make picture`, `make eco-route`, `make eco-final`, `make
-eco-equivalence`, `make eco-picture`.
+eco-equivalence`, `make eco-picture`, `make spare-final`, `make spare-equivalence`, `make
+spare-masks`, `make spare-inventory`, `make spare-picture`.
 
 ## Where things are
 
@@ -225,9 +298,9 @@ eco-equivalence`, `make eco-picture`.
 | `model/` | Murphi protocol models and the Python reference model |
 | `constraints/` | SDC for the functional and the scan shift modes |
 | `flow/` | Layout stages, floorplan, spare cells, ECO stage, views and checks, with their settings |
-| `views/`, `views/1.1/` | Committed hand-off views (abstract, timing views, resolved constraints) and the manifests of releases 1.0 and 1.1 |
+| `views/`, `views/1.1/`, `views/1.2/` | Committed hand-off views (abstract, timing views, resolved constraints) and the manifests of releases 1.0, 1.1 and 1.2 |
 | `tools/` | Everything that names the team's tools |
-| `eco/` | Patches of release 1.1 to the RTL, constraints and testbench, and the ECO's scripts |
-| `signoff/` | Sign-off configurations of release 1.0 and of the 1.1 ECO, the locked limits, and the pending list |
+| `eco/` | Patches of release 1.1 to the RTL, constraints and testbench, and the ECO's scripts; `eco/1.2/` the patches and scripts of the metal-only ECO of release 1.2 |
+| `signoff/` | Sign-off configurations of release 1.0, of the 1.1 ECO and of the 1.2 ECO, the locked limits, and the pending list |
 | `doc/` | Specification, interface, unit interfaces, integration notes, release notes and design review |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off record |
