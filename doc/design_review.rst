@@ -59,11 +59,13 @@ scan and test mode.
    :widths: 3 30 7 25 22 13
 
    25, "The table by which software tells the releases apart is said to hold outside a core reset. The fabric side still sees the core domain in reset for up to 16 clk_fab cycles after rst_core_n rises, and the fabric reset refuses every transfer in its first cycles after rst_fab_n rises (row 26). A word write to ID in either window gets ERROR from 1.0 and 1.1, which then read as 1.2, and a word read of 0x03C gets ERROR from 1.1 and 1.2, which then read as 1.0.", minor, "The table is stated for transfers more than 16 clk_fab cycles after the last edge of rst_core_n and after the window of row 26.", "A configuration case that runs both probe transfers in each window and after it, on all three releases.", "Fixed in the specification. The bench's config run makes a refused write on the 17th clk_fab edge after rst_core_n (check ``read_only_after_core_reset``). The probes inside the windows are not run on 1.0 and 1.1."
-   26, "No rule covers the first clk_fab cycles after rst_fab_n rises. The unit refuses every transfer whose address phase comes while its synchronized fabric reset is still high, which by design lasts two cycles past the pin. A word read of ID, STATUS, CAPABILITY or 0x03C there gets ERROR in every release, although the reads of these registers are specified as OKAY, and the ERROR starts in the first cycle after the address phase instead of the second.", minor, "None in the RTL, which behaves as in 1.1 and 1.0. *Resets at the ports* states the number of cycles after rst_fab_n rises in which every transfer gets ERROR, and that this ERROR starts in the first cycle after the address phase.", "A fabric reset case with a read and a word write of each read-only register in the last cycle of the synchronized reset and in the first cycle after it.", "Fixed in the specification (three clk_fab edges after rst_fab_n). The bench's config run makes a refused write in the first clk_fab cycle after rst_fab_n (check ``read_only_after_fabric_reset``). A read in that window is not run."
-   27, "The rule that the ERROR response starts in the second cycle after the address phase follows the whole list, the core reset included. A read of CONTROL whose core-busy view rose k cycles after its address phase (k from 2 to 6) got its ERROR k + 1 cycles after the address phase, 7 at the latest.", minor, "The rule is limited to the refused decodes and to a transfer whose address phase finds the core domain seen in reset. Within 16 clk_fab cycles of rst_core_n falling, an ERROR can start in any cycle up to the 12-cycle completion limit.", "A core reset case with the busy view rising in each wait state of a read and of a write.", "Fixed in the specification. Not run: the bench checks the shape of the ERROR only for refused decodes and in and right after a reset (check ``read_only_error_shape``)."
-   28, "The opening of *Configuration registers* says that a write to a RO register is refused and that releases 1.1 and 1.0 answer it with OKAY, and the release 1.2 notes say the same. A byte, halfword or doubleword write to ID, STATUS or CAPABILITY gets ERROR in every release, so a test written from that sentence expects OKAY from 1.1. The sentence that a word access to a mapped address gets OKAY also lacks an exception for the refused writes listed after it.", minor, "Both places say word write, and the OKAY sentence excepts the transfers listed after it.", "Text only. The size cases of the configuration test expect ERROR on all three releases.", "Fixed in the specification. The bench's config run makes a refused write on the 17th clk_fab edge after rst_core_n (check ``read_only_after_core_reset``). The probes inside the windows are not run on 1.0 and 1.1."
+   26, "No rule covers the first clk_fab cycles after rst_fab_n rises. The unit refuses every transfer whose address phase comes while its synchronized fabric reset is still high, which by design lasts two cycles past the pin. A word read of ID, STATUS, CAPABILITY or 0x03C there gets ERROR in every release, although the reads of these registers are specified as OKAY, and the ERROR starts in the first cycle after the address phase instead of the second.", minor, "None in the RTL, which behaves as in 1.1 and 1.0. *Resets at the ports* states the number of cycles after rst_fab_n rises in which every transfer gets ERROR, and that this ERROR starts in the first cycle after the address phase.", "A fabric reset case with a read and a word write of each read-only register in the last cycle of the synchronized reset and in the first cycle after it.", "Fixed in the specification (three clk_fab edges after rst_fab_n). The bench's config run makes a refused write in the first clk_fab cycle after rst_fab_n and checks that its ERROR starts in the first cycle after the address phase (checks ``read_only_after_fabric_reset`` and ``read_only_error_shape``). A read in that window is not run."
+   27, "The rule that the ERROR response starts in the second cycle after the address phase follows the whole list, the core reset included. A read of CONTROL whose core-busy view rose k cycles after its address phase (k from 2 to 6) got its ERROR k + 1 cycles after the address phase, 7 at the latest.", minor, "The rule is limited to the refused decodes and to a transfer whose address phase finds the core domain seen in reset. Within 16 clk_fab cycles of rst_core_n falling, an ERROR can start in any cycle up to the 12-cycle completion limit.", "A core reset case with the busy view rising in each wait state of a read and of a write.", "Fixed in the specification. The bench checks the cycle in which the ERROR starts for refused decodes, for every transfer in a core reset and for the refused writes right after each reset (checks ``read_only_error_shape`` and ``read_only_in_core_reset``). The case with the busy view rising in a wait state is not run."
+   28, "The opening of *Configuration registers* says that a write to a RO register is refused and that releases 1.1 and 1.0 answer it with OKAY, and the release 1.2 notes say the same. A byte, halfword or doubleword write to ID, STATUS or CAPABILITY gets ERROR in every release, so a test written from that sentence expects OKAY from 1.1. The sentence that a word access to a mapped address gets OKAY also lacks an exception for the refused writes listed after it.", minor, "Both places say word write, and the OKAY sentence excepts the transfers listed after it.", "Text only. The size cases of the configuration test expect ERROR on all three releases.", "Fixed in the specification and in the release notes of 1.2."
+   29, "*Resets at the ports* says what a transfer gets at the first three clk_fab edges after rst_fab_n rises and, for the AHB-Lite port, nothing after them, so a fabric reset alone reads as leaving every later transfer to the normal rules. The fabric reset also restarts the FIFO reset handshake, during which the core domain holds and the fabric domain sees it held. A read of TIMEOUT at the fourth edge after rst_fab_n rises gets ERROR from the second cycle in every release, as the bench's config run shows by reading until the first OKAY, and software written from the text takes it for a fault.", minor, "None in the RTL. *Resets at the ports* states that a transfer taken while ``fab_rx_ready`` is still low after the three edges can get ERROR, from the second cycle after the address phase, and that transfers from the first edge with ``fab_rx_ready`` high behave as outside a reset.", "The config run after each fabric reset: every ERROR of a read taken with ``fab_rx_ready`` low starts in the second cycle, and the first read taken with it high gets OKAY and the kept TIMEOUT.", "Fixed in the specification. The bench's config run checks it after each of its three fabric resets (check ``read_only_after_fabric_reset``). The specification gives no bound for the length of the window."
 
-The change was reviewed with *Boleite-RTU interface*, the release 1.2 section of the
+Row 29 was found while the bench's checks for rows 26 and 27 were made to time the
+ERROR, after the review. The change was reviewed with *Boleite-RTU interface*, the release 1.2 section of the
 release notes and the RTL patch of commit ``6c87424``. The configuration unit of
 releases 1.0, 1.1 and 1.2 was simulated side by side with 4,091 directed and random
 transfers, each checked against the interface rules. No fault was found in the refused

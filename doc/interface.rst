@@ -333,7 +333,12 @@ edges. A transfer within 16 clk_fab cycles of either edge can get either respons
 and all transfers between the two windows get ERROR. The fabric domain leaves its own
 reset three clk_fab edges after ``rst_fab_n`` rises. A transfer whose address phase is
 taken at one of these three edges gets ERROR in every release, reads of every register
-included, and that ERROR starts in the first cycle after the address phase.
+included, and that ERROR starts in the first cycle after the address phase. After these
+edges the fabric domain can still see the core domain in reset while the FIFO reset
+handshake runs, which ends as ``fab_rx_ready`` rises. A transfer whose address phase is
+taken at an edge at which ``fab_rx_ready`` is still low gets either ERROR, starting in
+the second cycle after the address phase, or the response it gets outside a reset. From
+the first edge at which ``fab_rx_ready`` is high, transfers behave as outside a reset.
 
 +------------------+---------------------------------+---------------------------------+
 | Port             | rst_core_n                      | rst_fab_n                       |
