@@ -53,6 +53,50 @@ Release 1.2 is compatible with 1.1 at the ports and on the fabric. The only chan
 software sees is the ERROR response to a word write to ID, STATUS or CAPABILITY, by which
 it also tells 1.2 from 1.1.
 
+Software that follows *Resets at the ports* should also note a rule that the text of 1.0
+and 1.1 left out and that holds for all three releases. After a fabric reset, a transfer
+taken before ``fab_rx_ready`` rises can get ERROR.
+
+The whole sign-off run of the ECO layout of commit ``1e7c8d8``, ``signoff run
+signoff/read_only_error.toml -j 4 --record`` on commit ``fac30f9``, ended::
+
+   SIGNOFF PASS read_only_error: 30 passed; not applicable: antenna, levels, faults, record
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ``1c2dca8``
+with an empty build folder, rebuilt the layouts of 1.0, 1.1 and 1.2, found their hand-off
+files equal to the committed manifests, and ended::
+
+   SIGNOFF PASS read_only_error: 31 passed; not applicable: antenna, levels, faults
+
+Its record check passed 25 of 25 items, and each of its own steps passed with its refusal
+case (clocks, outline, SLVT share, scan shift at the chain lengths of 1.1, reset, idle
+power, mask list, spare inventory, and the proofs of 1.2 and 1.1). Release 1.2 is named
+by commit; it has no tag.
+
+=====================================  ===============================================
+Figure                                 Release 1.2, ECO layout of commit ``1e7c8d8``
+=====================================  ===============================================
+Setup slack, sign-off                  +12.4 ps (SS), on the counter of release 1.0
+                                       that also limits 1.1 (+12.5 ps)
+Hold slack, sign-off                   +5.8 ps (FF), as in 1.1
+New paths, flow timing at SS           +61.5 ps and +66.0 ps
+Frozen check against release 1.1       ports, pins, pin order, outline, placement, base
+                                       layers, clock tree and every layer from V4 up
+                                       unchanged, with nothing excepted
+Cells added, removed, resized, moved   0, 0, 0, 0 (7 spare cells used, 18 nets routed
+                                       again)
+Equivalence with the patched RTL       proved (RTL, gating and layout jobs), and by the
+                                       sign-off command's rtl and equiv checks
+Power at TT, workload                  186.8 mW (an estimate, as for 1.1)
+IR drop                                VDD 1.26%, VSS 1.19%
+=====================================  ===============================================
+
+Not run for 1.2: the probe transfers of the release table inside the reset windows on
+1.0 and 1.1, a read in the three clk_fab edges after ``rst_fab_n`` rises, and a transfer
+whose core-busy view rises in its wait states (*Boleite-RTU design review*, rows 25 to
+27). The length of the window after a fabric reset has no bound in the specification.
+The hand-off views of 1.2 are in ``views/1.2`` with their manifest.
+
 Release 1.1
 -----------
 

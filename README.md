@@ -34,6 +34,27 @@ sign-off command on its configuration (`signoff run signoff/read_only_error.toml
 and its 23 main figures stand under `read_only_error` in `runs/signoff.csv` (commit
 `d3b812f`).
 
+The release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit
+`1c2dca8` with an empty build folder, took 3 hours 31 minutes and passed all 21 of its steps. It
+rebuilt the layout of 1.0 (its hand-off files equal to `views/manifest.txt`), the ECO of
+1.1 (equal to `views/1.1/manifest.txt`) and the metal-only ECO of 1.2 (equal to
+`views/1.2/manifest.txt`, the layout that was recorded), and the sign-off command on the
+configuration of 1.2 with `--release` ended, after 8,475 s,
+
+    SIGNOFF PASS read_only_error: 31 passed; not applicable: antenna, levels, faults
+
+with the record check passing 25 of 25 items. Every figure in the table below came out
+the same in that run: setup +12.399 ps, hold +5.776 ps, 0 cells added, removed, resized or
+moved, 18 nets rerouted, nothing changed from V4 up, mutants 26 of 30 and 16 of 20 with
+the survivors of 1.1, 186.79 mW. Its own steps passed with their refusal cases: clocks per
+region and corner, outline 62.54% at 1.5000, SLVT 20.5%, scan shift of the 16 chains at
+the lengths of 1.1 (and the altered length refused), the four-state reset check of the
+patched RTL and the netlist, idle power 12.9%, the mask list and the spare inventory
+equal to the committed ones (and 1.0 against 1.1 refused for its base layers), and the
+proofs of 1.2 and 1.1 with the refusal cases of 1.2, 1.1 and 1.0. A first release run on
+`88da75a`, before the bench change of `1c2dca8`, had also passed its 21 steps (sign-off
+8,218 s, the same figures). Nothing is on the pending list.
+
 | Item | Result (ECO layout of `1e7c8d8`) |
 |---|---|
 | Setup, sign-off, worst of SS, TT, FF | +12.4 ps at SS (`u_config.counter_q[4]`, the counter of 1.0 that is also the worst path of 1.1 at +12.5 ps) |
@@ -43,16 +64,23 @@ and its 23 main figures stand under `read_only_error` in `runs/signoff.csv` (com
 | Cells added, removed, resized, moved | 0, 0, 0, 0; 7 spare cells used, 18 nets rerouted |
 | Mask list against 1.1 (`doc/masks_1.2.txt`) | M2, V1, V2, M3, V3 and M4 differ; every base layer, M1 and V4 up equal |
 | Equivalence of the patched RTL with the ECO netlist (`make spare-equivalence`) | RTL, gating and layout jobs EQUIVALENT; the refusal case (`make spare-equivalence-bad`) refused |
-| Bench, gate-level runs, mutants on the patched RTL | 12 runs pass, workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us; mutants 26 of 30 and 16 of 20, survivors those of 1.1 |
+| Bench, gate-level runs, mutants on the patched RTL (the same in the release run of `1c2dca8`) | 12 runs pass, workload 2,000 per 1,000 cycles, latency 6, 39.2 misses per us; mutants 26 of 30 and 16 of 20, survivors those of 1.1 |
 | Power (TT, workload), IR drop | 186.8 mW; VDD 1.26%, VSS 1.19% |
 | Own checks on the ECO layout (`make spare-checks spare-scan-shift spare-reset-check spare-idle-power` in this checkout) | scan shift of 16 chains, 19,740 flops, at the lengths of 1.1; reset of RTL and netlist; idle power 12.9% (limit 15%); clocks per region and corner; SLVT 20.5%; outline 62.54% at 1.5 |
 
 The testbench patch (`eco/1.2/tb.patch`) adds eleven checks of the refused writes, the
 reads, every read-write register and counter, back-to-back transfers and the cycles
-after each reset; on the RTL of 1.1 seven of them fail (47 failed checks). No mutant of
-the sign-off draw lies in the new decode term. The review of the change found four faults
-in the interface text and none in the RTL (`doc/design_review.rst`, rows 25 to 28), and
-all four were fixed in the specification. `runs/eco_1.2.rst` records the ten tries, and
+after each reset; on the RTL of 1.1 seven of them fail (47 failed checks). Since commit
+`1c2dca8` it also checks the cycle in which each ERROR starts in and after a reset (the
+first cycle after the address phase at the first clk_fab edge after `rst_fab_n` rises,
+the second in and after a core reset) and, after each fabric reset, that the first read
+taken with `fab_rx_ready` high gets OKAY. No mutant of the sign-off draw lies in the new
+decode term. The review of the change found four faults in the interface text and none
+in the RTL (`doc/design_review.rst`, rows 25 to 28), and all four were fixed in the
+specification. Row 29, found while those bench checks were written, is a fifth fault of
+the text, present since 1.0: after a fabric reset, transfers can get ERROR until the FIFO
+reset handshake ends, which *Resets at the ports* did not say. It is fixed in the
+specification, and the RTL is unchanged. `runs/eco_1.2.rst` records the ten tries, and
 `doc/release_notes.rst` the release. The picture marks the seven used spares in red, the
 rerouted nets in green and the spares left in blue (`make spare-picture`), with a close
 view of the changed corner in `doc/layout_eco_1.2_detail.png`.
@@ -131,8 +159,10 @@ the netlist with its refusal case, and the idle power check passed. The scan shi
 passed, but the step failed on its new chain-length refusal case, because the trace did
 not print the miss that the case looks for; that was fixed in `f4910e3`, after which
 `make eco-scan-shift` passes with its refusal, and `make scan-shift scan-lengths-bad` of
-1.0 passes at the lengths of 1.0. `make signoff` has not been run again from a clean
-clone since that fix. Nothing is on the pending list.
+1.0 passes at the lengths of 1.0. The release run of 1.2 (above), from a clean clone of
+`1c2dca8`, rebuilt 1.1 to its manifest, ran the fixed scan step with its chain-length
+refusal on the layout of 1.2, and ran the proof of 1.1 with its refusal case, all of which
+passed. Nothing is on the pending list.
 
 CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `f4910e3` in 35
 minutes (2,089 s in its steps): 30 steps passed, 0 failed. Its steps, in seconds:
