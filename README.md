@@ -87,22 +87,33 @@ view of the changed corner in `doc/layout_eco_1.2_detail.png`.
 
 ![ECO layout of release 1.2](doc/layout_eco_1.2.png)
 
-CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `d3b812f` in 19
-minutes 26 seconds: 28 steps passed, 0 failed. The function run of 1.2 (lock, design,
-bench, mutants, coverage) took 1,035 s beside the layout steps. The steps, in seconds:
-documents 4, reference model 0, unit tests 54 and on the 1.2 copy 67, 1.2 design
-description 1, flow to placement 51, floorplan check 55 and refusal 40, early sign-off
-233, route to GDS 176, routed slack, clock tree and their refusals 0 or 1 each, ECO stage
-case 49 and refusal 1, SLVT share and refusal 1 each, views 33, rebuilt views 2, views
-check 6 and refusal 1, read-back refusal 2, equivalence 30, ECO of 1.1 to its final
-database 123, except list 0, ECO of 1.2 with its proof 230, and the function run's
-verdict 0 after it. The refusal cases of the three proofs and the proof of 1.1, which CI
-ran under 1.1, now run in `make signoff`.
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `1c2dca8` in 38
+minutes 58 seconds, alone on the machine: 28 steps passed, 0 failed. That misses the
+aim of 30 minutes and the cap of 35, and the miss is open. The same steps took 19 minutes
+26 seconds from a clean clone of `d3b812f` in an earlier session, and the change since
+then adds only the bench's reset checks to the function run. In this session every step
+ran 1.5 to 2.2 times as long as in that run (early sign-off 402 s against 233, route to
+GDS 409 s against 176, the proof of 1.2 with its ECO 509 s against 230), so the time
+follows the machine, and no step was moved out of CI to meet the cap. The function run of
+1.2 (lock, design, bench, mutants, coverage) took 2,122 s beside the layout steps. The
+steps, in seconds: documents 7, reference model 0, unit tests 87 and on the 1.2 copy
+113, 1.2 design description 1, flow to placement 87, floorplan check 86 and refusal 98,
+early sign-off 402, route to GDS 409, routed slack, clock tree and their refusals 0 or 1
+each, ECO stage case 108 and refusal 2, SLVT share 3 and refusal 2, views 70, rebuilt
+views 4, views check 15 and refusal 3, read-back refusal 3, equivalence 59, ECO of 1.1 to
+its final database 260, except list 1, ECO of 1.2 with its proof 509, and the function
+run's verdict 0 after it. The refusal cases of the three proofs and the proof of 1.1,
+which CI ran under 1.1, now run in `make signoff`.
 
 Known weaknesses of 1.2: the spare NOR2 in group 4 has the worst slew of the block at SS
 (295 ps against the limit of 320 ps), and the worst crossing path, through a reused
 address decode, has +33.3 ps of flow margin against +50.5 ps in 1.1. The leaves that the change
-ties off were chosen on random patterns; the equivalence proof is what holds them.
+ties off were chosen on random patterns; the equivalence proof is what holds them. Open:
+the CI time of 38 minutes 58 seconds on this machine, over the cap of 35 (above). Not
+run: the probe transfers of the release table inside the reset windows on 1.0 and 1.1, a
+read in the three clk_fab edges after `rst_fab_n` rises, and a transfer whose core-busy
+view rises in its wait states. The specification gives no bound on the window after a
+fabric reset in which transfers can get ERROR.
 
 ## Release 1.1
 
