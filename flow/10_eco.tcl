@@ -9,6 +9,9 @@ if {![regexp -line {^set eco_edits ([0-9]+)$} $plan -> edits]} {
 # with nothing to fix, the routed database is copied as it is
 if {$edits == 0} {
   file copy -force $::env(BUILD)/10_route.odb $::env(BUILD)/10_eco.odb
+  # file copy keeps the source's date: give the copy its own, so that make does not take the stage for
+  # stale in every later run and renew its date while another stage reads or copies it
+  exec touch $::env(BUILD)/10_eco.odb
   puts "10_eco: nothing to fix, 10_route.odb is carried over unchanged and not routed again"
   exit 0
 }

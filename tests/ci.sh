@@ -1,104 +1,169 @@
 #!/usr/bin/env bash
+# The test command of the README. Its steps run in three lanes side by side, each lane in order:
+#   function  the sign-off command's function groups on the RTL of release 1.2, on FUNCTION_JOBS cores
+#   layout    release 1.0 through its ECO stage, the ECO of 1.1, the metal-only ECO of 1.2 and its proof,
+#             the layout tool on THREADS threads
+#   checks    documents, models, unit tests, the syntheses that the ECOs and proofs read, and the checks on
+#             the placed and routed design of 1.0, one thread at a time
+# A step that needs another lane's step waits for it, and fails without running if that step failed.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-open_items=()
-mkdir -p build/ci
+FUNCTION_JOBS=${FUNCTION_JOBS:-8}
+CI=build/ci
+rm -rf "$CI"
+mkdir -p "$CI"
+results=$CI/results.txt
+: > "$results"
+ci_start=$SECONDS
 
 # a project check that misses stands in signoff/pending under its own name, with its figure
 listed() {
   [ -f signoff/pending ] && grep -qE "^$1[[:space:]]" signoff/pending
 }
 
+# one step: its log in build/ci/NAME.log, its verdict in build/ci/NAME.status and in the results
+record() {
+  local name=$1 verdict=$2 seconds=$3
+  echo "$verdict $name $seconds $((SECONDS - ci_start))" >> "$results"
+  echo "$verdict" > "$CI/$name.status"
+  echo "$verdict $name ($seconds s, at $((SECONDS - ci_start)) s)"
+}
+
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  if "$@" > "$CI/$name.log" 2>&1; then
+    record "$name" PASS $((SECONDS - start))
   elif listed "$name"; then
-    open_items+=("$name")
-    echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending, last lines of $log:"
-    tail -10 "$log"
+    record "$name" OPEN $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log"
+    record "$name" FAIL $((SECONDS - start))
   fi
 }
 
-# verdict of a sign-off run: OPEN and PARTIAL leave only listed items, FAIL and ERROR do not
-signoff_step() {
-  local name=$1
-  shift
-  step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' _ "$@"
+# wait for a step of another lane, at most three hours; true only if it passed
+passed() {
+  local waited=0
+  while [ ! -f "$CI/$1.status" ]; do
+    if [ "$waited" -ge 10800 ]; then
+      echo "no verdict of $1 after $waited s" >&2
+      return 1
+    fi
+    sleep 2
+    waited=$((waited + 2))
+  done
+  [ "$(cat "$CI/$1.status")" = PASS ]
 }
 
-# specification and models
-step documents make docs
-step reference_model python3 tests/cases/generate.py --check
-step unit_tests make unit
-step spare_unit_tests make spare-unit
+# a step that needs others: without them it is not run, and fails
+step_after() {
+  local needs=$1 name=$2
+  shift 2
+  local need
+  for need in ${needs//,/ }; do
+    if ! passed "$need"; then
+      echo "not run: $need did not pass" > "$CI/$name.log"
+      record "$name" FAIL 0
+      return
+    fi
+  done
+  step "$name" "$@"
+}
+
+# the verdict of a sign-off run: OPEN and PARTIAL leave only listed items, FAIL and ERROR do not
+signoff_cmd() {
+  bash -c 'signoff run "$@"; status=$?; exit $status' _ "$@"
+}
+
+# the patched copy of release 1.2 that the function run and the ECO of 1.2 read
+step spare_design make spare-design
 
 # function: design, bench, mutants and coverage on the RTL of release 1.2 (the released RTL with the
-# patches of 1.1 and 1.2), in the background while the layout steps run; the RTL of 1.0 and of 1.1 is
-# frozen and its function run is not repeated here
-step spare_design make spare-design
-signoff run signoff/read_only_error.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function \
-  > build/ci/signoff_function.run.log 2>&1 &
-function_run=$!
-function_start=$SECONDS
+# patches of 1.1 and 1.2); the RTL of 1.0 and of 1.1 is frozen and its function run is not repeated here
+lane_function() {
+  step_after spare_design signoff_function signoff_cmd signoff/read_only_error.toml \
+    --only lock,design,bench,mutants,coverage -j "$FUNCTION_JOBS" --out build/signoff/ci_function
+}
 
-# flow at full size, as far as it goes
-step flow make place
-step floorplan_check make check-floorplan
-step floorplan_check_refuses make check-floorplan-bad
-signoff_step signoff_early signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4
+# layout: 1.0 placed, routed and through its ECO stage; then the ECO of 1.1 on it to its final database, and
+# the metal-only ECO of 1.2 on that through detailed routing, with its proof against the patched RTL
+lane_layout() {
+  step flow make place
+  step_after flow route make eco build/flow/10_eco_netlist.v
+  step_after route,synthesis eco_layout make eco-final eco-netlist
+  step_after eco_layout eco_except make eco-except
+  step_after eco_layout,synthesis,spare_design spare_equivalence make spare-equivalence
+}
 
-# clock tree, routing and GDS
-step route make final
-step routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
-step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
-step clock_tree python3 flow/check_clocks.py 380 60 build/flow/10_route.log
-step clock_tree_refuses bash -c '! python3 flow/check_clocks.py 250 60 build/flow/10_route.log'
-step eco_case make eco-case
-step eco_plan_refuses make eco-plan-bad
-step slvt_share python3 flow/check_slvt.py build/flow/final.def 32
-step slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
-# hand-off views, the committed ones against the rebuilt ones, and through a wrapper against the block
-step views make views
-signoff_step signoff_views signoff/boleite_rtu.toml --only rebuilt --out build/signoff/ci_views
-step views_check make views-check
-step views_check_refuses make views-check-bad
-step views_readback_refuses make views-readback-bad
-# the RTL against the routed netlist, through the netlist synthesized without fine clock gates; the
-# refusal cases of this proof and of the ECO of 1.1 run in make signoff
-step equivalence make equivalence
-# release 1.1: the ECO on the routed layout to its final database, and its except list against the cells
-# that it swept
-step eco_layout make eco-final eco-netlist
-step eco_except make eco-except
-# release 1.2: the metal-only ECO on the layout of 1.1 through detailed routing, and its proof against the
-# patched RTL
-step spare_equivalence make spare-equivalence
+# checks: what needs no layout first, then the placed design, then the routed design of 1.0 to GDS
+lane_checks() {
+  # syntheses that the later steps read: the proof's ungated netlist of 1.0 and of 1.2, and the patched
+  # netlists of 1.1 and 1.2 whose differences the ECOs take
+  step_after spare_design synthesis make -j 4 build/synth_nogate/boleite_rtu.v eco-synth spare-synth spare-nogate
+  step documents make docs
+  step reference_model python3 tests/cases/generate.py --check
+  step unit_tests make unit
+  step_after spare_design spare_unit_tests make spare-unit
+  step_after flow floorplan_check make check-floorplan
+  step_after flow floorplan_check_refuses make check-floorplan-bad
+  step_after route final make final build/flow/11_final_netlist.v
+  step_after route routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
+  step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
+  step_after route clock_tree python3 flow/check_clocks.py 380 60 build/flow/10_route.log
+  step_after route clock_tree_refuses bash -c '! python3 flow/check_clocks.py 250 60 build/flow/10_route.log'
+  step_after route eco_case make eco-case
+  step_after route eco_plan_refuses make eco-plan-bad
+  step_after final slvt_share python3 flow/check_slvt.py build/flow/final.def 32
+  step_after final slvt_share_refuses bash -c '! python3 flow/check_slvt.py build/flow/final.def 10'
+  # hand-off views, the committed ones against the rebuilt ones, and through a wrapper against the block
+  step_after final views make views
+  step_after views signoff_views signoff_cmd signoff/boleite_rtu.toml --only rebuilt --out build/signoff/ci_views
+  step_after views views_check make views-check
+  step_after views views_check_refuses make views-check-bad
+  step_after views views_readback_refuses make views-readback-bad
+  # the RTL against the routed netlist, through the netlist synthesized without fine clock gates
+  step_after final,synthesis equivalence make equivalence
+}
 
-wait "$function_run"
-function_status=$?
-echo "function run of 1.2 ended after $((SECONDS - function_start)) s, beside the layout steps"
-step signoff_function bash -c 'cat build/ci/signoff_function.run.log; exit "$1"' _ "$function_status"
+lane_function &
+function_lane=$!
+lane_layout &
+layout_lane=$!
+lane_checks
+wait "$layout_lane" "$function_lane"
 
-if [ "${#open_items[@]}" -ne 0 ]; then
-  echo "open and listed in signoff/pending: ${open_items[*]}"
+# every step that did not pass, with the end of its log
+echo
+for verdict in OPEN FAIL; do
+  while read -r v name seconds at; do
+    if [ "$v" = "$verdict" ]; then
+      echo "$verdict $name, last lines of $CI/$name.log:"
+      tail -25 "$CI/$name.log"
+    fi
+  done < "$results"
+done
+if grep -q "^PASS signoff_function " "$results"; then
+  cat "$CI/signoff_function.log"
 fi
-echo "$passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
-  echo "failed: ${failures[*]}"
+
+passed_count=$(grep -c "^PASS " "$results")
+failed_count=$(grep -c "^FAIL " "$results")
+open_items=$(awk '$1 == "OPEN" {print $2}' "$results" | tr '\n' ' ')
+# 2 steps before and in the function lane, 5 in the layout lane, 22 in the checks lane
+expected=29
+steps=$(wc -l < "$results")
+if [ "$steps" -ne "$expected" ]; then
+  echo "$steps steps gave a verdict, where $expected were expected"
+  failed_count=$((failed_count + 1))
+fi
+if [ -n "$open_items" ]; then
+  echo "open and listed in signoff/pending: $open_items"
+fi
+echo "$passed_count passed, $failed_count failed, in $((SECONDS - ci_start)) s"
+if [ "$failed_count" -ne 0 ]; then
+  echo "failed: $(awk '$1 == "FAIL" {print $2}' "$results" | tr '\n' ' ')"
   exit 1
 fi

@@ -39,6 +39,8 @@ release=${1:-1.2}
 
 # the layout of release 1.0 to GDS, and its netlist and views
 step layout make final netlist views
+# the constraints and taps of the placed design of 1.0, as the sign-off command judges them before routing
+step signoff_early bash -c 'signoff run signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4 --out build/signoff/early'
 
 if [ "$release" = "1.0" ]; then
   # the sign-off command on the routed design, both modes, every corner

@@ -12,7 +12,7 @@ SPARE_CONFIG = signoff/read_only_error.toml
 
 .PHONY: spare-src spare-design spare-synth spare-plan spare-route spare-final spare-netlist spare-views spare-views-commit \
   spare-views-verify spare-equivalence spare-equivalence-bad spare-unit spare-picture spare-checks spare-checks-bad \
-  spare-scan-shift spare-reset-check spare-idle-power spare-masks spare-masks-bad spare-inventory
+  spare-scan-shift spare-reset-check spare-idle-power spare-masks spare-masks-bad spare-inventory spare-nogate
 
 # the released sources with the patches of 1.1 and 1.2 applied
 $(SPARE_SRC)/.patched: $(ECO_COPIED) $(SPARE_PATCHES) eco/1.2/eco.mk
@@ -119,6 +119,10 @@ spare-unit: $(SPARE_SRC)/.patched
 
 # the patched RTL against the ECO's routed netlist, and the same proof refusing a changed gate
 SPARE_EQUIVALENCE = $(SPARE_MAKE) RTL_FILES="$(SPARE_RTL_FILES)" SYNTH_DIR=$(SPARE_SYNTH) EQUIVALENCE_WORK=$(SPARE_DIR)/equivalence
+# the patched RTL synthesized without fine clock gates, which the proof reads; CI builds it ahead of the layout
+spare-nogate: $(SPARE_SRC)/.patched
+	$(SPARE_EQUIVALENCE) $(SPARE_SYNTH)_nogate/$(DESIGN).v
+
 spare-equivalence: spare-netlist
 	$(SPARE_EQUIVALENCE) -o $(SPARE_FLOW)/11_final_netlist.v equivalence
 
