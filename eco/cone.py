@@ -68,7 +68,7 @@ for net in released.driver:
     if source[0] != "port" and source[0] not in start:
         continue
     value = released.net_value(net)
-    if SPREAD <= bin(value).count("1") <= WIDTH - SPREAD:
+    if SPREAD <= value.bit_count() <= WIDTH - SPREAD:
         reusable.setdefault(value, []).append(source)
 
 # the cone to copy, from the changed and added registers back to reusable nets

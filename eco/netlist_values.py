@@ -13,6 +13,12 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\((.*?)\),?$")
 
 
 # output pins of every cell in the kit's and the macros' Liberty, with their functions
+LIB_CELL = re.compile(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
+LIB_PIN = re.compile(r"\s*(pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)")
+LIB_OUTPUT = re.compile(r"\s*direction\s*:\s*\"?output")
+LIB_FUNCTION = re.compile(r'\s*function\s*:\s*"(.*)"')
+
+
 def output_pins(lib_dir):
     outputs = {}
     for path in glob.glob(f"{lib_dir}/*.lib*"):
@@ -21,18 +27,22 @@ def output_pins(lib_dir):
         pin = None
         with opener(path, "rt") as lib:
             for line in lib:
-                found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                # each pattern starts with a keyword after blanks: the tables' lines start otherwise
+                start = line.lstrip()[:1]
+                if not start or start not in "cpbdf":
+                    continue
+                found = LIB_CELL.match(line)
                 if found:
                     cell = found.group(1)
                     outputs.setdefault(cell, set())
                     continue
-                found = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                found = LIB_PIN.match(line)
                 if found:
                     pin = found.group(2)
                     continue
-                if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+                if cell and pin and LIB_OUTPUT.match(line):
                     outputs[cell].add(pin)
-                found = re.match(r'\s*function\s*:\s*"(.*)"', line)
+                found = LIB_FUNCTION.match(line)
                 if cell and pin and found:
                     functions[(cell, pin)] = compile(found.group(1).replace("!", "~").replace("*", "&").replace("+", "|"), cell, "eval")
     return outputs

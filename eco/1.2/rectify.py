@@ -52,6 +52,9 @@ for line in open(slacks_path):
     slack[netlist_name(name)] = float(value)
     arrival[netlist_name(name)] = float(latest)
 top_layer = {}
+NET_START = re.compile(r"^\s*-\s+(\S+)")
+METAL = re.compile(r"\bM(\d)\b")
+VIA = re.compile(r"\bVIA(\d)(\d)\b")
 in_nets = False
 current = None
 with open(def_path) as layout:
@@ -61,12 +64,12 @@ with open(def_path) as layout:
         elif line.startswith("END NETS"):
             break
         elif in_nets:
-            found = re.match(r"^\s*-\s+(\S+)", line)
+            found = NET_START.match(line)
             if found:
                 current = netlist_name(found.group(1))
                 top_layer[current] = 0
-            layers = [int(number) for number in re.findall(r"\bM(\d)\b", line)]
-            layers += [int(pair[1]) for pair in re.findall(r"\bVIA(\d)(\d)\b", line)]
+            layers = [int(number) for number in METAL.findall(line)]
+            layers += [int(pair[1]) for pair in VIA.findall(line)]
             if current and layers:
                 top_layer[current] = max(top_layer[current], *layers)
 

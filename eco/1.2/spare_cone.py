@@ -7,6 +7,11 @@ plan_path, lib_dir, verilog_path, ports_path = sys.argv[1:5]
 
 
 # functions of the output pins that the cone uses, from the kit's Liberty
+LIB_CELL = re.compile(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)")
+LIB_PIN = re.compile(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)")
+LIB_FUNCTION = re.compile(r'\s*function\s*:\s*"(.*)"')
+
+
 def liberty_functions(masters):
     functions = {}
     for path in sorted(glob.glob(f"{lib_dir}/*.lib*")):
@@ -14,16 +19,20 @@ def liberty_functions(masters):
         cell = pin = None
         with opener(path, "rt") as lib:
             for line in lib:
-                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                # each pattern starts with a keyword after blanks: the tables' lines start otherwise
+                start = line.lstrip()[:1]
+                if not start or start not in "cpf":
+                    continue
+                found = LIB_CELL.match(line)
                 if found:
                     cell = found.group(1)
                     pin = None
                     continue
-                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                found = LIB_PIN.match(line)
                 if found:
                     pin = found.group(1)
                     continue
-                found = re.match(r'\s*function\s*:\s*"(.*)"', line)
+                found = LIB_FUNCTION.match(line)
                 if cell in masters and pin and found:
                     functions[(cell, pin)] = found.group(1)
     return functions
