@@ -105,6 +105,8 @@ lane_checks() {
   step_after spare_design synthesis make -j 4 build/synth_nogate/boleite_rtu.v eco-synth spare-synth spare-nogate
   step documents make docs
   step reference_model python3 tests/cases/generate.py --check
+  # these lanes, with stand-ins for the tools, must fail when a step fails and when a lane dies
+  step ci_refuses bash tests/cases/ci_refuses.sh
   step unit_tests make unit
   step_after spare_design spare_unit_tests make spare-unit
   step_after flow floorplan_check make check-floorplan
@@ -152,8 +154,8 @@ fi
 passed_count=$(grep -c "^PASS " "$results")
 failed_count=$(grep -c "^FAIL " "$results")
 open_items=$(awk '$1 == "OPEN" {print $2}' "$results" | tr '\n' ' ')
-# 2 steps before and in the function lane, 5 in the layout lane, 22 in the checks lane
-expected=29
+# 2 steps before and in the function lane, 5 in the layout lane, 23 in the checks lane
+expected=30
 steps=$(wc -l < "$results")
 if [ "$steps" -ne "$expected" ]; then
   echo "$steps steps gave a verdict, where $expected were expected"
