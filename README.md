@@ -87,9 +87,11 @@ view of the changed corner in `doc/layout_eco_1.2_detail.png`.
 
 ![ECO layout of release 1.2](doc/layout_eco_1.2.png)
 
-CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `45ead14` in 17
-minutes 46 seconds, alone on this machine: 29 steps passed, 0 failed, within the aim of
-30 minutes. The CI of `1c2dca8` had taken 38 minutes 58 seconds here, over the cap of 35.
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of `e025ad6` in 16
+minutes 43 seconds: 30 steps passed, 0 failed. That run shared the machine with the
+`make signoff` run of `c696641` below. Alone, the CI of `45ead14` (29 steps, without the
+lanes' own refusal case) took 17 minutes 46 seconds. Both are within the aim of 30
+minutes. The CI of `1c2dca8` had taken 38 minutes 58 seconds here, over the cap of 35.
 Four changes brought it down. First, `tests/ci.sh` now runs its steps in three lanes side
 by side:
 - the function run of 1.2, on 8 cores from the start;
@@ -105,13 +107,14 @@ runs after the layout step. The ECO stage of 1.0 also gives its carried-over dat
 date of its own. Before, a later `make` renewed that date, which would have set the 1.1
 chain off again when two lanes run make side by side.
 
-The function run now sets CI's length: 1,059 s, with mutants 1,056, bench 385 and
-coverage 409 inside it. The layout chain ended at 1,011 s. The steps, in seconds:
+The function run sets CI's length: 994 s in the run of `e025ad6`, with mutants 992, bench
+384 and coverage 405 inside it. The layout chain ended at 901 s. The steps of that run, in
+seconds:
 
 | Lane | Steps |
 |---|---|
-| layout | flow to placement 93, route to the ECO stage 380, ECO of 1.1 to its final database 197, except list 1, ECO of 1.2 with its proof 340 |
-| checks | 1.2 design description 0, syntheses 38, documents 6, reference model 1, unit tests 85 and on the 1.2 copy 97, floorplan check 83 and refusal 127, 1.0 to GDS and its netlist 70, routed slack, clock tree and their refusals 0 or 1 each, ECO stage case 134 and refusal 2, SLVT share 3 and refusal 2, views 92, rebuilt views 6, views check 18 and refusal 3, read-back refusal 4, equivalence 58 |
+| layout | flow to placement 100, route to the ECO stage 358, ECO of 1.1 to its final database 153, except list 0, ECO of 1.2 with its proof 289 |
+| checks | 1.2 design description 1, syntheses 39, documents 8, reference model 0, the lanes' refusal cases 1, unit tests 87 and on the 1.2 copy 98, floorplan check 97 and refusal 86, 1.0 to GDS and its netlist 57, routed slack, clock tree and their refusals 0 or 1 each, ECO stage case 106 and refusal 1, SLVT share 3 and refusal 2, views 69, rebuilt views 5, views check 15 and refusal 3, read-back refusal 3, equivalence 49 |
 
 The refusal cases of the three proofs and the proof of 1.1 run in `make signoff`, as does
 the early sign-off. The early sign-off's step from `tests/signoff.sh` was run alone in the
@@ -317,6 +320,9 @@ reads another lane's result waits for it:
 - Checks:
   - builds the documents and the syntheses that the ECOs and proofs read;
   - checks the reference model against the case files;
+  - runs the lanes themselves with stand-in tools in a scratch copy
+    (`tests/cases/ci_refuses.sh`), which must fail when a step fails and when a lane
+    dies before its verdict;
   - runs the unit testbenches on the released RTL and on the patched copy of 1.2;
   - holds the placed design to the floorplan and scan targets;
   - writes the DEF and GDS of 1.0;
