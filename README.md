@@ -121,8 +121,21 @@ the early sign-off. The early sign-off's step from `tests/signoff.sh` was run al
 CI clone of `45ead14` and ended SIGNOFF PARTIAL with 5 passed: lock, placement, and
 constrained, exceptions and sdc, in 369 s. In the same clone, `make eco-views-verify
 spare-views-verify` found the rebuilt views of 1.1 and 1.2 equal to their manifests, 11 of
-11 files each. No whole `make signoff` has run since these changes; the last one is the
-release run of `1c2dca8` above.
+11 files each. `make signoff` (without `--release`) was then started from a clean clone of `c696641`
+with an empty build folder, beside the CI run of `e025ad6` at first. Its first seven steps
+passed:
+- layout of 1.0, 529 s;
+- the early sign-off, 409 s;
+- views of 1.0, 91 s;
+- ECO of 1.1, 254 s;
+- views of 1.1, 74 s;
+- metal-only ECO of 1.2, 282 s;
+- views of 1.2, 78 s.
+
+The views of 1.0, 1.1 and 1.2 were equal to their manifests. At the time of writing, its
+sign-off command on the configuration of 1.2 had passed 25 checks, with none failed, and
+was still running. Its verdict and the project's own checks after it are not yet in. The
+last whole `make signoff` with a verdict is the release run of `1c2dca8` above.
 
 Known weaknesses of 1.2: the spare NOR2 in group 4 has the worst slew of the block at SS
 (295 ps against the limit of 320 ps), and the worst crossing path, through a reused
