@@ -132,10 +132,16 @@ passed:
 - metal-only ECO of 1.2, 282 s;
 - views of 1.2, 78 s.
 
-The views of 1.0, 1.1 and 1.2 were equal to their manifests. At the time of writing, its
-sign-off command on the configuration of 1.2 had passed 25 checks, with none failed, and
-was still running. Its verdict and the project's own checks after it are not yet in. The
-last whole `make signoff` with a verdict is the release run of `1c2dca8` above.
+The views of 1.0, 1.1 and 1.2 were equal to their manifests. Its sign-off command on the
+configuration of 1.2 then ended, after 7,897 s,
+
+    SIGNOFF PASS read_only_error: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal those in the table above: setup +12.399 ps, hold +5.776 ps, 0 cells
+added, removed, resized or moved, 18 nets rerouted, mutants 26 of 30 and 16 of 20, and
+186.79 mW. The project's own checks after it were still running at the time of writing,
+and their results are not in. The last `make signoff` whose every step has a result is the
+release run of `1c2dca8` above.
 
 Known weaknesses of 1.2: the spare NOR2 in group 4 has the worst slew of the block at SS
 (295 ps against the limit of 320 ps), and the worst crossing path, through a reused
