@@ -139,9 +139,16 @@ configuration of 1.2 then ended, after 7,897 s,
 
 Its figures equal those in the table above: setup +12.399 ps, hold +5.776 ps, 0 cells
 added, removed, resized or moved, 18 nets rerouted, mutants 26 of 30 and 16 of 20, and
-186.79 mW. The project's own checks after it were still running at the time of writing,
-and their results are not in. The last `make signoff` whose every step has a result is the
-release run of `1c2dca8` above.
+186.79 mW. All 22 steps of the run passed, in 3 hours 23 minutes. The 15 steps after the
+sign-off were these, each with its refusal case:
+- clocks per region and corner, outline and SLVT share;
+- scan shift;
+- the reset check;
+- idle power;
+- the mask list and the spare inventory equal to the committed ones;
+- the proofs of 1.2 and 1.1, with the refusal cases of 1.2, 1.1 and 1.0.
+
+The last `--release` run is that of `1c2dca8` above.
 
 Known weaknesses of 1.2: the spare NOR2 in group 4 has the worst slew of the block at SS
 (295 ps against the limit of 320 ps), and the worst crossing path, through a reused
