@@ -139,13 +139,14 @@ configuration of 1.2 then ended, after 7,897 s,
 
 Its figures equal those in the table above: setup +12.399 ps, hold +5.776 ps, 0 cells
 added, removed, resized or moved, 18 nets rerouted, mutants 26 of 30 and 16 of 20, and
-186.79 mW. All 22 steps of the run passed, in 3 hours 23 minutes. The 15 steps after the
-sign-off were these, each with its refusal case:
-- clocks per region and corner, outline and SLVT share;
+186.79 mW. All 22 steps of the run passed, in 3 hours 23 minutes. The 14 steps after the
+sign-off were these:
+- clocks per region and corner, outline and SLVT share, with their refusal case;
 - scan shift;
-- the reset check;
+- the reset check, with its refusal case;
 - idle power;
-- the mask list and the spare inventory equal to the committed ones;
+- the mask list, with its refusal case, and the spare inventory, both equal to the
+  committed ones;
 - the proofs of 1.2 and 1.1, with the refusal cases of 1.2, 1.1 and 1.0.
 
 The last `--release` run is that of `1c2dca8` above.
