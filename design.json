@@ -80,9 +80,9 @@
       "+test=backpressure",
       "+test=shootdown",
       "+test=retry",
-      "+test=reset_core",
-      "+test=reset_fab",
-      "+test=config",
+      "+test=reset_core +tx_parity_context=7E",
+      "+test=reset_fab +tx_parity_context=7E",
+      "+test=config +tx_parity_context=7E",
       "+test=random"
     ]
   },

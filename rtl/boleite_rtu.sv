@@ -197,7 +197,8 @@ module boleite_rtu
   logic                        tx_valid;
   logic                        tx_ready;
   logic [127:0]                tx_data;
-  logic                        tx_parity_unused;
+  logic                        tx_parity_error;
+  logic                        tx_parity_word;
   logic                        tx_nonempty_unused;
 
   // configuration
@@ -620,7 +621,7 @@ module boleite_rtu
     .mt_wake            (shootdown_mt_wake)
   );
 
-  rtu_fabric_fifo u_fab_tx (
+  rtu_fabric_fifo #(.CHECK_AT_OUTPUT(1'b1)) u_fab_tx (
     .test_mode       (test_mode),
     .wr_clk          (core_clk),
     .wr_hold         (core_link_hold),
@@ -634,7 +635,7 @@ module boleite_rtu
     .rd_valid        (fab_tx_valid),
     .rd_ready        (fab_tx_ready),
     .rd_data         (fab_tx_data),
-    .rd_parity_error (tx_parity_unused),
+    .rd_parity_error (tx_parity_error),
     .rd_nonempty     (tx_nonempty_unused)
   );
 
@@ -656,6 +657,9 @@ module boleite_rtu
     .rd_nonempty     (rx_nonempty)
   );
 
+  // a word taken at the fabric port whose parity check failed in the transmit FIFO
+  assign tx_parity_word = fab_tx_valid & fab_tx_ready & tx_parity_error;
+
   // a hit and a replay can both complete with an error status in one cycle
   assign count_error = count_hit_error + {1'b0, count_replay_error};
 
@@ -665,7 +669,9 @@ module boleite_rtu
     .test_mode       (test_mode),
     .fab_clk         (fab_clk),
     .fab_reset       (fab_reset),
+    .fab_link_reset  (fab_link_reset),
     .core_busy_fab   (core_busy_fab),
+    .tx_parity_word  (tx_parity_word),
     .hsel            (ahb_hsel),
     .haddr           (ahb_haddr),
     .htrans          (ahb_htrans),

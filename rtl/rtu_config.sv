@@ -7,7 +7,9 @@ module rtu_config
   input  logic        test_mode,
   input  logic        fab_clk,
   input  logic        fab_reset,
+  input  logic        fab_link_reset,
   input  logic        core_busy_fab,
+  input  logic        tx_parity_word,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -64,6 +66,7 @@ module rtu_config
   logic        request_q;
   logic        ack_synced;
   logic        address_phase;
+  logic        read_only;
   logic        legal;
 
   logic        request_synced;
@@ -79,9 +82,51 @@ module rtu_config
   logic [31:0] counter_q [COUNTERS];
   logic [1:0]  increment [COUNTERS];
 
+  logic [2:0]  tx_parity_gray_q;
+  logic [2:0]  tx_parity_gray_synced;
+  logic [2:0]  tx_parity_arrived;
+  logic [2:0]  tx_parity_seen_q;
+  logic [2:0]  tx_parity_delta;
+  logic [2:0]  tx_parity_delta_q;
+  logic [31:0] tx_parity_count_q;
+  logic [4:0]  tx_parity_low;
+  logic [6:0]  tx_parity_ones_q;
+  logic [31:0] tx_parity_sum;
+
+  function automatic logic [2:0] gray_of(input logic [2:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [2:0] binary_of(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  // the count's bits from 4 up in blocks of four: block k holds bits 4k + 4 to 4k + 7
+  function automatic logic [6:0] blocks_all_one(input logic [31:0] count);
+    logic [6:0] ones;
+    for (int block = 0; block < 7; block++)
+      ones[block] = &count[4*block + 4 +: 4];
+    return ones;
+  endfunction
+
+  // the blocks wholly below a bit, and the bits of its own block below it
+  function automatic logic [6:0] blocks_below(input int bit_index);
+    logic [6:0] blocks;
+    for (int block = 0; block < 7; block++)
+      blocks[block] = 4*block + 8 <= bit_index;
+    return blocks;
+  endfunction
+
+  function automatic logic [31:0] block_bits_below(input int bit_index);
+    return ((32'd1 << bit_index) - 32'd1) & ~((32'd1 << (4 + 4*((bit_index - 4) / 4))) - 32'd1);
+  endfunction
+
   // bus side
   assign address_phase = hsel & htrans[1] & hready;
-  assign legal = (size_q == 3'b010) && (address_q[1:0] == 2'b00) && (address_q <= REG_CAPABILITY);
+  // ID, STATUS and CAPABILITY refuse a write with ERROR, as an unmapped address does
+  assign read_only = address_q == REG_ID || address_q == REG_STATUS || address_q == REG_CAPABILITY;
+  assign legal = (size_q == 3'b010) && (address_q[1:0] == 2'b00) && (address_q <= REG_TX_PARITY_COUNT)
+                 && !(write_q && read_only);
 
   always_ff @(posedge fab_clk) begin
     if (address_phase & hreadyout_q) begin
@@ -203,6 +248,7 @@ module rtu_config
       REG_RETRY: read_value = {16'd0, backoff_q, 4'd0, retry_q};
       REG_STATUS: read_value = {8'd0, sweep_active, mt_occupancy, epoch, 7'd0, joined};
       REG_CAPABILITY: read_value[6:0] = 7'(MT_ENTRIES);
+      REG_TX_PARITY_COUNT: read_value = tx_parity_count_q;
       default: begin
         if (register_index >= 4'd5 && register_index <= 4'd13)
           read_value = counter_q[register_index - 4'd5];
@@ -261,6 +307,64 @@ module rtu_config
       else if (increment[index] != '0)
         counter_q[index] <= counter_q[index] + 32'(increment[index]);
     end
+  end
+
+  // transmit parity failures
+  // The fabric side counts them in Gray code. Its count returns to zero only on the link
+  // reset, which comes while the core side holds, and the core side takes no events while
+  // it holds, so the jump to zero is never counted.
+  always_ff @(posedge fab_clk) begin
+    if (fab_link_reset)
+      tx_parity_gray_q <= '0;
+    else if (tx_parity_word)
+      tx_parity_gray_q <= gray_of(binary_of(tx_parity_gray_q) + 3'd1);
+  end
+
+  rtu_sync #(.WIDTH(3)) u_tx_parity_sync (
+    .clk (core_clk),
+    .d   (tx_parity_gray_q),
+    .q   (tx_parity_gray_synced)
+  );
+
+  assign tx_parity_arrived = binary_of(tx_parity_gray_synced);
+  assign tx_parity_delta = core_link_hold ? 3'd0 : tx_parity_arrived - tx_parity_seen_q;
+
+  // the new events are registered before the add, so that the subtract and the add take a cycle each
+  always_ff @(posedge core_clk) begin
+    tx_parity_seen_q <= tx_parity_arrived;
+    tx_parity_delta_q <= tx_parity_delta;
+  end
+
+  // The count plus at most seven events. The low four bits take the add; a bit above flips
+  // when the low add carries out and every bit between is one. Whether whole blocks of four
+  // are all one is registered (tx_parity_ones_q), so that the long carry is ready when the low
+  // add ends; a 21-level ripple add of the same function missed the clk_core cycle at SS.
+  // The registered blocks lag the count by a cycle, which never matters: bits 4 and up change
+  // only on a carry, a write or a reset, each of which leaves the low bits at 7 or less (at
+  // most 15 + 7 - 16 after a carry, the events of the cycle after a write, 0 after a reset),
+  // and a carry needs the low bits at 9 or more, so none comes in the next cycle. The
+  // transmit parity unit test checks this at every carry.
+  assign tx_parity_low = {1'b0, tx_parity_count_q[3:0]} + {2'b00, tx_parity_delta_q};
+
+  always_ff @(posedge core_clk) begin
+    tx_parity_ones_q <= blocks_all_one(tx_parity_count_q);
+  end
+
+  always_comb begin
+    tx_parity_sum[3:0] = tx_parity_low[3:0];
+    for (int bit_index = 4; bit_index < 32; bit_index++)
+      tx_parity_sum[bit_index] = tx_parity_count_q[bit_index]
+        ^ (tx_parity_low[4] & (&(tx_parity_ones_q | ~blocks_below(bit_index)))
+           & (&(tx_parity_count_q | ~block_bits_below(bit_index))));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      tx_parity_count_q <= '0;
+    else if (execute && write_q && address_q == REG_TX_PARITY_COUNT)
+      tx_parity_count_q <= 32'(tx_parity_delta_q);
+    else if (tx_parity_delta_q != '0)
+      tx_parity_count_q <= tx_parity_sum;
   end
 
 endmodule

@@ -1,4 +1,10 @@
-module rtu_fabric_fifo (
+module rtu_fabric_fifo #(
+  // 0: the parity check sits on the macro output, and its result moves with the word
+  // (release 1.0, both FIFOs). 1: the parity and pad bits move with the word, and the check
+  // sits on the output register, so that it starts at a register and not at the macro's late
+  // output (the transmit FIFO from release 1.1, whose check is added by ECO).
+  parameter bit CHECK_AT_OUTPUT = 1'b0
+) (
   input  logic         test_mode,
 
   input  logic         wr_clk,
@@ -81,6 +87,10 @@ module rtu_fabric_fifo (
   logic                 error0_q;
   logic                 error1_q;
   logic                 error2_q;
+  logic [9:0]           fetched_check;
+  logic [9:0]           check0_q;
+  logic [9:0]           check1_q;
+  logic [9:0]           check2_q;
 
   // write side
   assign accept = wr_valid & wr_ready_q;
@@ -184,6 +194,7 @@ module rtu_fabric_fifo (
 
   // parity check on the macro output, which also flags a set pad bit
   assign fetched_data = ram_rdata[127:0];
+  assign fetched_check = ram_rdata[137:128];
   assign fetched_error = (parity_of(ram_rdata[127:0]) != ram_rdata[135:128]) | (|ram_rdata[137:136]);
 
   // output queue
@@ -232,21 +243,26 @@ module rtu_fabric_fifo (
   always_ff @(posedge stage0_clk) begin
     data0_q <= shift0 ? data1_q : fetched_data;
     error0_q <= shift0 ? error1_q : fetched_error;
+    check0_q <= shift0 ? check1_q : fetched_check;
   end
 
   always_ff @(posedge stage1_clk) begin
     data1_q <= shift1 ? data2_q : fetched_data;
     error1_q <= shift1 ? error2_q : fetched_error;
+    check1_q <= shift1 ? check2_q : fetched_check;
   end
 
   always_ff @(posedge stage2_clk) begin
     data2_q <= fetched_data;
     error2_q <= fetched_error;
+    check2_q <= fetched_check;
   end
 
   assign rd_valid = valid0_q;
   assign rd_data = data0_q;
-  assign rd_parity_error = error0_q;
+  // Only one of the two forms is read in an instance; synthesis drops the other's registers.
+  assign rd_parity_error = CHECK_AT_OUTPUT ? ((parity_of(data0_q) != check0_q[7:0]) | (|check0_q[9:8]))
+                                           : error0_q;
   assign rd_nonempty = valid0_q | fetch_q | (rd_gray_q != wr_gray_synced);
 
 endmodule

@@ -100,6 +100,7 @@ package rtu_pkg;
   localparam logic [11:0] REG_DROP_COUNT = 12'h030;
   localparam logic [11:0] REG_SHOOTDOWN_COUNT = 12'h034;
   localparam logic [11:0] REG_CAPABILITY = 12'h038;
+  localparam logic [11:0] REG_TX_PARITY_COUNT = 12'h03C;
 
   localparam logic [31:0] ID_VALUE = 32'h5254_5501;
 

@@ -133,6 +133,37 @@ package bench_pkg;
     end
   endfunction
 
+  // AHB-Lite transfers given to the master as one sequence. A step with gap -1 presents its
+  // address phase during the data phase of the step before (pipelined), so it is taken at the
+  // edge that ends that response. A gap of n >= 0 leaves n idle cycles between that edge and
+  // its address phase. error_cycle counts the data-phase edges to the first ERROR cycle.
+
+  typedef struct {
+    logic [11:0] address;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] data;
+    int gap;
+  } ahb_step_t;
+
+  typedef struct {
+    bit error;
+    logic [31:0] read_data;
+    int error_cycle;
+    int cycles;
+    bit shape_ok;
+  } ahb_outcome_t;
+
+  function automatic ahb_step_t ahb_step(logic [11:0] address, bit write, logic [31:0] data, int gap);
+    ahb_step_t step;
+    step.address = address;
+    step.write = write;
+    step.size = 3'd2;
+    step.data = data;
+    step.gap = gap;
+    return step;
+  endfunction
+
   // shootdown log
 
   typedef struct {

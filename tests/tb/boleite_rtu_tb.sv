@@ -145,6 +145,9 @@ module boleite_rtu_tb;
   bit feeding = 1'b0;
   bit finished = 1'b0;
   string exercised[$];
+  bit parity_faults = 1'b0;
+  logic [7:0] parity_context = 8'h00;
+  realtime fab_period = 0.833ns;
 
   // clocks
 
@@ -1600,6 +1603,11 @@ module boleite_rtu_tb;
     core_cycles(500);
     activity_counting = 1'b0;
     void'(check_regional_gates("gates_closed_after_core_reset", "after_reset"));
+
+    if (parity_faults) begin
+      parity_core_resets();
+      exercised = {exercised, "tx_parity_first_read_after_reset", "tx_parity_core_reset", "tx_parity_reset_cases"};
+    end
   endtask
 
   // only FILLs with the current tag and epoch after the JOIN_ACK count, so none of those dropped before it
@@ -1744,6 +1752,367 @@ module boleite_rtu_tb;
     set_timeout(4096);
     exercised = '{"reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ahb_idle_in_fabric_reset", "fabric_idle_in_reset", "no_miss_before_join_ack", "config_kept_after_fabric_reset", "join_after_reset", "no_loss_across_fabric_reset",
                   "shootdown_respected", "join_waits_for_old_translations"};
+
+    if (parity_faults) begin
+      parity_fabric_resets();
+      exercised = {exercised, "tx_parity_first_read_after_reset", "tx_parity_fabric_reset", "tx_parity_reset_cases"};
+    end
+  endtask
+
+  // read-only registers (release 1.2)
+
+  // A word write to ID, STATUS or CAPABILITY gets the two-cycle ERROR of an unmapped address,
+  // from the second cycle after its address phase, and changes nothing. The transfers go
+  // through the master's sequences, which record each response and its shape.
+  logic [11:0] read_only_addresses[3] = '{REG_ID, REG_STATUS, REG_CAPABILITY};
+  logic [31:0] read_only_patterns[3] = '{32'hffff_ffff, 32'h0000_0000, 32'h5a5a_a5a5};
+
+  function automatic bit is_read_only(logic [11:0] address);
+    return address == REG_ID || address == REG_STATUS || address == REG_CAPABILITY;
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      REG_ID: return "ID";
+      REG_STATUS: return "STATUS";
+      REG_CAPABILITY: return "CAPABILITY";
+      default: return $sformatf("0x%03h", address);
+    endcase
+  endfunction
+
+  // the place of a register in the map
+  function automatic int slot(logic [11:0] address);
+    return int'(address[5:2]);
+  endfunction
+
+  // STATUS of an idle, joined block: the epoch, no entry in use, no sweep
+  function automatic logic [31:0] status_idle();
+    return {16'h0000, u_agent.epoch, 8'h01};
+  endfunction
+
+  task automatic ahb_one(logic [11:0] address, bit write, logic [31:0] data, output ahb_outcome_t outcome);
+    ahb_step_t steps[$];
+    ahb_outcome_t outcomes[$];
+    steps.push_back(ahb_step(address, write, data, 0));
+    u_ahb.run(steps, outcomes);
+    outcome = outcomes[0];
+  endtask
+
+  // a refused write: ERROR under name, and the two-cycle shape from data-phase cycle start
+  function automatic void expect_refused(ahb_outcome_t outcome, logic [11:0] address, logic [31:0] data, string name, string when, int start);
+    check(outcome.error, name, $sformatf("word write of %08h to %s %s gave OKAY", data, register_name(address), when));
+    if (outcome.error) begin
+      check(outcome.shape_ok && outcome.error_cycle == start, "read_only_error_shape",
+            $sformatf("ERROR of the write to %s %s began in data-phase cycle %0d (%0d expected)%s", register_name(address), when, outcome.error_cycle, start,
+                      outcome.shape_ok ? string'("") : string'(" and was not two cycles")));
+    end
+  endfunction
+
+  // A sequence of transfers around refused writes. A refused write is checked under
+  // first_name when it is the first step and under read_only_after_transfer after another
+  // one; the transfer that follows a refused write under read_only_next_transfer, and one
+  // that comes just before it under read_only_after_transfer. Reads must give expected under
+  // mask, other writes OKAY, and writes past 0x03C ERROR.
+  task automatic read_only_sequence(ahb_step_t steps[$], logic [31:0] expected[$], logic [31:0] mask, string first_name, string when);
+    ahb_outcome_t outcomes[$];
+    u_ahb.run(steps, outcomes);
+    foreach (steps[k]) begin
+      bit refused;
+      bit before_refused;
+      bit after_refused;
+      bit unmapped;
+      bit right;
+      string what;
+      refused = steps[k].write && is_read_only(steps[k].address);
+      after_refused = k > 0 && steps[k - 1].write && is_read_only(steps[k - 1].address);
+      before_refused = k + 1 < steps.size() && steps[k + 1].write && is_read_only(steps[k + 1].address);
+      unmapped = steps[k].address > REG_TX_PARITY_COUNT;
+      if (refused) begin
+        expect_refused(outcomes[k], steps[k].address, steps[k].data, k == 0 ? first_name : "read_only_after_transfer",
+                       $sformatf("%s, step %0d%s", when, k, steps[k].gap < 0 ? string'(" pipelined") : string'("")), 2);
+      end
+      right = outcomes[k].shape_ok && outcomes[k].error == (refused || unmapped) &&
+              (refused || unmapped || steps[k].write || (outcomes[k].read_data & mask) == (expected[k] & mask));
+      what = $sformatf("%s %s, step %0d%s, %s: gave %s with %08h, expected %s with %08h under mask %08h", steps[k].write ? string'("write to") : string'("read of"),
+                       register_name(steps[k].address), k, steps[k].gap < 0 ? string'(" pipelined") : string'(""), when,
+                       outcomes[k].error ? string'("ERROR") : string'("OKAY"), outcomes[k].read_data,
+                       refused || unmapped ? string'("ERROR") : string'("OKAY"), expected[k], mask);
+      if (after_refused) begin
+        check(right, "read_only_next_transfer", what);
+      end
+      if (before_refused && !refused) begin
+        check(right, "read_only_after_transfer", what);
+      end
+    end
+  endtask
+
+  // every register, in address order
+  task automatic read_all_registers(output logic [31:0] values[16]);
+    for (int i = 0; i < 16; i++) begin
+      reg_read(12'(4 * i), values[i]);
+    end
+  endtask
+
+  // On an idle block with nonzero counters: the reads of the three registers, refused
+  // writes of three values to each, the registers unchanged, and transfers back to back
+  // around refused writes, pipelined into the last cycle of a response and in the next cycle.
+  task automatic read_only_cases();
+    logic [31:0] old_values[16];
+    logic [31:0] new_values[16];
+    logic [31:0] value;
+    ahb_outcome_t outcome;
+    read_all_registers(old_values);
+    check(old_values[slot(REG_ID)] == ID_VALUE, "read_only_reads", $sformatf("ID reads %08h", old_values[slot(REG_ID)]));
+    check(old_values[slot(REG_STATUS)] == status_idle(), "read_only_reads", $sformatf("STATUS reads %08h, expected %08h", old_values[slot(REG_STATUS)], status_idle()));
+    check(old_values[slot(REG_CAPABILITY)] == mt_entries, "read_only_reads", $sformatf("CAPABILITY reads %08h, expected %08h", old_values[slot(REG_CAPABILITY)], mt_entries));
+
+    // the ERROR of an unmapped address, whose timing the refused write shares
+    ahb_one(12'h040, 1'b1, 32'hffff_ffff, outcome);
+    check(outcome.error && outcome.shape_ok && outcome.error_cycle == 2, "read_only_error_shape",
+          $sformatf("write to unmapped 0x040 gave %s, first ERROR cycle %0d", outcome.error ? string'("ERROR") : string'("OKAY"), outcome.error_cycle));
+
+    foreach (read_only_addresses[r]) begin
+      foreach (read_only_patterns[p]) begin
+        ahb_one(read_only_addresses[r], 1'b1, read_only_patterns[p], outcome);
+        expect_refused(outcome, read_only_addresses[r], read_only_patterns[p], "read_only_write_error", "on an idle block", 2);
+        ahb_one(read_only_addresses[r], 1'b0, 32'h0, outcome);
+        check(!outcome.error && outcome.read_data == old_values[slot(read_only_addresses[r])], "read_only_reads",
+              $sformatf("read of %s after a refused write gave %s with %08h, expected OKAY with %08h", register_name(read_only_addresses[r]),
+                        outcome.error ? string'("ERROR") : string'("OKAY"), outcome.read_data, old_values[slot(read_only_addresses[r])]));
+      end
+    end
+    read_all_registers(new_values);
+    foreach (new_values[i]) begin
+      check(new_values[i] == old_values[i], "read_only_unchanged", $sformatf("register 0x%03h reads %08h after the refused writes, %08h before", 4 * i, new_values[i], old_values[i]));
+    end
+
+    // back to back, first pipelined (gap -1), then each address phase in the cycle after the response (gap 0)
+    for (int gap = -1; gap <= 0; gap++) begin
+      ahb_step_t steps[$];
+      logic [31:0] expected[$];
+      steps = '{ahb_step(REG_ID, 1'b1, 32'hffff_ffff, 0), ahb_step(REG_ID, 1'b0, 32'h0, gap),
+                ahb_step(REG_STATUS, 1'b1, 32'hffff_ffff, gap), ahb_step(REG_TIMEOUT, 1'b1, 32'h0000_3210, gap),
+                ahb_step(REG_CAPABILITY, 1'b1, 32'h0000_0000, gap), ahb_step(REG_ID, 1'b1, 32'h0000_0000, gap),
+                ahb_step(REG_TIMEOUT, 1'b0, 32'h0, gap), ahb_step(12'h040, 1'b1, 32'hffff_ffff, gap),
+                ahb_step(REG_STATUS, 1'b1, 32'h0000_0000, gap), ahb_step(REG_CAPABILITY, 1'b0, 32'h0, gap),
+                ahb_step(REG_CAPABILITY, 1'b1, 32'h5a5a_a5a5, gap), ahb_step(REG_STATUS, 1'b0, 32'h0, gap),
+                ahb_step(REG_TIMEOUT, 1'b1, 32'd4096, gap), ahb_step(REG_ID, 1'b1, 32'h0000_1000, gap),
+                ahb_step(REG_TIMEOUT, 1'b0, 32'h0, gap)};
+      expected = '{32'h0, ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0000_3210, 32'h0, 32'h0, mt_entries, 32'h0, status_idle(), 32'h0, 32'h0, 32'd4096};
+      read_only_sequence(steps, expected, 32'hffff_ffff, "read_only_write_error", gap < 0 ? string'("back to back, pipelined") : string'("back to back"));
+    end
+    read_all_registers(new_values);
+    foreach (new_values[i]) begin
+      check(new_values[i] == old_values[i], "read_only_unchanged", $sformatf("register 0x%03h reads %08h after the back-to-back transfers, %08h before", 4 * i, new_values[i], old_values[i]));
+    end
+  endtask
+
+  // Word writes to every RW register and counter get OKAY as before: the RW registers take
+  // their fields, and a write of any value clears its counter alone.
+  task automatic writable_registers();
+    logic [11:0] counters[$];
+    logic [31:0] expected[$];
+    logic [31:0] value;
+    ahb_outcome_t outcome;
+    int unsigned nonzero;
+    logic [11:0] settings[3];
+    logic [31:0] written[3];
+    logic [31:0] kept[3];
+    settings = '{REG_CONTROL, REG_TIMEOUT, REG_RETRY};
+    written = '{32'ha5a5_5a5a, 32'hfff5_4321, 32'hffff_3c0e};
+    kept = '{32'h0000_5a5a, 32'h0005_4321, 32'h0000_3c0e};
+    foreach (settings[i]) begin
+      ahb_one(settings[i], 1'b1, written[i], outcome);
+      check(!outcome.error && outcome.shape_ok, "writable_registers", $sformatf("write to 0x%03h gave ERROR", settings[i]));
+      reg_read(settings[i], value);
+      check(value == kept[i], "writable_registers", $sformatf("0x%03h reads %08h after a write of %08h, expected %08h", settings[i], value, written[i], kept[i]));
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    set_timeout(4096);
+    set_retry(4, 32);
+    reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0, "writable_registers");
+    reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd4096, "writable_registers");
+    reg_expect(REG_RETRY, 32'hffff_ffff, 32'h0000_2004, "writable_registers");
+
+    for (logic [11:0] address = REG_HIT_COUNT; address <= REG_SHOOTDOWN_COUNT; address += 12'd4) begin
+      counters.push_back(address);
+    end
+    counters.push_back(REG_TX_PARITY_COUNT);
+    nonzero = 0;
+    foreach (counters[i]) begin
+      reg_read(counters[i], value);
+      expected.push_back(value);
+      if (value != 0) begin
+        nonzero++;
+      end
+    end
+    check(nonzero >= 6, "writable_registers", $sformatf("only %0d counters were nonzero before their clears", nonzero));
+    foreach (counters[i]) begin
+      ahb_one(counters[i], 1'b1, read_only_patterns[i % 3], outcome);
+      check(!outcome.error && outcome.shape_ok, "writable_registers", $sformatf("write to counter 0x%03h gave ERROR", counters[i]));
+      expected[i] = 32'h0;
+      foreach (counters[j]) begin
+        reg_read(counters[j], value);
+        check(value == expected[j], "writable_registers",
+              $sformatf("counter 0x%03h reads %08h after the write to 0x%03h, expected %08h", counters[j], value, counters[i], expected[j]));
+      end
+    end
+  endtask
+
+  // Refused writes while translations flow, single and back to back with the settings
+  // written in the traffic. Translations must leave in the meantime.
+  task automatic read_only_in_traffic(logic [31:0] control, logic [31:0] timeout);
+    ahb_outcome_t outcome;
+    ahb_step_t steps[$];
+    logic [31:0] expected[$];
+    int unsigned delivered;
+    delivered = u_scoreboard.delivered_total;
+    foreach (read_only_addresses[r]) begin
+      foreach (read_only_patterns[p]) begin
+        ahb_one(read_only_addresses[r], 1'b1, read_only_patterns[p], outcome);
+        expect_refused(outcome, read_only_addresses[r], read_only_patterns[p], "read_only_in_traffic", "while translations flow", 2);
+        core_cycles(20);
+      end
+    end
+    steps = '{ahb_step(REG_ID, 1'b1, 32'h0000_0000, 0), ahb_step(REG_CONTROL, 1'b0, 32'h0, -1),
+              ahb_step(REG_CAPABILITY, 1'b1, 32'hffff_ffff, -1), ahb_step(REG_TIMEOUT, 1'b0, 32'h0, -1),
+              ahb_step(REG_STATUS, 1'b1, 32'hffff_ffff, 0), ahb_step(REG_ID, 1'b0, 32'h0, 0),
+              ahb_step(REG_CAPABILITY, 1'b0, 32'h0, -1), ahb_step(REG_STATUS, 1'b1, 32'h5a5a_a5a5, -1),
+              ahb_step(REG_CONTROL, 1'b0, 32'h0, 0)};
+    expected = '{32'h0, control, 32'h0, timeout, 32'h0, ID_VALUE, mt_entries, 32'h0, control};
+    read_only_sequence(steps, expected, 32'hffff_ffff, "read_only_in_traffic", "while translations flow");
+    core_cycles(20);
+    check(u_scoreboard.delivered_total > delivered + 20, "read_only_in_traffic",
+          $sformatf("only %0d translations left during the refused writes", u_scoreboard.delivered_total - delivered));
+  endtask
+
+  // reads of TIMEOUT until the slave answers OKAY after a reset
+  task automatic wait_okay(string name, output logic [31:0] value);
+    bit error;
+    error = 1'b1;
+    for (int attempt = 0; attempt < 200 && error; attempt++) begin
+      u_ahb.read(REG_TIMEOUT, value, error);
+    end
+    check(!error, name, "no OKAY within 200 reads of TIMEOUT after the reset");
+  endtask
+
+  // clk_fab edges, and the last address phase on the AHB port with fab_rx_ready at its edge
+  int unsigned fab_edges = 0;
+  int unsigned address_edge = 0;
+  bit address_rx_ready = 1'b0;
+  always @(posedge clk_fab) begin
+    fab_edges++;
+    if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+      address_edge = fab_edges;
+      address_rx_ready = fab_rx_ready;
+    end
+  end
+
+  // Reads of TIMEOUT after a fabric reset, back to back, until the address phase of one is
+  // taken with fab_rx_ready high. The reads before it can find the core domain still held,
+  // and any ERROR among them must start in the second cycle after the address phase. That
+  // read must get OKAY and the kept value.
+  task automatic reads_after_fabric_reset(int unsigned released);
+    ahb_outcome_t outcome;
+    int unsigned edges;
+    bit ready;
+    ready = 1'b0;
+    for (int attempt = 0; attempt < 200 && !ready; attempt++) begin
+      ahb_one(REG_TIMEOUT, 1'b0, 32'h0, outcome);
+      edges = address_edge - released;
+      ready = address_rx_ready;
+      if (ready) begin
+        check(!outcome.error && outcome.read_data == 32'd4096, "read_only_after_fabric_reset",
+              $sformatf("read of TIMEOUT at clk_fab edge %0d after rst_fab_n, the first with fab_rx_ready high, gave %s", edges,
+                        outcome.error ? string'("ERROR") : $sformatf("OKAY with %08h", outcome.read_data)));
+      end
+      else if (outcome.error) begin
+        check(outcome.error_cycle == 2, "read_only_after_fabric_reset",
+              $sformatf("ERROR of the read of TIMEOUT at clk_fab edge %0d after rst_fab_n, before fab_rx_ready rose, began in data-phase cycle %0d (2 expected)",
+                        edges, outcome.error_cycle));
+      end
+    end
+    check(ready, "read_only_after_fabric_reset", "fab_rx_ready still low at the address phase of 200 reads of TIMEOUT after rst_fab_n");
+  endtask
+
+  // A refused write whose address phase is the first clk_fab edge after rst_fab_n or
+  // rst_core_n ends, and refused writes during a core reset, once for each register. When
+  // the core domain is seen out of reset again, that is with fab_rx_ready high after a
+  // fabric reset and from the 17th clk_fab edge after a core reset, a refused write gets the
+  // ERROR of an unmapped address. On an idle block with the settings at their reset values.
+  // The write after rst_fab_n falls in the fabric domain's own reset, so its ERROR starts
+  // in the first cycle after the address phase. Every other ERROR here starts in the
+  // second, whether or not the core domain is still seen in reset.
+  task automatic read_only_resets();
+    ahb_outcome_t outcome;
+    logic [31:0] value;
+    int unsigned released;
+    foreach (read_only_addresses[r]) begin
+      logic [11:0] address;
+      ahb_step_t steps[$];
+      ahb_outcome_t outcomes[$];
+      address = read_only_addresses[r];
+
+      // rst_fab_n alone keeps the registers
+      @(posedge clk_fab);
+      #(0.07ns);
+      rst_fab_n = 1'b0;
+      fab_cycles(24);
+      #(0.05ns);
+      rst_fab_n = 1'b1;
+      released = fab_edges;
+      ahb_one(address, 1'b1, read_only_patterns[r], outcome);
+      expect_refused(outcome, address, read_only_patterns[r], "read_only_after_fabric_reset", "in the first clk_fab cycle after rst_fab_n", 1);
+      reads_after_fabric_reset(released);
+      ahb_one(address, 1'b1, read_only_patterns[r], outcome);
+      expect_refused(outcome, address, read_only_patterns[r], "read_only_after_fabric_reset", "once fab_rx_ready is high after rst_fab_n", 2);
+      reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "read_only_after_fabric_reset");
+      reg_expect(REG_CAPABILITY, 32'hffff_ffff, mt_entries, "read_only_after_fabric_reset");
+      wait_join(4000);
+      core_cycles(20);
+      reg_expect(REG_STATUS, 32'hffff_ffff, status_idle(), "read_only_after_fabric_reset");
+
+      // rst_core_n alone: ERROR from the second cycle for every transfer, refused writes too, back to back
+      #(0.13ns);
+      rst_core_n = 1'b0;
+      fab_cycles(20);
+      steps = '{ahb_step(address, 1'b1, 32'hffff_ffff, 0), ahb_step(REG_ID, 1'b0, 32'h0, -1), ahb_step(address, 1'b1, 32'h0, -1),
+                ahb_step(REG_TIMEOUT, 1'b1, 32'h0000_0100, 0)};
+      u_ahb.run(steps, outcomes);
+      foreach (outcomes[k]) begin
+        check(outcomes[k].error && outcomes[k].shape_ok && outcomes[k].error_cycle == 2, "read_only_in_core_reset",
+              $sformatf("%s %s, step %0d%s, in a core reset gave %s", steps[k].write ? string'("write to") : string'("read of"), register_name(steps[k].address), k,
+                        steps[k].gap < 0 ? string'(" pipelined") : string'(""),
+                        !outcomes[k].error ? string'("OKAY") : !outcomes[k].shape_ok ? string'("a malformed ERROR")
+                          : $sformatf("ERROR from data-phase cycle %0d (2 expected)", outcomes[k].error_cycle)));
+      end
+      fab_cycles(20);
+      @(posedge clk_fab);
+      #(0.05ns);
+      rst_core_n = 1'b1;
+      released = fab_edges;
+      ahb_one(address, 1'b1, read_only_patterns[r], outcome);
+      expect_refused(outcome, address, read_only_patterns[r], "read_only_after_core_reset", "in the first clk_fab cycle after rst_core_n", 2);
+
+      // started at the 16th edge after the release, so that the address phase is the 17th
+      check(fab_edges < released + 16, "read_only_after_core_reset", "the first write after the core reset ended after 16 clk_fab edges");
+      while (fab_edges < released + 16) begin
+        @(posedge clk_fab);
+        #(0.05ns);
+      end
+      ahb_one(address, 1'b1, read_only_patterns[r], outcome);
+      expect_refused(outcome, address, read_only_patterns[r], "read_only_after_core_reset", "at the 17th clk_fab edge after rst_core_n", 2);
+      wait_okay("read_only_after_core_reset", value);
+      check(value == 32'd4096, "read_only_after_core_reset", $sformatf("TIMEOUT reads %08h after the core reset", value));
+      reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "read_only_after_core_reset");
+      reg_expect(REG_CAPABILITY, 32'hffff_ffff, mt_entries, "read_only_after_core_reset");
+      wait_join(4000);
+      core_cycles(20);
+      reg_expect(REG_STATUS, 32'hffff_ffff, status_idle(), "read_only_after_core_reset");
+      for (logic [11:0] counter = REG_HIT_COUNT; counter <= REG_SHOOTDOWN_COUNT; counter += 12'd4) begin
+        reg_expect(counter, 32'hffff_ffff, 32'h0, "read_only_after_core_reset");
+      end
+    end
   endtask
 
   task automatic run_config();
@@ -1756,10 +2125,12 @@ module boleite_rtu_tb;
     bit error;
     int index;
     context_id = 16'h0B00;
-    holes = '{12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    holes = '{12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
     u_agent.round_trip = 200ns;
 
     // reset values
+    u_ahb.read(REG_TX_PARITY_COUNT, value, error);
+    check(!error && value == 32'h0, "tx_parity_register", $sformatf("TX_PARITY_COUNT read gave %s with %08h after the first reset", error ? string'("ERROR") : string'("OKAY"), value));
     reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0, "register_defaults");
     reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd4096, "register_defaults");
     reg_expect(REG_RETRY, 32'hffff_ffff, 32'h0000_2004, "register_defaults");
@@ -1776,15 +2147,15 @@ module boleite_rtu_tb;
     set_timeout(4096);
     set_retry(4, 32);
 
-    // read-only registers keep their value
+    // read-only registers keep their value, and a word write to one is refused with ERROR (release 1.2)
     u_ahb.write(REG_ID, 32'h1234_5678, error);
-    check(!error, "read_only_registers", "write to ID gave ERROR");
+    check(error, "read_only_registers", "write to ID gave OKAY");
     reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "read_only_registers");
     u_ahb.write(REG_CAPABILITY, 32'h0, error);
-    check(!error, "read_only_registers", "write to CAPABILITY gave ERROR");
+    check(error, "read_only_registers", "write to CAPABILITY gave OKAY");
     reg_expect(REG_CAPABILITY, 32'h0000_007f, mt_entries, "read_only_registers");
     u_ahb.write(REG_STATUS, 32'h0, error);
-    check(!error, "read_only_registers", "write to STATUS gave ERROR");
+    check(error, "read_only_registers", "write to STATUS gave OKAY");
 
     // sizes, alignment and holes give the two-cycle ERROR
     u_ahb.transfer(REG_CONTROL, 1'b1, 3'd0, 32'h0000_00AA, value, error);
@@ -1880,10 +2251,16 @@ module boleite_rtu_tb;
     reg_expect(REG_SHOOTDOWN_COUNT, 32'hffff_ffff, 32'd1, "shootdown_counter");
     reg_expect(REG_STATUS, 32'h0000_ff01, {16'h0, u_agent.epoch, 8'h01}, "status_register");
 
+    // refused writes to the read-only registers, alone and back to back, change no register
+    read_only_cases();
+
     // a write clears only its own counter
     reg_write(REG_HIT_COUNT, 32'h0);
     reg_expect(REG_HIT_COUNT, 32'hffff_ffff, 32'd0, "counter_clear");
     reg_expect(REG_MISS_COUNT, 32'hffff_ffff, 32'd6, "counter_clear");
+
+    // writes to every RW register and counter still get OKAY and take effect
+    writable_registers();
 
     // every entry used once and freed, then each taken again by a page whose second request merges
     clear_counters();
@@ -1903,6 +2280,9 @@ module boleite_rtu_tb;
     reg_expect(REG_MERGE_COUNT, 32'hffff_ffff, mt_entries - 2, "merge_into_reused_entry");
     reg_expect(REG_HIT_COUNT, 32'hffff_ffff, 32'd0, "merge_into_reused_entry");
 
+    // refused writes just after each reset and in a core reset
+    read_only_resets();
+
     // node id in the messages, and configuration writes during traffic
     reg_write(REG_CONTROL, 32'h5A3C);
     u_agent.change_node(16'h5A3C);
@@ -1918,14 +2298,320 @@ module boleite_rtu_tb;
     u_agent.backoff_cycles = 16;
     reg_write(REG_CONTROL, 32'h0101);
     u_agent.change_node(16'h0101);
+    read_only_in_traffic(32'h0101, 32'd3000);
     core_cycles(800);
     reg_expect(REG_CONTROL, 32'hffff_ffff, 32'h0101, "config_write_in_traffic");
     reg_expect(REG_TIMEOUT, 32'hffff_ffff, 32'd3000, "config_write_in_traffic");
     feeding = 1'b0;
     wait_idle("no_loss", 4000);
+
+    // none of this traffic was stored with a fault
+    reg_expect(REG_TX_PARITY_COUNT, 32'hffff_ffff, 32'h0, "tx_parity_no_faults");
+    u_ahb.write(REG_TX_PARITY_COUNT, 32'hffff_ffff, error);
+    check(!error, "tx_parity_register", "write of TX_PARITY_COUNT gave ERROR");
     exercised = '{"register_id", "register_defaults", "register_write_mask", "read_only_registers", "ahb_errors", "ahb_error_response",
                   "event_counters", "error_counter", "error_counter_hit", "drop_counter", "nack_counter", "timeout_counter", "shootdown_counter", "counter_clear",
-                  "node_id_in_messages", "config_write_in_traffic", "status_register", "merge_into_reused_entry"};
+                  "node_id_in_messages", "config_write_in_traffic", "status_register", "merge_into_reused_entry", "tx_parity_register", "tx_parity_no_faults",
+                  "read_only_reads", "read_only_write_error", "read_only_error_shape", "read_only_unchanged", "read_only_next_transfer", "read_only_after_transfer",
+                  "writable_registers", "read_only_in_traffic", "read_only_in_core_reset", "read_only_after_core_reset", "read_only_after_fabric_reset"};
+    if (parity_faults) begin
+      parity_counts();
+      parity_access_edges();
+      exercised = {exercised, "tx_parity_count_exact", "tx_parity_read_window", "tx_parity_traffic", "tx_parity_clear", "tx_parity_clear_own",
+                   "tx_parity_access_edge", "tx_parity_access_timing"};
+    end
+    else begin
+      $display("NOTE the TX_PARITY_COUNT cases with parity faults need +tx_parity_context");
+    end
+  endtask
+
+  // transmit parity faults
+
+  function automatic logic [15:0] parity_context_id(logic [7:0] low);
+    return {parity_context, low};
+  endfunction
+
+  function automatic int unsigned parity_words_since(realtime since);
+    return u_agent.parity_words_by($realtime) - u_agent.parity_words_by(since);
+  endfunction
+
+  // misses of a faulty and a clean context on both lanes
+  task automatic feed_parity_mix(int unsigned fault_percent);
+    while (feeding) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if ((lane == 0 ? u_req0.queued() : u_req1.queued()) < 3) begin
+          logic [15:0] context_id;
+          context_id = $urandom_range(99) < fault_percent ? parity_context_id(8'(lane)) : 16'(16'h0B40 + lane);
+          void'(send(lane, context_id, fresh_page(context_id, lane)));
+        end
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // the count must equal the faults taken since it was last known to be 0
+  task automatic expect_parity_count(realtime since, string name);
+    logic [31:0] value;
+    int unsigned expected;
+    wait_idle("no_loss", 8000);
+    core_cycles(20);
+    expected = parity_words_since(since);
+    reg_read(REG_TX_PARITY_COUNT, value);
+    check(value == expected, name, $sformatf("TX_PARITY_COUNT reads %0d, expected %0d", value, expected));
+  endtask
+
+  // the last fault taken, seen just after its clk_fab edge
+  task automatic wait_parity_word();
+    int unsigned taken;
+    taken = u_agent.parity_times.size();
+    while (u_agent.parity_times.size() == taken) begin
+      @(posedge clk_fab);
+      #(0.05ns);
+    end
+  endtask
+
+  // Exact count over mixed traffic with back-pressure and a shootdown, read during the
+  // traffic, then a clear of any value that leaves the other counters alone.
+  task automatic parity_counts();
+    logic [31:0] value;
+    logic [31:0] misses_before;
+    bit error;
+    realtime since;
+    int unsigned low;
+    int unsigned high;
+    int unsigned misses;
+    reg_write(REG_TX_PARITY_COUNT, 32'h8000_0001);
+    since = $realtime;
+    misses = u_agent.misses;
+    u_agent.tx_ready_percent = 60;
+    feeding = 1'b1;
+    fork
+      feed_parity_mix(50);
+    join_none
+    for (int i = 0; i < 24; i++) begin
+      core_cycles($urandom_range(150, 20));
+      if (i == 8) begin
+        void'(u_agent.shootdown(SCOPE_CONTEXT, parity_context_id(8'h00), '0));
+      end
+      u_ahb.read(REG_TX_PARITY_COUNT, value, error);
+      low = u_agent.parity_words_by(u_ahb.address_time - 4 * fab_period + 1ps) - u_agent.parity_words_by(since);
+      high = u_agent.parity_words_by(u_ahb.response_time - 1ps) - u_agent.parity_words_by(since);
+      check(!error && value >= low && value <= high, "tx_parity_read_window",
+            $sformatf("TX_PARITY_COUNT reads %0d in traffic, %0d to %0d faults taken around the read", value, low, high));
+    end
+    feeding = 1'b0;
+    u_agent.tx_ready_percent = 100;
+    expect_parity_count(since, "tx_parity_count_exact");
+    check(parity_words_since(since) >= 24 && u_agent.misses - misses > parity_words_since(since), "tx_parity_traffic",
+          $sformatf("%0d faults among %0d MISS messages", parity_words_since(since), u_agent.misses - misses));
+
+    reg_read(REG_TX_PARITY_COUNT, value);
+    reg_read(REG_MISS_COUNT, misses_before);
+    clear_counters();
+    reg_expect(REG_TX_PARITY_COUNT, 32'hffff_ffff, value, "tx_parity_clear_own");
+    reg_write(REG_MISS_COUNT, 32'h0);
+    reg_write(REG_TX_PARITY_COUNT, 32'h0000_5a5a);
+    reg_expect(REG_TX_PARITY_COUNT, 32'hffff_ffff, 32'h0, "tx_parity_clear");
+    reg_write(REG_MISS_COUNT, 32'h0);
+    check(misses_before != 0, "tx_parity_clear_own", "MISS_COUNT was 0 before the clears");
+    void'(send(0, parity_context_id(8'h00), fresh_page(parity_context_id(8'h00), 0)));
+    wait_idle("no_loss", 4000);
+    core_cycles(20);
+    reg_expect(REG_MISS_COUNT, 32'hffff_ffff, 32'h1, "tx_parity_clear_own");
+    reg_expect(REG_TX_PARITY_COUNT, 32'hffff_ffff, 32'h1, "tx_parity_clear");
+  endtask
+
+  // One fault is taken at a chosen clk_fab edge, from 5 before the address phase of a read
+  // or a clear of the count to 12 after it. A fault is either before the access, so the
+  // read includes it and the clear removes it, or after it, so the read leaves it out and
+  // the clear keeps it. Some offset puts the fault in the cycle of the clear.
+  task automatic parity_access_edges();
+    int included[int];
+    int kept[int];
+    int response_offset[int];
+    int first_kept;
+    realtime answer;
+    u_agent.round_trip = 100ns;
+    for (int offset = -5; offset <= 12; offset++) begin
+      for (int clear = 0; clear < 2; clear++) begin
+        logic [31:0] start_value;
+        logic [31:0] value;
+        logic [31:0] end_value;
+        bit error;
+        int unsigned taken;
+        int address_wait;
+        int grant_wait;
+        int measured;
+        logic [15:0] context_id;
+        context_id = parity_context_id(8'h10);
+        reg_read(REG_TX_PARITY_COUNT, start_value);
+        u_agent.tx_hold = 1'b1;
+        void'(send(0, context_id, fresh_page(context_id, 0)));
+        while (!fab_tx_valid) begin
+          @(posedge clk_fab);
+        end
+        fab_cycles(4);
+        taken = u_agent.parity_times.size();
+
+        // the master's address phase is the edge after its start, the grant's word is taken two edges after it
+        address_wait = offset > 0 ? 0 : 1 - offset;
+        grant_wait = offset > 0 ? offset - 1 : 0;
+        @(posedge clk_fab);
+        #(0.1ns);
+        fork
+          begin
+            if (address_wait > 0) begin
+              fab_cycles(address_wait);
+              #(0.1ns);
+            end
+            u_ahb.transfer(REG_TX_PARITY_COUNT, clear[0], 3'd2, 32'h0000_0100 + offset, value, error);
+          end
+          begin
+            if (grant_wait > 0) begin
+              fab_cycles(grant_wait);
+              #(0.1ns);
+            end
+            u_agent.tx_grant = 1;
+          end
+        join
+        for (int waited = 0; waited < 40 && u_agent.parity_times.size() == taken; waited++) begin
+          @(posedge clk_fab);
+        end
+        u_agent.tx_hold = 1'b0;
+        measured = u_agent.parity_times.size() == taken + 1 ? int'((u_agent.parity_times[taken] - u_ahb.address_time) / fab_period) : 99;
+        answer = u_ahb.response_time - u_ahb.address_time;
+        check(!error && measured == offset, "tx_parity_access_timing",
+              $sformatf("fault meant for edge %0d of the %s was taken at edge %0d (%0d taken)", offset, clear != 0 ? string'("clear") : string'("read"), measured,
+                        u_agent.parity_times.size() - taken));
+        wait_idle("no_loss", 4000);
+        core_cycles(20);
+        reg_read(REG_TX_PARITY_COUNT, end_value);
+        if (clear) begin
+          kept[offset] = end_value;
+          response_offset[offset] = int'(answer / fab_period);
+        end
+        else begin
+          included[offset] = value - start_value;
+          check(end_value == start_value + 1, "tx_parity_count_exact", $sformatf("TX_PARITY_COUNT moved from %0d to %0d for one fault", start_value, end_value));
+        end
+      end
+    end
+
+    first_kept = 99;
+    foreach (kept[offset]) begin
+      check(included[offset] + kept[offset] == 1, "tx_parity_access_edge",
+            $sformatf("a fault at edge %0d is %0d times in a read and %0d times kept by a clear", offset, included[offset], kept[offset]));
+      if (kept[offset] == 1 && first_kept == 99) begin
+        first_kept = offset;
+      end
+      check(kept[offset] == (offset >= first_kept), "tx_parity_access_edge", $sformatf("a clear removes a fault at edge %0d after keeping one before", offset));
+      if (offset <= -4) begin
+        check(included[offset] == 1, "tx_parity_read_window", $sformatf("a read leaves out a fault taken %0d edges before its address phase", -offset));
+      end
+      if (offset >= response_offset[offset]) begin
+        check(kept[offset] == 1, "tx_parity_read_window", $sformatf("a clear removes a fault taken at edge %0d, after its response at %0d", offset, response_offset[offset]));
+      end
+    end
+    $display("NOTE TX_PARITY_COUNT: a clear keeps a fault taken from edge %0d after its address phase on", first_kept);
+    u_agent.round_trip = 200ns;
+  endtask
+
+  // rst_core_n alone, 0 to 3 clk_fab cycles after a fault was taken: the count restarts
+  // from 0. The short resets end before the fabric side's Gray count has returned to 0,
+  // and words that leave after such a reset but before its JOIN reach the core while it
+  // holds, so only the faults after the JOIN count.
+  task automatic parity_core_resets();
+    logic [31:0] value;
+    bit error;
+    int lengths[6];
+    int unsigned residues;
+    int unsigned held;
+    realtime last_reset;
+    realtime asserted;
+    lengths = '{32, 2, 3, 5, 8, 13};
+    u_agent.round_trip = 200ns;
+    u_agent.tx_ready_percent = 70;
+    residues = 0;
+    held = 0;
+    last_reset = $realtime;
+    foreach (lengths[round]) begin
+      feeding = 1'b1;
+      fork
+        feed_parity_mix(70);
+      join_none
+      core_cycles(600 + 40 * round);
+      wait_parity_word();
+      if (round % 4 > 0) begin
+        fab_cycles(round % 4);
+        #(0.05ns);
+      end
+      rst_core_n = 1'b0;
+      asserted = $realtime;
+      if (parity_words_since(last_reset) % 8 != 0) begin
+        residues++;
+      end
+      core_cycles(lengths[round]);
+      #(0.05ns);
+      rst_core_n = 1'b1;
+      u_ahb.read(REG_TX_PARITY_COUNT, value, error);
+      check(error || value == 0, "tx_parity_first_read_after_reset", $sformatf("first read after a core reset gave %0d", value));
+      wait_join(4000);
+      last_reset = u_agent.join_time;
+      held += u_agent.parity_words_by(u_agent.join_time) - u_agent.parity_words_by(asserted);
+      core_cycles(800);
+      feeding = 1'b0;
+      expect_parity_count(u_agent.join_time, "tx_parity_core_reset");
+    end
+    $display("NOTE TX_PARITY_COUNT: %0d faults taken between a core reset and its JOIN, none counted", held);
+    check(residues >= 3, "tx_parity_reset_cases", $sformatf("the Gray count was a multiple of 8 at %0d of 6 resets", 6 - residues));
+    u_agent.tx_ready_percent = 100;
+  endtask
+
+  // rst_fab_n alone, with the last faults taken 1 to 4 clk_fab cycles before it: the count goes on
+  task automatic parity_fabric_resets();
+    logic [31:0] value;
+    bit error;
+    realtime since;
+    int unsigned residues;
+    realtime last_reset;
+    u_agent.round_trip = 200ns;
+    u_agent.tx_ready_percent = 70;
+    reg_write(REG_TX_PARITY_COUNT, 32'h0);
+    since = $realtime;
+    residues = 0;
+    last_reset = $realtime;
+    for (int lag = 0; lag < 4; lag++) begin
+      feeding = 1'b1;
+      fork
+        feed_parity_mix(70);
+      join_none
+      core_cycles(600 + 40 * lag);
+      wait_parity_word();
+      fab_cycles(lag);
+
+      // the fabric takes no word in its own reset, so the last one comes at most one edge before it
+      u_agent.tx_hold = 1'b1;
+      @(posedge clk_fab);
+      #(0.07ns);
+      rst_fab_n = 1'b0;
+      if (parity_words_since(last_reset) % 8 != 0) begin
+        residues++;
+      end
+      fab_cycles(24);
+      #(0.05ns);
+      rst_fab_n = 1'b1;
+      last_reset = $realtime;
+      u_ahb.read(REG_TX_PARITY_COUNT, value, error);
+      check(error || value == parity_words_since(since), "tx_parity_first_read_after_reset",
+            $sformatf("first read after a fabric reset gave %0d for %0d faults", value, parity_words_since(since)));
+      u_agent.tx_hold = 1'b0;
+      wait_join(4000);
+      core_cycles(800);
+      feeding = 1'b0;
+      expect_parity_count(since, "tx_parity_fabric_reset");
+    end
+    check(residues >= 2, "tx_parity_reset_cases", $sformatf("the Gray count was a multiple of 8 at %0d of 4 resets", 4 - residues));
+    u_agent.tx_ready_percent = 100;
   endtask
 
   task automatic run_random();
@@ -2059,6 +2745,9 @@ module boleite_rtu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    parity_faults = $value$plusargs("tx_parity_context=%h", parity_context);
+    u_agent.parity_faults = parity_faults;
+    u_agent.parity_context = parity_context;
     u_agent.trace = $test$plusargs("trace");
     u_scoreboard.trace = $test$plusargs("trace");
     void'($urandom(seed));

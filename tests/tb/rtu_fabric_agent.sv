@@ -54,6 +54,7 @@ module rtu_fabric_agent (
   int unsigned failure_budget = 2;
   int unsigned tx_ready_percent = 100;
   bit tx_hold = 1'b0;
+  int unsigned tx_grant = 0;
   int unsigned rx_valid_percent = 100;
   bit rx_hold = 1'b0;
   bit poison_before_join_ack = 1'b0;
@@ -92,6 +93,10 @@ module rtu_fabric_agent (
   int unsigned words_taken = 0;
   int unsigned current_fills = 0;
   logic [7:0] block_epoch = 8'h00;
+  bit parity_faults = 1'b0;
+  logic [7:0] parity_context = '0;
+  realtime parity_times[$];
+  realtime join_time = 0ns;
   int unsigned shootdowns_taken = 0;
   realtime last_shootdown_taken = -1ns;
   realtime shootdown_taken_time[int];
@@ -142,6 +147,18 @@ module rtu_fabric_agent (
     node_id_before = node_id;
     node_id = node;
     node_change_time = $realtime;
+  endfunction
+
+  // parity faults taken at or before a time
+  function automatic int unsigned parity_words_by(realtime limit);
+    int unsigned count;
+    count = 0;
+    foreach (parity_times[i]) begin
+      if (parity_times[i] <= limit) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic int unsigned pending_answers();
@@ -401,6 +418,7 @@ module rtu_fabric_agent (
 
   function automatic void take_join(logic [127:0] word);
     joins++;
+    join_time = $realtime;
     check(word[115:16] == '0, "message_format", $sformatf("JOIN with nonzero spare bits %032h", word));
     check(word[123:116] == join_number + 8'd1, "join_number", $sformatf("JOIN number %0d after %0d", word[123:116], join_number));
     join_number = word[123:116];
@@ -452,6 +470,11 @@ module rtu_fabric_agent (
     if (in_reset() && past_grace()) begin
       check(!tx_valid, "fabric_idle_in_reset", $sformatf("fab_tx_valid high %0.1f ns into a reset", ($realtime - reset_time) / 1ns));
       check(!rx_ready, "fabric_idle_in_reset", $sformatf("fab_rx_ready high %0.1f ns into a reset", ($realtime - reset_time) / 1ns));
+    end
+
+    // words that the macro model stored with a parity fault, taken in or out of a reset
+    if (tx_valid && tx_ready && parity_faults && tx_data[MSG_OP_LSB +: 4] == OP_MISS && tx_data[MSG_CONTEXT_LSB + 8 +: 8] == parity_context) begin
+      parity_times.push_back($realtime);
     end
 
     // block to agent
@@ -522,7 +545,11 @@ module rtu_fabric_agent (
     rx_valid <= presenting;
     rx_data <= current.word;
 
-    tx_ready <= !tx_hold && $urandom_range(99) < tx_ready_percent;
+    // a grant takes a word at a chosen edge while the port is otherwise held
+    tx_ready <= (!tx_hold && $urandom_range(99) < tx_ready_percent) || tx_grant != 0;
+    if (tx_grant != 0) begin
+      tx_grant--;
+    end
   end
 
 endmodule

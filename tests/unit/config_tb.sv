@@ -9,6 +9,7 @@ module config_tb;
   logic        core_reset = 1'b1;
   logic        fab_reset = 1'b1;
   int          errors = 0;
+  int          error_cycle = 0;
 
   logic        core_link_hold;
   logic        core_link_reset;
@@ -62,7 +63,9 @@ module config_tb;
     .test_mode       (1'b0),
     .fab_clk         (fab_clk),
     .fab_reset       (fab_reset),
+    .fab_link_reset  (fab_link_reset),
     .core_busy_fab   (core_busy_fab),
+    .tx_parity_word  (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -101,29 +104,19 @@ module config_tb;
       $display("FAIL %0t %s", $time, message);
   endtask
 
-  // one transfer, with its response checked against the AHB-Lite rules
-  task automatic transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
-                          input logic [31:0] data, output logic [31:0] read_data, output logic error);
+  // the data phase of a transfer, from the falling edge after its address phase, with its
+  // response checked against the AHB-Lite rules; error_cycle is the data-phase edge of the
+  // first ERROR cycle
+  task automatic response(output logic [31:0] read_data, output logic error);
     int waits;
-    @(negedge fab_clk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = address;
-    hwrite = write;
-    hsize = size;
-    @(posedge fab_clk);
-    while (!hreadyout)
-      @(posedge fab_clk);
-    @(negedge fab_clk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwdata = data;
     waits = 0;
     error = 1'b0;
     read_data = '0;
+    error_cycle = 0;
     forever begin
       @(posedge fab_clk);
       if (hresp && !hreadyout) begin
+        error_cycle = waits + 1;
         @(posedge fab_clk);
         if (!(hresp && hreadyout))
           fail("ERROR response not two cycles");
@@ -142,6 +135,102 @@ module config_tb;
         break;
       end
     end
+  endtask
+
+  // one transfer
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
+                          input logic [31:0] data, output logic [31:0] read_data, output logic error);
+    @(negedge fab_clk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    @(posedge fab_clk);
+    while (!hreadyout)
+      @(posedge fab_clk);
+    @(negedge fab_clk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    response(read_data, error);
+  endtask
+
+  // two word transfers, the second presented in the data phase of the first, so that its
+  // address phase ends at the edge that ends the first response
+  task automatic pipelined_pair(input logic write0, input logic [11:0] address0, input logic [31:0] data0,
+                                input logic write1, input logic [11:0] address1, input logic [31:0] data1,
+                                output logic [31:0] read0, output logic error0, output int cycle0,
+                                output logic [31:0] read1, output logic error1, output int cycle1);
+    @(negedge fab_clk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address0;
+    hwrite = write0;
+    hsize = 3'b010;
+    @(posedge fab_clk);
+    while (!hreadyout)
+      @(posedge fab_clk);
+    @(negedge fab_clk);
+    haddr = address1;
+    hwrite = write1;
+    hwdata = data0;
+    response(read0, error0);
+    cycle0 = error_cycle;
+    @(negedge fab_clk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data1;
+    response(read1, error1);
+    cycle1 = error_cycle;
+  endtask
+
+  // a word write to a read-only register (release 1.2): ERROR from the second cycle after
+  // the address phase, as for any illegal transfer, also in and after a reset
+  task automatic expect_refused(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] value;
+    logic error;
+    transfer(1'b1, address, 3'b010, data, value, error);
+    if (!error)
+      fail($sformatf("%s: write of %h to %h gave OKAY", what, data, address));
+    else if (error_cycle != 2)
+      fail($sformatf("%s: ERROR of the write to %h began in data-phase cycle %0d, not 2", what, address, error_cycle));
+  endtask
+
+  // one pipelined pair with the response expected of each: ERROR from data-phase cycle
+  // start0 or start1 (0 for any), or OKAY and, for a read, the value
+  task automatic expect_pair(input logic write0, input logic [11:0] address0, input logic [31:0] data0, input logic error0, input logic [31:0] read0,
+                             input logic write1, input logic [11:0] address1, input logic [31:0] data1, input logic error1, input logic [31:0] read1,
+                             input int start0 = 2, input int start1 = 2);
+    logic [31:0] value0;
+    logic [31:0] value1;
+    logic got0;
+    logic got1;
+    int cycle0;
+    int cycle1;
+    pipelined_pair(write0, address0, data0, write1, address1, data1, value0, got0, cycle0, value1, got1, cycle1);
+    if (got0 !== error0 || (error0 && start0 != 0 && cycle0 != start0) || (!error0 && !write0 && value0 !== read0))
+      fail($sformatf("pair %h then %h: first gave %s with %h (ERROR cycle %0d)", address0, address1, got0 ? string'("ERROR") : string'("OKAY"), value0, cycle0));
+    if (got1 !== error1 || (error1 && start1 != 0 && cycle1 != start1) || (!error1 && !write1 && value1 !== read1))
+      fail($sformatf("pair %h then %h: second gave %s with %h (ERROR cycle %0d)", address0, address1, got1 ? string'("ERROR") : string'("OKAY"), value1, cycle1));
+  endtask
+
+  // every register, in address order
+  task automatic read_all(output logic [31:0] values[16]);
+    logic error;
+    for (int i = 0; i < 16; i++) begin
+      transfer(1'b0, 12'(4 * i), 3'b010, '0, values[i], error);
+      if (error)
+        fail($sformatf("read of %h gave ERROR", 4 * i));
+    end
+  endtask
+
+  task automatic expect_same(input logic [31:0] old_values[16], input string what);
+    logic [31:0] new_values[16];
+    read_all(new_values);
+    foreach (new_values[i])
+      if (new_values[i] !== old_values[i])
+        fail($sformatf("%s: register %h reads %h, %h before", what, 4 * i, new_values[i], old_values[i]));
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -177,6 +266,7 @@ module config_tb;
     expect_register(REG_RETRY, 32'h0000_2004);
     for (logic [11:0] address = REG_HIT_COUNT; address <= REG_SHOOTDOWN_COUNT; address += 12'd4)
       expect_register(address, 32'd0);
+    expect_register(REG_TX_PARITY_COUNT, 32'd0);
   endtask
 
   // events raised on the core clock for a given number of cycles
@@ -207,9 +297,13 @@ module config_tb;
       fail("configuration never came back after a reset");
   endtask
 
+  logic [11:0] read_only[3] = '{REG_ID, REG_STATUS, REG_CAPABILITY};
+  logic [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5};
+
   initial begin
     logic [31:0] value;
     logic error;
+    logic [31:0] snapshot[16];
 
     repeat (10) @(negedge core_clk);
     core_reset = 1'b0;
@@ -236,12 +330,19 @@ module config_tb;
     if (node_id !== 16'hBEEF || timeout_limit !== 20'hABCDE || retry_limit !== 4'd9 || backoff_cycles !== 8'h7F)
       fail("setting outputs wrong");
 
-    // writes to ID and STATUS are ignored with OKAY
-    write_register(REG_ID, 32'h0);
-    write_register(REG_STATUS, 32'hFFFF_FFFF);
-    write_register(REG_CAPABILITY, 32'h0);
+    // writes to ID, STATUS and CAPABILITY are refused with ERROR and change nothing (release 1.2)
+    expect_refused(12'h040, 32'hFFFF_FFFF, "unmapped write, for the timing");
+    expect_refused(REG_ID, 32'h0, "write to ID");
+    expect_refused(REG_STATUS, 32'hFFFF_FFFF, "write to STATUS");
+    expect_refused(REG_CAPABILITY, 32'h0, "write to CAPABILITY");
     expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_STATUS, {8'd0, 1'b1, 7'd33, 8'h5A, 7'd0, 1'b0});
     expect_register(REG_CAPABILITY, 32'd48);
+    expect_register(REG_CONTROL, 32'h0000_BEEF);
+    expect_register(REG_TIMEOUT, 32'h000A_BCDE);
+    expect_register(REG_RETRY, 32'h0000_7F09);
+    if (node_id !== 16'hBEEF || timeout_limit !== 20'hABCDE || retry_limit !== 4'd9 || backoff_cycles !== 8'h7F)
+      fail("setting outputs changed by a refused write");
 
     // counters count and a write clears them
     raise_events(7);
@@ -258,11 +359,67 @@ module config_tb;
     expect_register(REG_SHOOTDOWN_COUNT, 32'd0);
     expect_register(REG_DROP_COUNT, 32'd7);
 
+    // with every counter nonzero, refused writes of three values to each read-only register
+    // change no register and no output
+    raise_events(3);
+    repeat (4) @(negedge core_clk);
+    read_all(snapshot);
+    foreach (read_only[r])
+      foreach (patterns[p])
+        expect_refused(read_only[r], patterns[p], "refused write with every counter nonzero");
+    expect_same(snapshot, "after refused writes");
+    if (node_id !== 16'hBEEF || timeout_limit !== 20'hABCDE || retry_limit !== 4'd9 || backoff_cycles !== 8'h7F)
+      fail("setting outputs changed by a refused write");
+
+    // back to back: the transfer in the cycle after a refused write's response, a refused
+    // write in the cycle after another response, and pipelined pairs whose second address
+    // phase ends with the first response
+    expect_refused(REG_ID, 32'hFFFF_FFFF, "write to ID before a read");
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CONTROL, 32'h0000_BEEF);
+    expect_refused(REG_STATUS, 32'h0, "write to STATUS after a read");
+    write_register(REG_TIMEOUT, 32'h000A_BCDE);
+    expect_refused(REG_CAPABILITY, 32'hFFFF_FFFF, "write to CAPABILITY after a write");
+    write_register(REG_RETRY, 32'h0000_7F09);
+    expect_pair(1'b1, REG_ID, 32'h0, 1'b1, '0, 1'b0, REG_CONTROL, '0, 1'b0, 32'h0000_BEEF);
+    expect_pair(1'b0, REG_TIMEOUT, '0, 1'b0, 32'h000A_BCDE, 1'b1, REG_CAPABILITY, 32'h0, 1'b1, '0);
+    expect_pair(1'b1, REG_STATUS, 32'hFFFF_FFFF, 1'b1, '0, 1'b1, REG_RETRY, 32'h0000_3F05, 1'b0, '0);
+    expect_register(REG_RETRY, 32'h0000_3F05);
+    expect_pair(1'b1, REG_CONTROL, 32'h0000_1234, 1'b0, '0, 1'b1, REG_ID, 32'h0000_1234, 1'b1, '0);
+    expect_register(REG_CONTROL, 32'h0000_1234);
+    expect_pair(1'b1, REG_CAPABILITY, 32'h0, 1'b1, '0, 1'b1, REG_STATUS, 32'h0, 1'b1, '0);
+    expect_pair(1'b1, 12'h040, 32'h0, 1'b1, '0, 1'b1, REG_ID, 32'h0, 1'b1, '0);
+    expect_pair(1'b1, REG_STATUS, 32'h0, 1'b1, '0, 1'b0, REG_STATUS, '0, 1'b0, {8'd0, 1'b1, 7'd33, 8'h5A, 7'd0, 1'b0});
+    expect_pair(1'b1, REG_CAPABILITY, 32'h0, 1'b1, '0, 1'b0, REG_CAPABILITY, '0, 1'b0, 32'd48);
+    write_register(REG_CONTROL, 32'h0000_BEEF);
+    write_register(REG_RETRY, 32'h0000_7F09);
+    expect_same(snapshot, "after the back-to-back transfers");
+
+    // a write to every RW register and counter still gets OKAY and takes effect
+    write_register(REG_CONTROL, 32'h0000_0042);
+    write_register(REG_TIMEOUT, 32'h0001_2345);
+    write_register(REG_RETRY, 32'h0000_1102);
+    expect_register(REG_CONTROL, 32'h0000_0042);
+    expect_register(REG_TIMEOUT, 32'h0001_2345);
+    expect_register(REG_RETRY, 32'h0000_1102);
+    if (node_id !== 16'h0042 || timeout_limit !== 20'h12345 || retry_limit !== 4'd2 || backoff_cycles !== 8'h11)
+      fail("setting outputs not written");
+    write_register(REG_CONTROL, 32'hFFFF_BEEF);
+    write_register(REG_TIMEOUT, 32'hFFFA_BCDE);
+    write_register(REG_RETRY, 32'hFFFF_7F09);
+    for (int i = 5; i < 16; i++) begin
+      if (i == 14)
+        continue;
+      write_register(12'(4 * i), patterns[i % 3]);
+      snapshot[i] = 32'd0;
+      expect_same(snapshot, $sformatf("after the clear of %h", 4 * i));
+    end
+
     // error responses
     expect_error(1'b0, REG_ID, 3'b000, "byte read");
     expect_error(1'b1, REG_CONTROL, 3'b001, "halfword write");
     expect_error(1'b0, REG_CONTROL + 12'd2, 3'b010, "unaligned read");
-    expect_error(1'b0, REG_CAPABILITY + 12'd4, 3'b010, "read past the map");
+    expect_error(1'b0, REG_TX_PARITY_COUNT + 12'd4, 3'b010, "read past the map");
     expect_error(1'b1, 12'hFFC, 3'b010, "write far past the map");
     expect_register(REG_CONTROL, 32'h0000_BEEF);
 
@@ -295,6 +452,45 @@ module config_tb;
     transfer(1'b0, REG_TIMEOUT, 3'b010, '0, value, error);
     wait_until_ready();
     expect_register(REG_TIMEOUT, 32'd1234);
+
+    // a refused write in the first clk_fab cycle after each reset, and in a core reset
+    foreach (read_only[r]) begin
+      @(negedge fab_clk);
+      fab_reset = 1'b1;
+      repeat (5) @(negedge fab_clk);
+      @(posedge fab_clk);
+      #1;
+      fab_reset = 1'b0;
+      expect_refused(read_only[r], patterns[r], "write in the first cycle after a fabric reset");
+      wait_until_ready();
+      expect_refused(read_only[r], patterns[r], "write after the first OKAY after a fabric reset");
+      expect_register(REG_TIMEOUT, 32'd1234);
+      expect_register(REG_ID, ID_VALUE);
+      expect_register(REG_CAPABILITY, 32'd48);
+
+      fork
+        begin
+          @(negedge core_clk);
+          core_reset = 1'b1;
+          repeat (40) @(negedge core_clk);
+          @(posedge fab_clk);
+          #1;
+          core_reset = 1'b0;
+        end
+        begin
+          repeat (8) @(negedge fab_clk);
+          expect_refused(read_only[r], patterns[r], "write during a core reset");
+          // the unit fixes no cycle for the ERROR of a read in a core reset
+          expect_pair(1'b1, read_only[r], patterns[r], 1'b1, '0, 1'b0, REG_ID, '0, 1'b1, '0, 2, 0);
+        end
+      join
+      expect_refused(read_only[r], patterns[r], "write in the first cycle after a core reset");
+      wait_until_ready();
+      expect_refused(read_only[r], patterns[r], "write after the first OKAY after a core reset");
+      expect_defaults();
+      expect_register(REG_CAPABILITY, 32'd48);
+      write_register(REG_TIMEOUT, 32'd1234);
+    end
 
     if (errors == 0)
       $display("PASS config_tb");
