@@ -292,11 +292,14 @@ After a reset of either domain the block goes through these steps:
 
 #. The FIFO reset handshake runs, and the fabric ports stay closed until it ends.
 #. The reset sweep writes all 256 sets of both banks invalid. A request offered during
-   the sweep is taken after it and misses. STATUS reads 0x00800000 while the sweep runs
-   and 0 after it, until the JOIN_ACK.
+   the sweep is taken after it and misses. After ``rst_core_n``, STATUS reads
+   0x00800000 while the sweep runs and 0 after it, until the JOIN_ACK. After ``rst_fab_n``
+   alone, only its joined bit is cleared and its bit 23 set while the sweep runs. The
+   epoch and the count of entries not FREE keep their values.
 #. The block sends JOIN as its first word on the fabric, once no translation made before
    the reset remains inside. The join number is one more than that of the previous JOIN,
-   modulo 256, and 1 after both domains were reset together.
+   modulo 256, and 1 after resets of both domains that overlap in time, in either order.
+   A JOIN that a later reset flushes from the transmit FIFO still counts.
 #. No MISS is sent until the JOIN_ACK with the number of the latest JOIN arrives. FILL and
    NACK words before it are dropped and counted in DROP_COUNT. The JOIN_ACK sets the
    joined bit and the epoch in STATUS.

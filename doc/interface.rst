@@ -141,7 +141,9 @@ Bits     Field  SHOOTDOWN_ACK, opcode 0x2, block to agent
 Bits     Field  JOIN, opcode 0x3, block to agent
 =======  =====  ========================================================================
 123:116  join   Join number, one more than that of the previous JOIN modulo 256, and 1
-                for the first JOIN after both domains were reset together
+                for the first JOIN after resets of both domains that overlap in time,
+                in either order. A JOIN that a later reset flushes from the transmit
+                FIFO still counts, so the agent can see numbers skipped.
 15:0     node
 =======  =====  ========================================================================
 
@@ -215,6 +217,11 @@ current tag and epoch are those of the entry and of the block when the word is r
 | Any other JOIN_ACK             | Dropped                           | DROP_COUNT      |
 +--------------------------------+-----------------------------------+-----------------+
 
+After a SHOOTDOWN the block reads no word until its SHOOTDOWN_ACK is written to the
+transmit FIFO. SHOOTDOWNs are read, applied and acknowledged one at a time, in the
+order sent, and their number outstanding is not limited. The agent must take the
+block's words on ``fab_tx`` without waiting for the block to take its own words.
+
 The transmit FIFO generates and checks its parity too. A word whose parity fails there
 is sent as it was read and is counted in TX_PARITY_COUNT (section *Transmit parity
 count*). Release 1.0 sends it alike but does not report the failure. The first word
@@ -244,10 +251,16 @@ Address  Name             Access  Reset           Fields
 0x01C    MERGE_COUNT      RW      0               Lookups parked on an entry that was
                                                   already allocated
 0x020    FILL_COUNT       RW      0               FILLs that moved an entry to DRAIN
-0x024    NACK_COUNT       RW      0               Answers that moved an entry to RETRY
+0x024    NACK_COUNT       RW      0               Answers with the current tag that
+                                                  were a NACK or carried a stale
+                                                  epoch, including one that ends the
+                                                  miss at the retry limit
 0x028    TIMEOUT_COUNT    RW      0               Timeouts
-0x02C    ERROR_COUNT      RW      0               Translated words accepted with a
-                                                  status other than OK
+0x02C    ERROR_COUNT      RW      0               Translated words with a status
+                                                  other than OK, counted as each
+                                                  enters the output buffer of its
+                                                  port, which can be before the port
+                                                  takes it
 0x030    DROP_COUNT       RW      0               Words dropped by the rules above
 0x034    SHOOTDOWN_COUNT  RW      0               SHOOTDOWNs applied
 0x038    CAPABILITY       RO      ``MT_ENTRIES``  [6:0] miss-table entries
@@ -262,8 +275,13 @@ cycle in which it is cleared are counted after the clear. HIT_COUNT,
 MISS_COUNT and MERGE_COUNT can advance by two in one cycle. A retry limit of *n*
 allows *n* resends after counted events. The next counted event drains the list with
 RETRY_LIMIT, so with a limit of 0 the first counted event ends the miss. A MISS
-resent after a shootdown or a fabric reset does not count. STATUS reads 0x00800000
-during the reset sweep and then 0 until the JOIN_ACK arrives.
+resent after a shootdown or a fabric reset does not count, and the entry keeps its
+count of earlier counted events.
+
+After ``rst_core_n``, STATUS reads 0x00800000 during the reset sweep and then 0 until
+the JOIN_ACK arrives. After ``rst_fab_n`` alone, bit 0 is 0 until the JOIN_ACK and bit
+23 is set while the sweep runs, and the epoch and the count of entries not FREE keep
+their values (0x00000500 after the sweep with epoch 5 and no entry in use).
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 IDLE and BUSY get a zero-wait OKAY. A word access (``ahb_hsize`` of 2, address bits
@@ -418,11 +436,13 @@ Replay and hit on one port        The replay wins and the hit waits in the outpu
 Two merges in one cycle           The lookups are in different banks, so they are for
                                   different pages and entries. Both park, bank 0 first,
                                   and each list keeps its order.
-Configuration write in traffic    A new timeout, retry limit, backoff or node id applies
-                                  to MISS messages sent after the write completes. A
-                                  MISS sent earlier keeps the values in force when it
-                                  was sent. A new node id also applies to later
-                                  SHOOTDOWN_ACK and JOIN messages.
+Configuration write in traffic    A new timeout or node id applies to MISS messages
+                                  written after the write completes, and a MISS written
+                                  earlier keeps the values in force when it was
+                                  written. A new retry limit or backoff applies to the
+                                  counted events read after the write completes. A new
+                                  node id also applies to later SHOOTDOWN_ACK and JOIN
+                                  messages.
 JOIN_ACK or FILL during a reset   Not taken, because ``fab_rx_ready`` is low. Once
                                   taken, a FILL or NACK is dropped until the JOIN_ACK of
                                   the latest JOIN, and a JOIN_ACK of an earlier JOIN is

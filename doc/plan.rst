@@ -237,7 +237,8 @@ JOIN_ACK that it received. An answer with the current attempt tag and another ep
 is stale and sends the entry to RETRY.
 
 The fabric engine reads the receive FIFO in order, and after a SHOOTDOWN it reads
-nothing more until the SHOOTDOWN_ACK has been sent. The shootdown engine waits until
+nothing more until the SHOOTDOWN_ACK has been written to the transmit FIFO, so SHOOTDOWNs
+are taken one at a time (*Boleite-RTU interface*, section *Fabric messages*). The shootdown engine waits until
 all fills taken before the SHOOTDOWN have been written, then stalls lookups and
 invalidates. A page scope invalidates the matching way of the one set that the page
 hashes to. A context or all scope sweeps all 256 sets of both banks. Lookups issue
@@ -264,7 +265,10 @@ Each JOIN carries a join number, which the JOIN_ACK returns, and the block takes
 the JOIN_ACK with the number of its latest JOIN. Without it, two resets in quick
 succession let the JOIN_ACK of the earlier JOIN release the block while an answer to
 a MISS from before the second reset is still on its way. The join number is an 8-bit
-count of JOINs sent, reset only when both domains are reset together.
+count of JOINs sent. It restarts at 1 after resets of both domains that overlap in
+time, in either order, that is when the core reset is active while the fabric reset's
+handshake is still running. A JOIN that a later reset flushes from the transmit FIFO
+still counts, so the agent can see numbers skipped.
 
 The resets ``rst_core_n`` and ``rst_fab_n`` are asynchronous at the pins and
 synchronized into their own domain. Every register has a synchronous reset, because

@@ -426,8 +426,8 @@ begin
   clear_output();
 end;
 
--- the receive path never waits for the transmit path, so every shootdown the
--- agent may have outstanding has its own acknowledge flag
+-- the acknowledge waits in its flag while the receive path reads on, which
+-- includes the block's order of reading nothing until the acknowledge is written
 ruleset wild: boolean do
 rule "receive"
   to_block.fifo > 0 & (!wild | is_wild(to_block.word[0]))
