@@ -144,7 +144,6 @@ include tests/tests.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include tests/power/power.mk
-include eco/eco.mk
 
 # the test command of the README, as CI runs it
 ci:
@@ -177,18 +176,7 @@ clock-corners-bad: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_$(corner).tx
 $(BUILD)/clock_%.txt: $(BUILD)/11_final.odb flow/clock_corners.tcl flow/clock_report.tcl
 	CLOCK_CORNER=$* $(LAYOUT) flow/clock_corners.tcl > $@
 
-# the routed design from this checkout (release 1.0, the ECO of 1.1 and the metal-only ECO of 1.2), the
-# sign-off command on the configuration of 1.2 and the project's own checks on its database
-.PHONY: signoff signoff-1.1 signoff-1.0 check-outline check-outline-bad clock-corners clock-corners-bad
+# the routed design from this checkout, the sign-off command on it and the project's own checks
+.PHONY: signoff check-outline check-outline-bad clock-corners clock-corners-bad
 signoff:
-	bash tests/signoff.sh 1.2
-
-# release 1.1, on its own configuration
-signoff-1.1:
-	bash tests/signoff.sh 1.1
-
-# release 1.0 alone, on its own configuration
-signoff-1.0:
-	bash tests/signoff.sh 1.0
-
-include eco/1.2/eco.mk
+	bash tests/signoff.sh

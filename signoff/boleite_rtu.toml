@@ -115,3 +115,9 @@ from = ["rst_fab_n"]
 to = ["u_fab_reset.u_pin_sync.stage0_q"]
 modes = ["func"]
 reason = "rst_fab_n enters clk_fab through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.tx_parity_gray_q"]
+to = ["u_config.u_tx_parity_sync.stage0_q"]
+reason = "the count of transmit parity failures in Gray code, which changes one bit at a time, into a two-flop synchronizer of three bits"

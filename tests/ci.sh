@@ -1,10 +1,8 @@
 #!/usr/bin/env bash
 # The test command of the README. Its steps run in three lanes side by side, each lane in order:
-#   function  the sign-off command's function groups on the RTL of release 1.2, on FUNCTION_JOBS cores
-#   layout    release 1.0 through its ECO stage, the ECO of 1.1, the metal-only ECO of 1.2 and its proof,
-#             the layout tool on THREADS threads
-#   checks    documents, models, unit tests, the syntheses that the ECOs and proofs read, and the checks on
-#             the placed and routed design of 1.0, one thread at a time
+#   function  the sign-off command's function groups on the RTL, on FUNCTION_JOBS cores
+#   layout    synthesis, placement, routing and the ECO stage to GDS, the layout tool on THREADS threads
+#   checks    documents, models, unit tests, and the checks on the placed and routed design, one at a time
 # A step that needs another lane's step waits for it, and fails without running if that step failed.
 set -uo pipefail
 
@@ -78,40 +76,33 @@ signoff_cmd() {
   bash -c 'signoff run "$@"; status=$?; exit $status' _ "$@"
 }
 
-# the patched copy of release 1.2 that the function run and the ECO of 1.2 read
-step spare_design make spare-design
-
-# function: design, bench, mutants and coverage on the RTL of release 1.2 (the released RTL with the
-# patches of 1.1 and 1.2); the RTL of 1.0 and of 1.1 is frozen and its function run is not repeated here
+# function: design, bench, mutants and coverage on the RTL
 lane_function() {
-  step_after spare_design signoff_function signoff_cmd signoff/read_only_error.toml \
+  step signoff_function signoff_cmd signoff/boleite_rtu.toml \
     --only lock,design,bench,mutants,coverage -j "$FUNCTION_JOBS" --out build/signoff/ci_function
 }
 
-# layout: 1.0 placed, routed and through its ECO stage; then the ECO of 1.1 on it to its final database, and
-# the metal-only ECO of 1.2 on that through detailed routing, with its proof against the patched RTL
+# layout: placed, routed, through the ECO stage, then filled and written to GDS
 lane_layout() {
   step flow make place
   step_after flow route make eco build/flow/10_eco_netlist.v
-  step_after route,synthesis eco_layout make eco-final eco-netlist
-  step_after eco_layout eco_except make eco-except
-  step_after eco_layout,synthesis,spare_design spare_equivalence make spare-equivalence
+  step_after route final make final build/flow/11_final_netlist.v
 }
 
-# checks: what needs no layout first, then the placed design, then the routed design of 1.0 to GDS
+# checks: what needs no layout first, then the placed design, then the routed design
 lane_checks() {
-  # syntheses that the later steps read: the proof's ungated netlist of 1.0 and of 1.2, and the patched
-  # netlists of 1.1 and 1.2 whose differences the ECOs take
-  step_after spare_design synthesis make -j 4 build/synth_nogate/boleite_rtu.v eco-synth spare-synth spare-nogate
+  # the proof's netlist synthesized without fine clock gates
+  step synthesis make build/synth_nogate/boleite_rtu.v
   step documents make docs
   step reference_model python3 tests/cases/generate.py --check
   # these lanes, with stand-ins for the tools, must fail when a step fails and when a lane dies
   step ci_refuses bash tests/cases/ci_refuses.sh
   step unit_tests make unit
-  step_after spare_design spare_unit_tests make spare-unit
   step_after flow floorplan_check make check-floorplan
   step_after flow floorplan_check_refuses make check-floorplan-bad
-  step_after route final make final build/flow/11_final_netlist.v
+  # the constraints and taps of the placed design, as the sign-off command judges them before routing
+  step_after flow signoff_early signoff_cmd signoff/boleite_rtu.toml --early build/flow/7_dplace.def -j 4 \
+    --out build/signoff/ci_early
   step_after route routed_slack python3 flow/check_slack.py build/flow/10_route_summary.txt
   step routed_slack_refuses bash -c '! python3 flow/check_slack.py tests/cases/negative_slack_summary.txt'
   step_after route clock_tree python3 flow/check_clocks.py 380 60 build/flow/10_route.log
@@ -154,8 +145,8 @@ fi
 passed_count=$(grep -c "^PASS " "$results")
 failed_count=$(grep -c "^FAIL " "$results")
 open_items=$(awk '$1 == "OPEN" {print $2}' "$results" | tr '\n' ' ')
-# 2 steps before and in the function lane, 5 in the layout lane, 23 in the checks lane
-expected=30
+# 1 step in the function lane, 3 in the layout lane, 22 in the checks lane
+expected=26
 steps=$(wc -l < "$results")
 if [ "$steps" -ne "$expected" ]; then
   echo "$steps steps gave a verdict, where $expected were expected"

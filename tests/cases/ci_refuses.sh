@@ -20,12 +20,12 @@ PATH="$work/bin:$PATH" timeout 300 bash "$work/tests/ci.sh" > "$work/case1.txt" 
 code=$?
 if [ "$code" -ne 1 ] || ! grep -q "^FAIL flow " "$work/case1.txt" \
     || ! grep -q "^not run: flow did not pass" "$work/build/ci/route.log" \
-    || ! grep -q "^not run: route did not pass" "$work/build/ci/eco_layout.log"; then
+    || ! grep -q "^not run: route did not pass" "$work/build/ci/final.log"; then
   cat "$work/case1.txt"
   echo "MISS: a failed placement did not fail CI with the steps after it unrun (exit $code)"
   status=1
 else
-  echo "case 1: a failed placement failed CI (exit 1), and route and the ECOs were not run"
+  echo "case 1: a failed placement failed CI (exit 1), and routing and the final stage were not run"
 fi
 
 # case 2: the function lane dies while its run is on
