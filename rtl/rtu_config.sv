@@ -65,6 +65,7 @@ module rtu_config
   logic [19:0] wdata_q;
   logic        request_q;
   logic        ack_synced;
+  logic        core_busy_q;
   logic        address_phase;
   logic        read_only;
   logic        legal;
@@ -143,19 +144,36 @@ module rtu_config
       wdata_q <= hwdata[19:0];
   end
 
-  // A request is raised only after the last acknowledge has fallen, and dropped at once
-  // when the core side becomes busy, so a transfer that ended in ERROR is never carried
-  // out after the core comes back.
-  // The synchronized reset ends two cycles after the pin, so a transfer that starts in
-  // those cycles is seen and refused with ERROR rather than left unanswered.
+  // the core side busy as seen one cycle earlier
   always_ff @(posedge fab_clk) begin
-    if (fab_reset) begin
-      hrdata_q <= '0;
+    core_busy_q <= core_busy_fab;
+  end
+
+  // A request is raised only after the last acknowledge has fallen, and never in a fabric
+  // reset. Once raised it stays until its acknowledge returns, in a fabric reset too, so
+  // the core side never carries out a request whose address has moved on. It is dropped
+  // without one only when the core side has been seen busy for two cycles. The core then
+  // carries out nothing until long after the drop has crossed, and an acknowledge given
+  // in the core cycle in which it became busy has arrived by the second.
+  always_ff @(posedge fab_clk) begin
+    if (core_busy_fab && core_busy_q)
       request_q <= 1'b0;
+    else if (request_q && ack_synced)
+      request_q <= 1'b0;
+    else if (state_q == BUS_REQUEST && !ack_synced && !core_busy_fab && !fab_reset)
+      request_q <= 1'b1;
+  end
+
+  // The synchronized reset ends two cycles after the pin, so a transfer that starts in
+  // those cycles is seen and refused with ERROR rather than left unanswered. A transfer
+  // whose request is out when the reset arrives gets the answer of the core side.
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset && !request_q) begin
+      hrdata_q <= '0;
       if (state_q == BUS_ERROR && !hreadyout_q) begin
         state_q <= BUS_IDLE;
         hreadyout_q <= 1'b1;
-      end else if (address_phase) begin
+      end else if (address_phase || state_q == BUS_DECODE || state_q == BUS_REQUEST) begin
         state_q <= BUS_ERROR;
         hreadyout_q <= 1'b0;
         hresp_q <= 1'b1;
@@ -185,17 +203,13 @@ module rtu_config
           end
         end
         BUS_REQUEST: begin
-          if (core_busy_fab) begin
-            state_q <= BUS_ERROR;
-            hresp_q <= 1'b1;
-            request_q <= 1'b0;
-          end else if (request_q && ack_synced) begin
+          if (request_q && ack_synced) begin
             state_q <= BUS_IDLE;
             hreadyout_q <= 1'b1;
             hrdata_q <= write_q ? 32'd0 : rdata_q;
-            request_q <= 1'b0;
-          end else if (!request_q && !ack_synced) begin
-            request_q <= 1'b1;
+          end else if (core_busy_fab && (core_busy_q || !request_q)) begin
+            state_q <= BUS_ERROR;
+            hresp_q <= 1'b1;
           end
         end
         default: begin
@@ -226,11 +240,13 @@ module rtu_config
   // core side
   // address_q, write_q and wdata_q are stable while the request is high, and rdata_q
   // while the acknowledge is high, so they cross without synchronizers.
+  // Only a core reset clears the acknowledge. A hold for the fabric reset handshake keeps
+  // it until the request falls, because the fabric side waits for it.
   assign execute = request_synced & ~ack_q & ~core_link_hold;
   assign register_index = address_q[5:2];
 
   always_ff @(posedge core_clk) begin
-    if (core_link_hold)
+    if (core_reset)
       ack_q <= 1'b0;
     else if (execute)
       ack_q <= 1'b1;

@@ -42,8 +42,11 @@ module config_tb;
   logic [3:0]  retry_limit;
   logic [7:0]  backoff_cycles;
 
-  always #320 core_clk = ~core_clk;
-  always #417 fab_clk = ~fab_clk;
+  localparam int CORE_HALF = 320;
+  localparam int FAB_HALF = 417;
+
+  always #CORE_HALF core_clk = ~core_clk;
+  always #FAB_HALF fab_clk = ~fab_clk;
 
   rtu_reset_link u_link (
     .core_clk        (core_clk),
@@ -126,6 +129,8 @@ module config_tb;
       if (hreadyout) begin
         if (hresp)
           fail("ERROR response without its first cycle");
+        if (waits >= 12)
+          fail($sformatf("OKAY after %0d data-phase cycles", waits + 1));
         read_data = hrdata;
         break;
       end
@@ -295,6 +300,70 @@ module config_tb;
     end
     if (error)
       fail("configuration never came back after a reset");
+  endtask
+
+  // picoseconds from a rising core edge to the first address phase of a pair started now,
+  // at a falling fab_clk edge
+  function automatic int pair_phase();
+    return int'(($time + 9 * FAB_HALF - CORE_HALF) % (2 * CORE_HALF));
+  endfunction
+
+  // A pipelined pair met by a fabric reset that the slave first sees "seen" edges after the
+  // first address phase. The pair writes CONTROL and TIMEOUT or reads CAPABILITY and TIMEOUT,
+  // and with both set a core reset starts with the fabric reset. An OKAY write must have
+  // taken effect, an OKAY read must return the register, and nothing else may change.
+  task automatic cut_by_fabric_reset(input int seen, input logic write, input logic both, input logic [15:0] tag,
+                                     inout logic [31:0] expected[16]);
+    logic [31:0] control_value;
+    logic [31:0] timeout_value;
+    logic [31:0] value0;
+    logic [31:0] value1;
+    logic error0;
+    logic error1;
+    int cycle0;
+    int cycle1;
+    string what;
+    control_value = {16'hFFFF, tag};
+    timeout_value = {12'hFFF, 4'h7, tag};
+    what = $sformatf("%s cut by a %sreset seen at edge %0d, phase %0d ps", write ? "write" : "read",
+                     both ? "double " : "fabric ", seen, pair_phase());
+    fork
+      begin
+        repeat (3) @(negedge fab_clk);
+        if (write)
+          pipelined_pair(1'b1, REG_CONTROL, control_value, 1'b1, REG_TIMEOUT, timeout_value, value0, error0, cycle0, value1, error1, cycle1);
+        else
+          pipelined_pair(1'b0, REG_CAPABILITY, '0, 1'b0, REG_TIMEOUT, '0, value0, error0, cycle0, value1, error1, cycle1);
+      end
+      begin
+        repeat (4 + seen) @(posedge fab_clk);
+        #1;
+        fab_reset = 1'b1;
+        if (both)
+          core_reset = 1'b1;
+        repeat (8) @(posedge fab_clk);
+        #1;
+        fab_reset = 1'b0;
+        core_reset = 1'b0;
+      end
+    join
+    if (!error0 && !write && value0 !== expected[14])
+      fail($sformatf("%s: CAPABILITY read as %h", what, value0));
+    if (!error1 && !write && value1 !== expected[2])
+      fail($sformatf("%s: TIMEOUT read as %h, not %h", what, value1, expected[2]));
+    if (cycle0 > 12 || cycle1 > 12)
+      fail($sformatf("%s: ERROR began in data-phase cycle %0d and %0d", what, cycle0, cycle1));
+    wait_until_ready();
+    if (both) begin
+      expect_defaults();
+      read_all(expected);
+    end else begin
+      if (write && !error0)
+        expected[1] = {16'd0, tag};
+      if (write && !error1)
+        expected[2] = {12'd0, 4'h7, tag};
+      expect_same(expected, what);
+    end
   endtask
 
   logic [11:0] read_only[3] = '{REG_ID, REG_STATUS, REG_CAPABILITY};
@@ -491,6 +560,17 @@ module config_tb;
       expect_register(REG_CAPABILITY, 32'd48);
       write_register(REG_TIMEOUT, 32'd1234);
     end
+
+    // transfers cut by a fabric reset, at seven phases of the core clock
+    read_all(snapshot);
+    for (int variant = 0; variant < 3; variant++)
+      for (int phase = 0; phase < 7; phase++)
+        for (int seen = -3; seen <= 16; seen++) begin
+          do
+            @(negedge fab_clk);
+          while (pair_phase() * 7 / (2 * CORE_HALF) != phase);
+          cut_by_fabric_reset(seen, variant != 1, variant == 2, 16'(100 * variant + 13 * phase + seen + 3), snapshot);
+        end
 
     if (errors == 0)
       $display("PASS config_tb");
