@@ -97,7 +97,7 @@ set_max_delay -ignore_clock_latency 640 -to $config_synchronizers
 set_false_path -hold -to $config_synchronizers
 
 # configuration address, data and read-data words
-# these words are held while the request or acknowledge that guards them crosses, so the capture register sees them settled
+# these words are held while the request or acknowledge that guards them crosses, and the core loads none while it holds for a reset, so the capture register sees them settled
 set config_requests [get_pins {u_config.address_q*/CLK u_config.write_q*/CLK u_config.wdata_q*/CLK}]
 set_max_delay -ignore_clock_latency 640 -from $config_requests -to [get_clocks clk_core]
 set_false_path -hold -from $config_requests -to [get_clocks clk_core]

@@ -278,9 +278,10 @@ Fabric domain                   FIFOs flushed, AHB-Lite answers     port registe
                                                                     delivered
 ``fab_tx_valid``, ``fab_rx_*``  low until the FIFO reset handshake  low until the FIFO reset handshake
                                 ends                                ends
-AHB-Lite                        ERROR to every transfer             no transfer taken,
-                                                                    ``ahb_hreadyout`` high,
-                                                                    ``ahb_hresp`` low
+AHB-Lite                        ERROR to every transfer             ERROR to a transfer taken in
+                                                                    reset, and OKAY with its effect
+                                                                    or ERROR without to one cut by
+                                                                    the reset
 ==============================  ==================================  ==================================
 
 Either domain may be reset alone. A reset of either one takes both sides of both FIFOs

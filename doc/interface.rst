@@ -348,10 +348,16 @@ A reset is held for at least 8 cycles of its clock, with both clocks running.
 An AHB-Lite transfer gets ERROR while the fabric domain sees the core domain in
 reset. That view follows ``rst_core_n`` within 16 clk_fab cycles of each of its
 edges. A transfer within 16 clk_fab cycles of either edge can get either response,
-and all transfers between the two windows get ERROR. The fabric domain leaves its own
-reset three clk_fab edges after ``rst_fab_n`` rises. A transfer whose address phase is
-taken at one of these three edges gets ERROR in every release, reads of every register
-included, and that ERROR starts in the first cycle after the address phase. After these
+and all transfers between the two windows get ERROR. The slave is in reset from the fourth clk_fab edge after ``rst_fab_n`` falls up to the
+third edge after it rises. A transfer whose address phase is taken in that window gets
+the two-cycle ERROR, reads of every register included, starting in the first cycle
+after the address phase. With no transfer presented, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. A transfer whose address phase is taken at one of the first three
+edges after the fall, or that is still in its wait states at the fourth, gets OKAY with
+its full effect if its request has already crossed to the core domain. Otherwise it
+gets ERROR, starting by the first cycle after the fourth edge, and changes nothing.
+Which of the two it gets depends on the phase between the clocks, so software must
+expect either. After these
 edges the fabric domain can still see the core domain in reset while the FIFO reset
 handshake runs, which ends as ``fab_rx_ready`` rises. A transfer whose address phase is
 taken at an edge at which ``fab_rx_ready`` is still low gets either ERROR, starting in
@@ -374,10 +380,10 @@ the first edge at which ``fab_rx_ready`` is high, transfers behave as outside a 
 | ``fab_rx_ready`` | Low until the FIFO reset        | Low until the FIFO reset        |
 |                  | handshake ends                  | handshake ends                  |
 +------------------+---------------------------------+---------------------------------+
-| AHB-Lite         | ERROR for all transfers.        | In reset the slave takes no     |
-|                  | Registers and counters to their | transfer and holds              |
-|                  | reset values.                   | ``ahb_hreadyout`` high and      |
-|                  |                                 | ``ahb_hresp`` low. Registers    |
+| AHB-Lite         | ERROR for all transfers.        | ERROR for a transfer taken in   |
+|                  | Registers and counters to their | reset. A transfer cut by the    |
+|                  | reset values.                   | reset gets OKAY with its effect |
+|                  |                                 | or ERROR without. Registers     |
 |                  |                                 | and counters are kept.          |
 +------------------+---------------------------------+---------------------------------+
 

@@ -93,7 +93,7 @@ reason = "four-phase reset handshake between the domains, single bits into two-f
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.address_q", "u_config.write_q", "u_config.wdata_q"]
-reason = "the AHB address, direction and write data are held from the request toggle until its acknowledge, and the core loads them only on the synchronized toggle"
+reason = "the AHB address, direction and write data are held from the request toggle until its acknowledge, in a fabric reset too, or until the fabric side has seen the core domain hold for two cycles; the core loads them only on the synchronized toggle, and never while it holds"
 
 [[crossing]]
 scheme = "qualified"
