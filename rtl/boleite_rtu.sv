@@ -151,6 +151,7 @@ module boleite_rtu
   // miss path
   logic                        miss_valid;
   logic                        miss_ready;
+  logic                        miss_sent;
   logic [ENTRY_W-1:0]          miss_entry;
   logic [ATTEMPT_W-1:0]        miss_attempt;
   logic [KEY_W-1:0]            miss_key;
@@ -407,6 +408,7 @@ module boleite_rtu
     .entry_drain    (entry_drain),
     .miss_valid     (miss_valid),
     .miss_ready     (miss_ready),
+    .miss_sent      (miss_sent),
     .miss_entry     (miss_entry),
     .miss_attempt   (miss_attempt),
     .miss_key       (miss_key),
@@ -427,6 +429,7 @@ module boleite_rtu
     .mark_busy      (mark_busy),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
+    .fill_busy      (fill_busy),
     .fill_key       (fill_key),
     .fill_word      (fill_word),
     .drain_valid    (drain_valid),
@@ -564,6 +567,7 @@ module boleite_rtu
     .sd_ack_epoch    (sd_ack_epoch),
     .miss_valid      (miss_valid),
     .miss_ready      (miss_ready),
+    .miss_sent       (miss_sent),
     .miss_entry      (miss_entry),
     .miss_attempt    (miss_attempt),
     .miss_key        (miss_key),
@@ -602,7 +606,7 @@ module boleite_rtu
     .sweep_active       (sweep_active),
     .cache_ready        (cache_ready),
     .quiet              (quiet),
-    .fill_busy          (fill_busy),
+    .fill_busy          (fill_busy | fill_valid),
     .lookup_busy        (lookup_busy),
     .replay_valid       (replay_valid),
     .replay_busy        (replay_busy),

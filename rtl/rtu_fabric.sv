@@ -30,6 +30,7 @@ module rtu_fabric
 
   input  logic                           miss_valid,
   output logic                           miss_ready,
+  output logic                           miss_sent,
   input  logic [ENTRY_W-1:0]             miss_entry,
   input  logic [ATTEMPT_W-1:0]           miss_attempt,
   input  logic [KEY_W-1:0]               miss_key,
@@ -162,6 +163,7 @@ module rtu_fabric
   end
 
   // shootdown hand-off; scope and key stay put until the next shootdown
+  // Scope 3 is passed on as all, so the sweep and the miss table never see it.
   always_ff @(posedge core_clk) begin
     if (reset || fab_reset_seen) begin
       sd_valid <= 1'b0;
@@ -176,7 +178,7 @@ module rtu_fabric
     if (take_shootdown) begin
       sd_id <= word[MSG_SD_ID_LSB +: 8];
       sd_epoch <= word[MSG_EPOCH_LSB +: EPOCH_W];
-      sd_scope <= word[MSG_SCOPE_LSB +: 2];
+      sd_scope <= (word[MSG_SCOPE_LSB +: 2] == 2'd3) ? SCOPE_ALL : word[MSG_SCOPE_LSB +: 2];
       sd_key <= {word[MSG_CONTEXT_LSB +: CONTEXT_W], word[MSG_VPN_LSB +: VPN_W]};
     end
   end
@@ -248,13 +250,17 @@ module rtu_fabric
     end
   end
 
+  // miss_sent follows the edge that loads the held MISS into the transmit word, and
+  // only then does its entry count the MISS as sent
   always_ff @(posedge core_clk) begin
     if (reset) begin
       miss_held <= 1'b0;
       miss_ready <= 1'b0;
+      miss_sent <= 1'b0;
     end else begin
       miss_held <= miss_held_next;
       miss_ready <= !miss_held_next && !miss_take;
+      miss_sent <= miss_load;
     end
   end
 

@@ -330,7 +330,9 @@ module rtu_intake
   end
 
   // cache fills
-  assign fill_ready = fill_state == FILL_IDLE && !sweep_active;
+  // A fill is taken even while a sweep is armed, because the shootdown engine waits for
+  // it before its first invalidate. No fill is read from the fabric during a sweep.
+  assign fill_ready = fill_state == FILL_IDLE;
   assign fill_busy = fill_state != FILL_IDLE;
   assign fill_take = fill_valid & fill_ready;
   assign fill_bank_next = fill_take ? fill_set[0] : fill_bank;

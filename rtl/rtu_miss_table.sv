@@ -21,6 +21,7 @@ module rtu_miss_table
 
   output logic                           miss_valid,
   input  logic                           miss_ready,
+  input  logic                           miss_sent,
   output logic [ENTRY_W-1:0]             miss_entry,
   output logic [ATTEMPT_W-1:0]           miss_attempt,
   output logic [KEY_W-1:0]               miss_key,
@@ -44,6 +45,7 @@ module rtu_miss_table
 
   output logic                           fill_valid,
   input  logic                           fill_ready,
+  input  logic                           fill_busy,
   output logic [KEY_W-1:0]               fill_key,
   output logic [127:0]                   fill_word,
 
@@ -110,11 +112,14 @@ module rtu_miss_table
   // entry registers
   logic [N-1:0]                 busy;
   logic [N-1:0]                 state_send;
+  logic [N-1:0]                 state_held;
   logic [N-1:0]                 state_wait;
   logic [N-1:0]                 state_retry;
   logic [N-1:0]                 state_drain;
   logic [N-1:0]                 drain_ok;
   logic [N-1:0]                 expired;
+  logic [N-1:0]                 fill_owed;
+  logic [N-1:0]                 replayed;
   logic [KEY_W-1:0]             entry_key [N];
   logic [ATTEMPT_W-1:0]         entry_attempt [N];
   logic [3:0]                   entry_retries [N];
@@ -263,6 +268,8 @@ module rtu_miss_table
   logic [19:0]                  timeout_deadline;
   logic [19:0]                  backoff_deadline;
   logic [N-1:0]                 due;
+  logic                         timeout_zero;
+  logic                         backoff_zero;
 
   always_ff @(posedge mt_clk) begin
     if (reset) begin
@@ -272,7 +279,15 @@ module rtu_miss_table
     end
   end
 
-  assign timeout_deadline = timer + timeout_limit;
+  // A deadline equal to the timer would only come round again when the timer wraps, so
+  // a timeout of 0 is taken as 1 and a backoff of 0 skips RETRY. Both flags are
+  // registered to keep the compares out of the state update.
+  always_ff @(posedge mt_clk) begin
+    timeout_zero <= (timeout_limit == '0);
+    backoff_zero <= (backoff_cycles == '0);
+  end
+
+  assign timeout_deadline = timer + {timeout_limit[19:1], timeout_limit[0] | timeout_zero};
   assign backoff_deadline = timer + 20'(backoff_cycles);
 
   always_comb begin
@@ -328,7 +343,7 @@ module rtu_miss_table
   assign answer_current = answer_known && state_wait[answer_entry] && (entry_attempt[answer_entry] == answer_attempt) && !marked[answer_entry];
   assign answer_fail = answer_nack || answer_stale;
   assign answer_ok = !answer_fail && (answer_status == XL_OK);
-  assign answer_limit = (entry_retries[answer_entry] == retry_limit);
+  assign answer_limit = (entry_retries[answer_entry] >= retry_limit);
 
   // timeouts, one a cycle
   logic [N-1:0]                 timeout_select;
@@ -339,21 +354,33 @@ module rtu_miss_table
 
   assign timeout_select = lowest(expired & state_wait & ~marked);
   assign timeout_entry = encode(timeout_select);
-  assign timeout_limit_reached = (entry_retries[timeout_entry] == retry_limit);
+  assign timeout_limit_reached = (entry_retries[timeout_entry] >= retry_limit);
   assign timeout_take = (|timeout_select) && !answer_take && (job_count < (JOB_W+1)'(JOBS));
 
   // events for each entry
   logic [N-1:0]                 answer_event;
   logic [N-1:0]                 timeout_event;
+  logic [N-1:0]                 free_request;
+  logic [N-1:0]                 free_now;
+  logic [N-1:0]                 free_late;
   logic [N-1:0]                 free_event;
   logic [N-1:0]                 recall_event;
   logic [N-1:0]                 miss_event;
+  logic [N-1:0]                 sent_event;
+  logic [N-1:0]                 settle_event;
 
   assign answer_event = (answer_take && answer_current) ? answer_select : '0;
   assign timeout_event = timeout_take ? timeout_select : '0;
-  assign free_event = free_valid ? (decode(free_entry) & state_drain) : '0;
   assign recall_event = marked & state_drain & drain_ok & unread & ~free_event;
   assign miss_event = (miss_valid && miss_ready) ? decode(miss_entry) : '0;
+  assign sent_event = miss_sent ? state_held : '0;
+
+  // An entry whose last replay is taken while its fill is owed stays in DRAIN, marked
+  // replayed, and is freed at the edge after the fill settles.
+  assign free_request = free_valid ? (decode(free_entry) & state_drain) : '0;
+  assign free_now = free_request & ~fill_owed;
+  assign free_late = replayed & ~fill_owed;
+  assign free_event = free_now | free_late;
 
   // drain jobs
   logic                         job_push;
@@ -436,21 +463,26 @@ module rtu_miss_table
     if (reset) begin
       busy <= '0;
       state_send <= '0;
+      state_held <= '0;
       state_wait <= '0;
       state_retry <= '0;
       state_drain <= '0;
       drain_ok <= '0;
       expired <= '0;
+      fill_owed <= '0;
+      replayed <= '0;
       for (int i = 0; i < N; i++) begin
         entry_attempt[i] <= '0;
       end
     end else begin
       for (int i = 0; i < N; i++) begin
+        logic waiting;
         logic failed;
         logic limit;
+        waiting = state_wait[i] || sent_event[i];
         failed = (answer_event[i] && answer_fail) || timeout_event[i];
-        limit = (entry_retries[i] == retry_limit);
-        if (state_wait[i] && due[i]) begin
+        limit = (entry_retries[i] >= retry_limit);
+        if (waiting && due[i]) begin
           expired[i] <= 1'b1;
         end
         if (free_event[i]) begin
@@ -459,22 +491,22 @@ module rtu_miss_table
         end else if (alloc_any[i]) begin
           busy[i] <= 1'b1;
           state_send[i] <= 1'b1;
-          entry_attempt[i] <= entry_attempt[i] + ATTEMPT_W'(1);
-        end else if ((marked[i] && state_wait[i]) || recall_event[i]) begin
+        end else if ((marked[i] && waiting) || recall_event[i]) begin
+          state_held[i] <= 1'b0;
           state_wait[i] <= 1'b0;
           state_drain[i] <= 1'b0;
-          state_retry[i] <= 1'b1;
+          state_retry[i] <= !backoff_zero;
+          state_send[i] <= backoff_zero;
           expired[i] <= 1'b0;
-          entry_attempt[i] <= entry_attempt[i] + ATTEMPT_W'(1);
         end else if (failed) begin
           state_wait[i] <= 1'b0;
           expired[i] <= 1'b0;
-          entry_attempt[i] <= entry_attempt[i] + ATTEMPT_W'(1);
           if (limit) begin
             state_drain[i] <= 1'b1;
             drain_ok[i] <= 1'b0;
           end else begin
-            state_retry[i] <= 1'b1;
+            state_retry[i] <= !backoff_zero;
+            state_send[i] <= backoff_zero;
           end
         end else if (answer_event[i]) begin
           state_wait[i] <= 1'b0;
@@ -484,9 +516,32 @@ module rtu_miss_table
         end else if (state_retry[i] && due[i]) begin
           state_retry[i] <= 1'b0;
           state_send[i] <= 1'b1;
+        end else if (sent_event[i]) begin
+          state_held[i] <= 1'b0;
+          state_wait[i] <= 1'b1;
+        end else if (state_held[i] && fab_reset_seen) begin
+          state_held[i] <= 1'b0;
+          state_send[i] <= 1'b1;
         end else if (miss_event[i]) begin
           state_send[i] <= 1'b0;
-          state_wait[i] <= 1'b1;
+          state_held[i] <= 1'b1;
+        end
+
+        // one tag a MISS, moved on as the entry leaves WAIT
+        if ((marked[i] && waiting) || failed || answer_event[i]) begin
+          entry_attempt[i] <= entry_attempt[i] + ATTEMPT_W'(1);
+        end
+
+        // fill settle and deferred free
+        if (answer_event[i] && answer_ok) begin
+          fill_owed[i] <= 1'b1;
+        end else if (settle_event[i]) begin
+          fill_owed[i] <= 1'b0;
+        end
+        if (free_request[i] && fill_owed[i]) begin
+          replayed[i] <= 1'b1;
+        end else if (free_event[i]) begin
+          replayed[i] <= 1'b0;
         end
       end
     end
@@ -499,12 +554,12 @@ module rtu_miss_table
       if (alloc_any[i]) begin
         entry_key[i] <= alloc_vector[1][i] ? e3_key[1] : e3_key[0];
         entry_retries[i] <= '0;
-      end else if (failed && entry_retries[i] != retry_limit) begin
+      end else if (failed && entry_retries[i] < retry_limit) begin
         entry_retries[i] <= entry_retries[i] + 4'd1;
       end
-      if ((marked[i] && state_wait[i]) || recall_event[i] || failed) begin
+      if ((marked[i] && (state_wait[i] || sent_event[i])) || recall_event[i] || failed) begin
         entry_deadline[i] <= backoff_deadline;
-      end else if (miss_event[i]) begin
+      end else if (miss_event[i] || (state_held[i] && !sent_event[i])) begin
         entry_deadline[i] <= timeout_deadline;
       end
     end
@@ -537,18 +592,15 @@ module rtu_miss_table
     end
   end
 
-  // cache fill; a shootdown drops a fill not yet taken, which only costs a later miss
+  // cache fill
   logic                         fill_next;
+  logic                         fill_take;
+  logic [ENTRY_W-1:0]           fill_entry;
+  logic                         write_pending;
+  logic [ENTRY_W-1:0]           write_entry;
 
-  always_comb begin
-    fill_next = fill_valid && !fill_ready;
-    if (answer_take && answer_current && answer_ok) begin
-      fill_next = 1'b1;
-    end
-    if (sd_mark || mark_apply || fab_reset_seen) begin
-      fill_next = 1'b0;
-    end
-  end
+  assign fill_next = (fill_valid && !fill_ready) || (answer_take && answer_current && answer_ok);
+  assign fill_take = fill_valid && fill_ready;
 
   always_ff @(posedge mt_clk) begin
     if (reset) begin
@@ -558,8 +610,30 @@ module rtu_miss_table
     end
   end
 
+  // The write of a taken fill has its I1 slot at the edge where fill_busy falls. A lookup
+  // of the page issued before that has read the set without the fill and reaches DC up
+  // to two edges later. The fill settles one edge after fill_busy falls and the entry
+  // is freed no earlier than the next, so that lookup still meets it and is cancelled
+  // instead of allocating the page again.
+  assign settle_event = (write_pending && !fill_busy) ? decode(write_entry) : '0;
+
+  always_ff @(posedge mt_clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= fill_take || (write_pending && fill_busy);
+    end
+  end
+
+  always_ff @(posedge mt_clk) begin
+    if (fill_take) begin
+      write_entry <= fill_entry;
+    end
+  end
+
   always_ff @(posedge mt_clk) begin
     if (answer_take && answer_current && answer_ok) begin
+      fill_entry <= answer_entry;
       fill_key <= read_key;
       fill_word <= '0;
       fill_word[CW_VALID_BIT] <= 1'b1;
@@ -596,8 +670,8 @@ module rtu_miss_table
       count_fill <= 1'b0;
       count_nack <= 1'b0;
     end else begin
-      free_entries <= free_entries - 7'(alloc_count) + 7'(|free_event);
-      mt_occupancy <= mt_occupancy + 7'(alloc_count) - 7'(|free_event);
+      free_entries <= free_entries - 7'(alloc_count) + 7'(|free_now) + 7'(|free_late);
+      mt_occupancy <= mt_occupancy + 7'(alloc_count) - 7'(|free_now) - 7'(|free_late);
       count_timeout <= timeout_take;
       count_fill <= answer_take && answer_current && !answer_fail;
       count_nack <= answer_take && answer_current && answer_fail;

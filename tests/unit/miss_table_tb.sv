@@ -21,6 +21,7 @@ module miss_table_tb;
   logic [N-1:0]           entry_drain;
   logic                   miss_valid;
   logic                   miss_ready;
+  logic                   miss_sent;
   logic [ENTRY_W-1:0]     miss_entry;
   logic [ATTEMPT_W-1:0]   miss_attempt;
   logic [KEY_W-1:0]       miss_key;
@@ -39,6 +40,8 @@ module miss_table_tb;
   logic                   fab_reset_seen;
   logic                   mark_busy;
   logic                   fill_valid;
+  logic                   fill_ready;
+  logic                   fill_busy;
   logic [KEY_W-1:0]       fill_key;
   logic [127:0]           fill_word;
   logic                   drain_valid;
@@ -58,6 +61,9 @@ module miss_table_tb;
   logic                   mt_wake;
   logic                   mt_pend_wake;
   logic                   mt_replay_wake;
+  logic [19:0]            timeout_limit;
+  logic [3:0]             retry_limit;
+  logic [7:0]             backoff_cycles;
   int                     errors = 0;
   int                     timeouts = 0;
 
@@ -78,6 +84,7 @@ module miss_table_tb;
     .entry_drain    (entry_drain),
     .miss_valid     (miss_valid),
     .miss_ready     (miss_ready),
+    .miss_sent      (miss_sent),
     .miss_entry     (miss_entry),
     .miss_attempt   (miss_attempt),
     .miss_key       (miss_key),
@@ -97,7 +104,8 @@ module miss_table_tb;
     .fab_reset_seen (fab_reset_seen),
     .mark_busy      (mark_busy),
     .fill_valid     (fill_valid),
-    .fill_ready     (1'b1),
+    .fill_ready     (fill_ready),
+    .fill_busy      (fill_busy),
     .fill_key       (fill_key),
     .fill_word      (fill_word),
     .drain_valid    (drain_valid),
@@ -110,9 +118,9 @@ module miss_table_tb;
     .list_unread    (list_unread),
     .free_valid     (free_valid),
     .free_entry     (free_entry),
-    .timeout_limit  (20'd40),
-    .retry_limit    (4'd1),
-    .backoff_cycles (8'd5),
+    .timeout_limit  (timeout_limit),
+    .retry_limit    (retry_limit),
+    .backoff_cycles (backoff_cycles),
     .mt_occupancy   (mt_occupancy),
     .count_miss     (count_miss),
     .count_merge    (count_merge),
@@ -128,6 +136,25 @@ module miss_table_tb;
     tc_hit <= hit_delay;
     if (count_timeout) begin
       timeouts++;
+    end
+  end
+
+  // fabric engine: a MISS taken at one edge is written at the next, unless held for the
+  // JOIN_ACK, and miss_sent follows the write
+  logic                   miss_held;
+  logic                   hold_misses;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      miss_held <= 1'b0;
+      miss_sent <= 1'b0;
+    end else begin
+      miss_sent <= miss_held && !hold_misses;
+      if (miss_valid && miss_ready) begin
+        miss_held <= 1'b1;
+      end else if (!hold_misses || fab_reset_seen) begin
+        miss_held <= 1'b0;
+      end
     end
   end
 
@@ -155,6 +182,36 @@ module miss_table_tb;
     sd_mark = 1'b0;
     fab_reset_seen = 1'b0;
     free_valid = 1'b0;
+    fill_ready = 1'b1;
+    fill_busy = 1'b0;
+    hold_misses = 1'b0;
+  endtask
+
+  task automatic restart();
+    reset = 1'b1;
+    idle_inputs();
+    drain_ready = 1'b0;
+    list_unread = '0;
+    step(3);
+    reset = 1'b0;
+    step();
+  endtask
+
+  // waits for the MISS of an entry and returns its tag, without taking it
+  task automatic miss_tag(input int entry, output int tag);
+    while (!(miss_valid && miss_entry == ENTRY_W'(entry))) begin
+      step();
+    end
+    tag = int'(miss_attempt);
+  endtask
+
+  task automatic mark(input logic [1:0] scope, input logic [KEY_W-1:0] key);
+    sd_scope = scope;
+    sd_key = key;
+    sd_mark = 1'b1;
+    step();
+    sd_mark = 1'b0;
+    step(4);
   endtask
 
   // one lookup, returning its decision three cycles later
@@ -168,6 +225,7 @@ module miss_table_tb;
     step(2);
   endtask
 
+  // hands the MISS over and returns once it is written and the entry is in WAIT
   task automatic send_miss(input int entry);
     while (!(miss_valid && miss_entry == ENTRY_W'(entry))) begin
       step();
@@ -175,6 +233,10 @@ module miss_table_tb;
     miss_ready = 1'b1;
     step();
     miss_ready = 1'b0;
+    while (miss_held) begin
+      step();
+    end
+    step();
   endtask
 
   task automatic answer(input int entry, input int attempt, input logic nack, input logic stale, input logic [1:0] status);
@@ -211,19 +273,25 @@ module miss_table_tb;
     drain_ready = 1'b0;
   endtask
 
+  // a check that waits for an event that never comes fails instead of hanging
+  initial begin
+    #5us;
+    $fatal(1, "FAIL miss_table_tb: timed out");
+  end
+
   int attempt;
+  int tag;
+  int previous;
+  logic [15:0] tags_seen;
 
   initial begin
-    reset = 1'b1;
-    idle_inputs();
-    drain_ready = 1'b0;
-    list_unread = '0;
+    timeout_limit = 20'd40;
+    retry_limit = 4'd1;
+    backoff_cycles = 8'd5;
     sd_scope = SCOPE_ALL;
     sd_key = '0;
     lookup_key = '0;
-    step(3);
-    reset = 1'b0;
-    step();
+    restart();
 
     // miss allocates the lowest free entry
     lookup(0, page(100), 1'b0);
@@ -272,10 +340,13 @@ module miss_table_tb;
     check("pair entry 0", dc_entry[0], 2);
     check("pair entry 1", dc_entry[1], 3);
 
-    // entry 0: MISS, FILL OK, DRAIN, then a same-page lookup cancels
+    // entry 0: MISS, FILL OK, DRAIN, then a same-page lookup cancels; the first MISS after
+    // a reset carries tag 0
+    miss_tag(0, tag);
+    check("first tag", tag, 0);
     send_miss(0);
     check("wait after miss", u_miss_table.state_wait[0], 1'b1);
-    answer(0, 1, 1'b0, 1'b0, XL_OK);
+    answer(0, 0, 1'b0, 1'b0, XL_OK);
     check("drain after fill", entry_drain[0], 1'b1);
     check("fill key", fill_key, page(100));
     check("fill valid bit", fill_word[CW_VALID_BIT], 1'b1);
@@ -366,6 +437,159 @@ module miss_table_tb;
     free(0);
     free(1);
     check("freed", entry_busy[1:0], 2'b00);
+
+    // A MISS held in the fabric engine is not sent yet: no WAIT, no timeout, and a mark
+    // leaves it alone. It enters WAIT at the edge after its write, and with a timeout of
+    // 3 it expires three edges after the write and times out at the next.
+    restart();
+    timeout_limit = 20'd3;
+    retry_limit = 4'd15;
+    hold_misses = 1'b1;
+    lookup(0, page(600), 1'b0);
+    miss_tag(0, tag);
+    check("held first tag", tag, 0);
+    miss_ready = 1'b1;
+    step();
+    miss_ready = 1'b0;
+    step(20);
+    check("held not waiting", u_miss_table.state_wait[0], 1'b0);
+    check("held no timeout", u_miss_table.expired[0], 1'b0);
+    mark(SCOPE_ALL, '0);
+    check("held not recalled", u_miss_table.state_held[0], 1'b1);
+    check("held tag kept", u_miss_table.entry_attempt[0], 0);
+    check("held no second MISS", miss_valid, 1'b0);
+    hold_misses = 1'b0;
+    step();
+    check("written", miss_sent, 1'b1);
+    step();
+    check("wait after write", u_miss_table.state_wait[0], 1'b1);
+    step();
+    check("not expired at write + 2", u_miss_table.expired[0], 1'b0);
+    step();
+    check("expired at write + 3", u_miss_table.expired[0], 1'b1);
+    check("still waiting at write + 3", u_miss_table.state_wait[0], 1'b1);
+    step();
+    check("timed out at write + 4", u_miss_table.state_retry[0], 1'b1);
+    check("tag after timeout", u_miss_table.entry_attempt[0], 1);
+
+    // a timeout of 0 is taken as 1, and a backoff of 0 resends at once
+    timeout_limit = '0;
+    backoff_cycles = '0;
+    step(6);
+    send_miss(0);
+    check("zero timeout expired", u_miss_table.expired[0], 1'b1);
+    step();
+    check("zero backoff straight to send", u_miss_table.state_send[0], 1'b1);
+    check("zero backoff no retry", u_miss_table.state_retry[0], 1'b0);
+    check("tag after second timeout", u_miss_table.entry_attempt[0], 2);
+
+    // a fabric reset sends a held MISS back to SEND with its tag, and a written one to
+    // SEND with the next tag
+    timeout_limit = 20'd100;
+    hold_misses = 1'b1;
+    miss_tag(0, tag);
+    check("tag of third MISS", tag, 2);
+    miss_ready = 1'b1;
+    step();
+    miss_ready = 1'b0;
+    step(2);
+    fab_reset_seen = 1'b1;
+    step();
+    fab_reset_seen = 1'b0;
+    check("reset returns held to send", u_miss_table.state_send[0], 1'b1);
+    check("reset keeps held tag", u_miss_table.entry_attempt[0], 2);
+    hold_misses = 1'b0;
+    send_miss(0);
+    fab_reset_seen = 1'b1;
+    step();
+    fab_reset_seen = 1'b0;
+    check("reset recalls a written MISS", u_miss_table.state_send[0], 1'b1);
+    check("reset moves a written tag on", u_miss_table.entry_attempt[0], 3);
+    check("reset not counted", u_miss_table.entry_retries[0], 2);
+
+    // Sixteen MISSes of one entry carry sixteen tags, each one above the last, whether a
+    // miss ends at its first timeout, NACK or FILL.
+    restart();
+    retry_limit = '0;
+    timeout_limit = 20'd4;
+    backoff_cycles = '0;
+    tags_seen = '0;
+    previous = -1;
+    for (int k = 0; k < 16; k++) begin
+      lookup(0, page(700 + k), 1'b0);
+      miss_tag(0, tag);
+      if (previous >= 0) begin
+        check($sformatf("tag of MISS %0d", k), tag, (previous + 1) % 16);
+      end
+      tags_seen[tag] = 1'b1;
+      previous = tag;
+      send_miss(0);
+      if (k % 3 == 1) begin
+        answer(0, tag, 1'b1, 1'b0, XL_OK);
+      end else if (k % 3 == 2) begin
+        answer(0, tag, 1'b0, 1'b0, XL_OK);
+      end
+      while (!drain_valid) begin
+        step();
+      end
+      check($sformatf("miss %0d status", k), drain_status, (k % 3 == 2) ? XL_OK : XL_RETRY_LIMIT);
+      take_job();
+      step(2);
+      free(0);
+      check($sformatf("miss %0d freed", k), entry_busy[0], 1'b0);
+    end
+    check("sixteen tags", 32'($countones(tags_seen)), 16);
+
+    // a retry limit lowered below the count ends the miss at the next counted event
+    restart();
+    retry_limit = 4'd3;
+    timeout_limit = 20'd1000;
+    backoff_cycles = 8'd2;
+    lookup(0, page(800), 1'b0);
+    for (int k = 0; k < 2; k++) begin
+      send_miss(0);
+      answer(0, int'(u_miss_table.entry_attempt[0]), 1'b1, 1'b0, XL_OK);
+    end
+    check("two NACKs counted", u_miss_table.entry_retries[0], 2);
+    send_miss(0);
+    retry_limit = 4'd1;
+    answer(0, int'(u_miss_table.entry_attempt[0]), 1'b1, 1'b0, XL_OK);
+    check("lowered limit drains", entry_drain[0], 1'b1);
+    check("lowered limit status", drain_status, XL_RETRY_LIMIT);
+    take_job();
+    free(0);
+
+    // A fill not yet taken by the intake survives a mark. The entry is freed only two
+    // edges after fill_busy falls, even when its last replay is taken earlier.
+    retry_limit = 4'd1;
+    lookup(0, page(900), 1'b0);
+    lookup(1, page(901), 1'b0);
+    send_miss(0);
+    send_miss(1);
+    fill_ready = 1'b0;
+    answer(0, int'(u_miss_table.entry_attempt[0]), 1'b0, 1'b0, XL_OK);
+    mark(SCOPE_PAGE, page(901));
+    step(4);
+    check("fill kept through a mark", fill_valid, 1'b1);
+    check("fill kept key", fill_key, page(900));
+    check("mark still recalls", u_miss_table.state_retry[1] | u_miss_table.state_send[1], 1'b1);
+    fill_ready = 1'b1;
+    step();
+    fill_ready = 1'b0;
+    fill_busy = 1'b1;
+    check("fill taken", fill_valid, 1'b0);
+    take_job();
+    free(0);
+    step(3);
+    check("kept while the fill is written", entry_busy[0], 1'b1);
+    check("kept in drain", entry_drain[0], 1'b1);
+    fill_busy = 1'b0;
+    step();
+    check("kept at write + 1", entry_busy[0], 1'b1);
+    step();
+    check("freed at write + 2", entry_busy[0], 1'b0);
+    check("free count after a late free", free_entries, N - 1);
+    fill_ready = 1'b1;
 
     if (errors == 0) begin
       $display("PASS miss_table_tb");
