@@ -354,7 +354,8 @@ the two-cycle ERROR, reads of every register included, starting in the first cyc
 after the address phase. With no transfer presented, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low. A transfer whose address phase is taken at one of the first three
 edges after the fall, or that is still in its wait states at the fourth, gets OKAY with
-its full effect if its request has already crossed to the core domain. Otherwise it
+its full effect, within its 12-cycle completion limit, if its request has already
+crossed to the core domain. Otherwise it
 gets ERROR, starting by the first cycle after the fourth edge, and changes nothing.
 Which of the two it gets depends on the phase between the clocks, so software must
 expect either. After these
@@ -416,8 +417,8 @@ Same page, both lanes             Both hit, or share one entry and one MISS. Eac
 Same page, one lane               Translations leave in acceptance order. Misses merge
                                   onto one entry, in consecutive cycles too, and one
                                   MISS is sent.
-Fill and lookup of its page       A lookup that meets the entry in SEND, WAIT or RETRY
-                                  parks. One that meets it in DRAIN is cancelled with
+Fill and lookup of its page       A lookup that meets the entry in SEND, HELD, WAIT or
+                                  RETRY parks. One that meets it in DRAIN is cancelled with
                                   the younger requests of its lane and reissued once the
                                   entry is FREE, and then hits. No lookup hits the new
                                   cache word before the replays of its page are

@@ -113,8 +113,8 @@ decisions are as follows.
 ==========================================  ========  ==================================
 Condition at DC                             Decision  Effect
 ==========================================  ========  ==================================
-Match with an entry in SEND, WAIT or RETRY  park      Request joins the tail of that
-                                                      entry's list
+Match with an entry in SEND, HELD, WAIT or  park      Request joins the tail of that
+RETRY                                                 entry's list
 Match with an entry in DRAIN                cancel    Request and the younger requests
                                                       of its lane in flight are
                                                       cancelled and reissued by the
@@ -144,22 +144,28 @@ count, a timer and the head and tail of its list. Its states are listed below.
 State  Meaning
 =====  ===========================================================================
 FREE   Not in use. Its key is stale and is masked out at DC.
-SEND   Allocated, MISS not yet written to the transmit FIFO
-WAIT   MISS sent with the current attempt tag, timer running
+SEND   Allocated, MISS not yet handed to the fabric engine
+HELD   MISS held by the fabric engine, not yet written to the transmit FIFO
+WAIT   MISS written with the current attempt tag, timer running
 RETRY  The attempt ended without a fill. The MISS is sent again after the backoff.
 DRAIN  Completed. The list is replayed with the fill data or with an error status.
 =====  ===========================================================================
 
-The attempt tag advances when the entry is allocated and whenever an attempt ends,
-so only an entry in WAIT can match an answer with its current tag. The transitions
-are these.
+The attempt tag advances by one whenever the entry leaves WAIT, so each MISS carries
+the tag after that of the previous MISS of its entry, a tag returns only after 16
+MISSes, and only an entry in WAIT can match an answer with its current tag. The tags
+restart at 0 after ``rst_core_n``. The transitions are these.
 
 ===========  =====  ====================================================================
 From         To     Event
 ===========  =====  ====================================================================
 FREE         SEND   Allocation at DC
-SEND, RETRY  WAIT   MISS written to the transmit FIFO, once the block has joined and,
-                    from RETRY, the backoff has passed. The timer starts.
+RETRY        SEND   The backoff has passed. With a backoff of 0 an attempt that ends
+                    goes to SEND at once.
+SEND         HELD   The fabric engine takes the MISS into its holding register
+HELD         WAIT   MISS written to the transmit FIFO, once the block has joined. The
+                    timer starts at the write.
+HELD         SEND   A fabric reset, not counted. The attempt tag is kept.
 WAIT         DRAIN  FILL with the current tag and epoch. Status OK writes the cache. A
                     fault status writes nothing and the list drains with the fault
                     status.
@@ -171,18 +177,22 @@ WAIT         DRAIN  A counted event when the retry count has reached the limit. 
 DRAIN        RETRY  A shootdown in scope or a fabric reset, for an entry completed with
                     status OK whose list still holds requests to replay (queued parks
                     included)
-DRAIN        FREE   The output stage accepts its last replay, and its fill has been
-                    written to the cache
+DRAIN        FREE   The output stage accepts its last replay, its fill has been
+                    written to the cache, and every lookup that read the set before
+                    that write has passed DC and been cancelled
 ===========  =====  ====================================================================
 
-An answer with an old attempt tag is dropped and changes nothing. A DRAIN entry
-with nothing left to replay stays in DRAIN when a shootdown or fabric reset arrives,
+An entry in HELD ignores a shootdown and cannot time out, because its MISS has not
+been written. An answer with an old attempt tag is dropped and changes nothing. A
+DRAIN entry with nothing left to replay stays in DRAIN when a shootdown or fabric reset arrives,
 and is freed when its last replay is accepted. An entry completed with an error
 status is not recalled by a shootdown, because it delivers no translation. The
 attempt tag wraps after 16 attempts, so the timeout must be longer than the time in
 which the agent answers 15 later MISS messages of one entry.
 
-The timer counts core cycles from the MISS. It stops while the receive FIFO holds
+The timer counts core cycles from the write of the MISS to the transmit FIFO, and a
+timeout of *n* cycles (0 is taken as 1) expires *n* running cycles after the write. It
+stops while the receive FIFO holds
 words that the fabric engine has not read, so that an answer held up inside the
 block does not time out. The timeout, the retry limit and the backoff come from the
 configuration registers.

@@ -60,7 +60,7 @@ Signal                            From       Meaning
 
 The decision of DC takes every match with an entry that is not FREE ahead of a cache
 hit, because the cache may already hold the fill of an entry that has not finished
-its drain. A match with an entry in SEND, WAIT or RETRY parks, a match with an entry
+its drain. A match with an entry in SEND, HELD, WAIT or RETRY parks, a match with an entry
 in DRAIN cancels, and a lookup that matches nothing and hit the cache is a hit. The
 registered match bits of the entries allocated at E3 are cleared, and the bypass
 compare alone decides for them.
@@ -115,9 +115,14 @@ Signal                       From          Meaning
 ===========================  ============  ======================================
 ``fill_valid``               miss table    a fill write is wanted
 ``fill_key``, ``fill_word``  miss table    context and page, and the cache word
-``fill_ready``               intake        taken
+``fill_ready``               intake        taken, also while a sweep waits for it
 ``fill_busy``                intake/bank   a taken fill is not yet written
 ===========================  ============  ======================================
+
+The shootdown engine starts its sweep only when no fill is wanted or taken and not
+yet written, so a fill read before a SHOOTDOWN or a fabric reset is never dropped. The
+miss table watches ``fill_busy`` to free an entry only after its fill is written and
+the lookups that read the set before the write have passed DC.
 
 Shootdown and fabric
 --------------------
@@ -370,7 +375,10 @@ Miss table and fabric engine:
 Signal                                        From          Meaning
 ============================================  ============  ======================================
 ``miss_valid`` *reg*                          miss table    a MISS to send, held until taken
-``miss_ready`` *reg*                          fabric        taken, the entry moves to WAIT
+``miss_ready`` *reg*                          fabric        taken, the entry moves to HELD
+``miss_sent`` *reg*                           fabric        the held MISS was written to the
+                                                            transmit FIFO at the last edge, the
+                                                            entry moves to WAIT
 ``miss_entry``, ``miss_attempt``              miss table    entry and attempt tag of that MISS
 ``miss_key``                                  miss table    its context and virtual page
 ``answer_valid`` *reg*                        fabric        FILL or NACK received after JOIN_ACK
@@ -404,7 +412,11 @@ Signal                                        From          Meaning
 ``drain_live``                                miss table    the entry has not left DRAIN since the
                                                             job was queued, else the job is dropped
 ``free_valid`` *reg*                          replay        one cycle: the output took the last
-                                                            word of ``free_entry``'s list
+                                                            word of ``free_entry``'s list. An
+                                                            entry completed with OK is freed at
+                                                            the later of the next edge and two
+                                                            edges after its fill takes its I1
+                                                            slot
 ``free_entry`` *reg*                          replay        entry to free
 ``list_unread`` *reg*                         pending       one bit an entry: parked requests not
                                                             yet read for replay, queued parks
