@@ -757,7 +757,9 @@ module boleite_rtu_tb;
     wait_idle("no_loss", 6000);
 
     reused_key_cases(context_id);
+    fill_lookup_race(16'h0414);
     exercised = '{"same_page_merge", "two_parks_one_cycle", "park_rate", "replay_rate", "streamed_page_frees_entry", "reused_entry_key", "page_order"};
+    exercised = {exercised, "fill_lookup_one_miss", "fill_lookup_status_ok"};
   endtask
 
   // a request to P one cycle behind a request to Q that allocates the FREE entry still holding P's key
@@ -827,6 +829,109 @@ module boleite_rtu_tb;
     end
     $display("NOTE reused_entry_key: Q took the entry that held P's key in %0d of 4 trials", reached);
     set_timeout(4096);
+  endtask
+
+  // a page asked for again while its fill is written
+
+  int unsigned fills_taken = 0;
+  always @(posedge clk_fab) begin
+    if (fab_rx_valid && fab_rx_ready && fab_rx_data[MSG_OP_LSB +: 4] == OP_FILL) begin
+      fills_taken++;
+    end
+  end
+
+  // one hit a cycle on each lane whose queue is empty
+  bit hits_flowing = 1'b0;
+  task automatic feed_hits(logic [15:0] context_id, logic [44:0] pages[$]);
+    while (hits_flowing) begin
+      if (u_req0.queued() == 0) begin
+        void'(send(0, context_id, pages[$urandom_range(pages.size() - 1)]));
+      end
+      if (u_req1.queued() == 0) begin
+        void'(send(1, context_id, pages[$urandom_range(pages.size() - 1)]));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  function automatic logic [44:0] full_access_page(logic [15:0] context_id, int bank);
+    logic [44:0] vpn;
+    do begin
+      vpn = fresh_page(context_id, bank);
+    end while (page_perm(context_id, vpn, version_now(context_id, vpn)) != 2'b11);
+    return vpn;
+  endfunction
+
+  // Page P misses with one request on lane 0 while hits of other pages flow on both lanes.
+  // From the clk_core edge after its FILL is taken at the fabric port, 6 to 16 cycles pass,
+  // and then three requests for P are offered on one lane, a cycle apart, each behind at
+  // most one hit. Translated port 0 or 1 is held not ready from the FILL until four cycles
+  // after the last of them, or neither is. Every page has both permissions, so every request
+  // must leave OK, and P must send exactly one MISS.
+  task automatic fill_lookup_race(logic [15:0] context_id);
+    logic [44:0] hot[$];
+    for (int i = 0; i < 16; i++) begin
+      hot.push_back(full_access_page(context_id, i % 2));
+      void'(send(i % 2, context_id, hot[i]));
+    end
+    wait_idle("no_loss", 4000);
+    u_agent.round_trip = 100ns;
+
+    for (int stall = 0; stall < 3; stall++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int offset = 6; offset <= 16; offset++) begin
+          logic [44:0] page;
+          logic [31:0] misses_before;
+          logic [31:0] misses_after;
+          int unsigned errors_before;
+          int unsigned fills_before;
+          int unsigned waited;
+          page = full_access_page(context_id, (offset + lane) % 2);
+          reg_read(REG_MISS_COUNT, misses_before);
+          errors_before = u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3];
+          hits_flowing = 1'b1;
+          fork
+            feed_hits(context_id, hot);
+          join_none
+          core_cycles(10);
+
+          fills_before = fills_taken;
+          void'(send(0, context_id, page));
+          waited = 0;
+          while (fills_taken == fills_before && waited < 2000) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          check(waited < 2000, "fill_lookup_one_miss", $sformatf("no FILL taken within 2000 cycles of the request for page %011h", page));
+          if (stall == 1) begin
+            u_sink0.mode = u_sink0.READY_LOW;
+          end
+          if (stall == 2) begin
+            u_sink1.mode = u_sink1.READY_LOW;
+          end
+          core_cycles(offset);
+          for (int k = 0; k < 3; k++) begin
+            void'(send(lane, context_id, page));
+            @(posedge clk_core);
+          end
+          core_cycles(4);
+          u_sink0.mode = u_sink0.READY_ALWAYS;
+          u_sink1.mode = u_sink1.READY_ALWAYS;
+          core_cycles(20);
+          hits_flowing = 1'b0;
+          wait_idle("no_loss", 4000);
+          core_cycles(10);
+
+          reg_read(REG_MISS_COUNT, misses_after);
+          check(misses_of(context_id, page) == 1 && misses_after - misses_before == 1, "fill_lookup_one_miss",
+                $sformatf("page %011h asked for on lane %0d from %0d cycles after its FILL, port %s stalled: %0d MISS messages, MISS_COUNT up by %0d",
+                          page, lane, offset, stall == 0 ? string'("neither") : $sformatf("%0d", stall - 1), misses_of(context_id, page), misses_after - misses_before));
+          check(u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3] == errors_before, "fill_lookup_status_ok",
+                $sformatf("requests around page %011h, asked for on lane %0d from %0d cycles after its FILL, left with a status other than OK", page, lane, offset));
+        end
+      end
+    end
+    u_agent.round_trip = 300ns;
   endtask
 
   task automatic run_backpressure();
@@ -1619,6 +1724,184 @@ module boleite_rtu_tb;
     reg_expect(REG_FILL_COUNT, 32'hffff_ffff, u_agent.current_fills - fills_base, "fill_counter_after_join");
   endtask
 
+  // configuration transfers cut by rst_fab_n
+
+  realtime core_rise = 0ns;
+  always @(posedge clk_core) begin
+    core_rise = $realtime;
+  end
+
+  // the address phases taken while a cut is tried, with rst_fab_n at their edge
+  bit cut_watch = 1'b0;
+  bit cut_in_reset[$];
+  always @(posedge clk_fab) begin
+    if (cut_watch && ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+      cut_in_reset.push_back(!rst_fab_n);
+    end
+  end
+
+  int unsigned cut_okay = 0;
+  int unsigned cut_error = 0;
+  int unsigned cut_not_taken = 0;
+
+  // A transfer answered OKAY after wait states has its whole effect, and one answered ERROR
+  // has none. OKAY with no wait state means that the slave did not take the transfer, which
+  // it may do only with rst_fab_n low at the address phase, and then nothing changes either.
+  function automatic bit cut_effect(ahb_outcome_t outcome, bit in_reset, string name, string what);
+    if (outcome.error) begin
+      cut_error++;
+      return 1'b0;
+    end
+    if (outcome.cycles > 1) begin
+      cut_okay++;
+      return 1'b1;
+    end
+    cut_not_taken++;
+    check(in_reset, name, $sformatf("%s got OKAY without a wait state outside the reset", what));
+    return 1'b0;
+  endfunction
+
+  // A pair of transfers, the second presented right behind the first, with rst_fab_n falling
+  // offset_ps from the first address phase and held low for 10 clk_fab cycles. The first
+  // address phase comes phase_ps to phase_ps + 159 ps after a rising edge of clk_core. A
+  // write pair goes to CONTROL and TIMEOUT, a read pair to CAPABILITY and ID. kept holds
+  // CONTROL, TIMEOUT and RETRY, and follows what the transfers were allowed to change.
+  task automatic cut_transfer_pair(bit write, int phase_ps, int offset_ps, logic [31:0] values[2], inout logic [31:0] kept[3]);
+    logic [11:0] addresses[2];
+    logic [31:0] masks[2];
+    logic [31:0] expected[3];
+    logic [31:0] found[3];
+    ahb_step_t steps[$];
+    ahb_outcome_t outcomes[$];
+    realtime fall;
+    int core_ps;
+    int phase;
+    string when;
+    string name;
+    string summary;
+    bit wrong;
+
+    name = write ? string'("write_cut_by_fabric_reset") : string'("read_cut_by_fabric_reset");
+    if (write) begin
+      addresses = '{REG_CONTROL, REG_TIMEOUT};
+    end
+    else begin
+      addresses = '{REG_CAPABILITY, REG_ID};
+    end
+    masks = '{32'h0000_ffff, 32'h000f_ffff};
+    steps = '{ahb_step(addresses[0], write, values[0], 0), ahb_step(addresses[1], write, values[1], -1)};
+
+    // a clk_fab edge three edges ahead of the first address phase
+    core_ps = int'(core_half * 2 / 1ps);
+    do begin
+      @(posedge clk_fab);
+      phase = int'(($realtime + 3 * fab_period - core_rise) / 1ps) % core_ps;
+    end while ((phase - phase_ps + core_ps) % core_ps >= core_ps / 4);
+
+    cut_in_reset.delete();
+    cut_watch = 1'b1;
+    fall = 3 * fab_period + offset_ps * 1ps;
+    fork
+      begin
+        fab_cycles(2);
+        u_ahb.run(steps, outcomes);
+      end
+      begin
+        #(fall);
+        rst_fab_n = 1'b0;
+        #(10 * fab_period);
+        rst_fab_n = 1'b1;
+      end
+    join
+    cut_watch = 1'b0;
+    when = $sformatf("rst_fab_n falling %0d ps from the address phase of %s at clk_core phase %0d ps", offset_ps, register_name(addresses[0]), phase);
+    check(cut_in_reset.size() == 2, name, $sformatf("%0d address phases taken with %s", cut_in_reset.size(), when));
+
+    // read back once transfers behave as outside a reset
+    while (!fab_rx_ready) begin
+      @(posedge clk_fab);
+    end
+    reg_read(REG_CONTROL, found[0]);
+    reg_read(REG_TIMEOUT, found[1]);
+    reg_read(REG_RETRY, found[2]);
+
+    expected = kept;
+    summary = "";
+    foreach (outcomes[k]) begin
+      string what;
+      bit effect;
+      what = $sformatf("%s %s", write ? string'("write to") : string'("read of"), register_name(addresses[k]));
+      effect = cut_effect(outcomes[k], cut_in_reset.size() > k && cut_in_reset[k], name, $sformatf("%s with %s", what, when));
+      summary = {summary, $sformatf("%s%s gave %s", k == 0 ? string'("") : string'(", "), what,
+                                    outcomes[k].error ? string'("ERROR") : effect ? string'("OKAY") : string'("OKAY at once"))};
+      if (write && effect) begin
+        expected[k] = values[k] & masks[k];
+      end
+      if (!write && effect) begin
+        check(outcomes[k].read_data == (k == 0 ? mt_entries : ID_VALUE), name,
+              $sformatf("%s with %s gave OKAY with %08h", what, when, outcomes[k].read_data));
+      end
+    end
+    wrong = 1'b0;
+    foreach (found[i]) begin
+      wrong |= found[i] != expected[i];
+    end
+    check(!wrong, name, $sformatf("with %s: %s, then CONTROL, TIMEOUT and RETRY read %08h %08h %08h, expected %08h %08h %08h",
+                                  when, summary, found[0], found[1], found[2], expected[0], expected[1], expected[2]));
+    kept = found;
+
+    // the next JOIN carries the node id that CONTROL now holds
+    if (found[0][15:0] != u_agent.node_id) begin
+      u_agent.change_node(found[0][15:0]);
+    end
+  endtask
+
+  // rst_fab_n swept across a write of CONTROL with a write of TIMEOUT right behind it, at four
+  // phases of clk_core, and across a read of CAPABILITY with a read of ID behind it, at two.
+  // The falls are 139 ps apart, a step prime to both periods. Each reset comes while the
+  // sweep of the one before still runs, so the JOIN is awaited only after each phase. The
+  // registers are read whole before and after, and only CONTROL and TIMEOUT may differ.
+  task automatic cut_transfers();
+    logic [31:0] first_values[16];
+    logic [31:0] last_values[16];
+    logic [31:0] kept[3];
+    logic [31:0] values[2];
+    int trial;
+    read_all_registers(first_values);
+    kept[0] = first_values[1];
+    kept[1] = first_values[2];
+    kept[2] = first_values[3];
+    trial = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = -1400; offset <= 6600; offset += 139) begin
+        trial++;
+        values = '{32'hffff_0000 | (32'h0abc + trial), 32'hfff7_0000 | (32'h0777 + trial)};
+        cut_transfer_pair(1'b1, 160 * phase, offset, values, kept);
+      end
+      wait_join(4000);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = -1400; offset <= 6600; offset += 139) begin
+        cut_transfer_pair(1'b0, 80 + 320 * phase, offset, '{32'h0, 32'h0}, kept);
+      end
+      wait_join(4000);
+    end
+    $display("NOTE cut transfers: %0d OKAY, %0d ERROR, %0d not taken in the reset", cut_okay, cut_error, cut_not_taken);
+
+    core_cycles(20);
+    read_all_registers(last_values);
+    foreach (last_values[i]) begin
+      if (i == slot(REG_CONTROL) || i == slot(REG_TIMEOUT)) begin
+        continue;
+      end
+      check(last_values[i] == first_values[i], "registers_kept_by_cut_transfers",
+            $sformatf("register 0x%03h reads %08h after the cut transfers, %08h before", 4 * i, last_values[i], first_values[i]));
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    u_agent.change_node(16'h0);
+    set_timeout(4096);
+  endtask
+
   task automatic run_reset_fab();
     logic [15:0] context_id;
     logic [44:0] pages[2][$];
@@ -1750,8 +2033,10 @@ module boleite_rtu_tb;
     end
     wait_all_acknowledged(4000);
     set_timeout(4096);
+    cut_transfers();
     exercised = '{"reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ahb_idle_in_fabric_reset", "fabric_idle_in_reset", "no_miss_before_join_ack", "config_kept_after_fabric_reset", "join_after_reset", "no_loss_across_fabric_reset",
                   "shootdown_respected", "join_waits_for_old_translations"};
+    exercised = {exercised, "write_cut_by_fabric_reset", "read_cut_by_fabric_reset", "registers_kept_by_cut_transfers"};
 
     if (parity_faults) begin
       parity_fabric_resets();
