@@ -833,15 +833,20 @@ module boleite_rtu_tb;
 
   // a page asked for again while its fill is written
 
+  // FILLs taken at the fabric port, and one hit a cycle on each lane whose queue is empty
   int unsigned fills_taken = 0;
-  always @(posedge clk_fab) begin
-    if (fab_rx_valid && fab_rx_ready && fab_rx_data[MSG_OP_LSB +: 4] == OP_FILL) begin
-      fills_taken++;
-    end
-  end
-
-  // one hit a cycle on each lane whose queue is empty
   bit hits_flowing = 1'b0;
+  bit fills_counted = 1'b0;
+
+  task automatic count_fills();
+    while (fills_counted) begin
+      @(posedge clk_fab);
+      if (fab_rx_valid && fab_rx_ready && fab_rx_data[MSG_OP_LSB +: 4] == OP_FILL) begin
+        fills_taken++;
+      end
+    end
+  endtask
+
   task automatic feed_hits(logic [15:0] context_id, logic [44:0] pages[$]);
     while (hits_flowing) begin
       if (u_req0.queued() == 0) begin
@@ -876,6 +881,10 @@ module boleite_rtu_tb;
     end
     wait_idle("no_loss", 4000);
     u_agent.round_trip = 100ns;
+    fills_counted = 1'b1;
+    fork
+      count_fills();
+    join_none
 
     for (int stall = 0; stall < 3; stall++) begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -931,6 +940,7 @@ module boleite_rtu_tb;
         end
       end
     end
+    fills_counted = 1'b0;
     u_agent.round_trip = 300ns;
   endtask
 
@@ -1726,19 +1736,18 @@ module boleite_rtu_tb;
 
   // configuration transfers cut by rst_fab_n
 
-  realtime core_rise = 0ns;
-  always @(posedge clk_core) begin
-    core_rise = $realtime;
-  end
-
   // the address phases taken while a cut is tried, with rst_fab_n at their edge
   bit cut_watch = 1'b0;
   bit cut_in_reset[$];
-  always @(posedge clk_fab) begin
-    if (cut_watch && ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
-      cut_in_reset.push_back(!rst_fab_n);
+
+  task automatic watch_address_phases();
+    while (cut_watch) begin
+      @(posedge clk_fab);
+      if (cut_watch && ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+        cut_in_reset.push_back(!rst_fab_n);
+      end
     end
-  end
+  endtask
 
   int unsigned cut_okay = 0;
   int unsigned cut_error = 0;
@@ -1774,6 +1783,7 @@ module boleite_rtu_tb;
     ahb_step_t steps[$];
     ahb_outcome_t outcomes[$];
     realtime fall;
+    realtime core_rise;
     int core_ps;
     int phase;
     string when;
@@ -1793,6 +1803,8 @@ module boleite_rtu_tb;
 
     // a clk_fab edge three edges ahead of the first address phase
     core_ps = int'(core_half * 2 / 1ps);
+    @(posedge clk_core);
+    core_rise = $realtime;
     do begin
       @(posedge clk_fab);
       phase = int'(($realtime + 3 * fab_period - core_rise) / 1ps) % core_ps;
@@ -1800,6 +1812,9 @@ module boleite_rtu_tb;
 
     cut_in_reset.delete();
     cut_watch = 1'b1;
+    fork
+      watch_address_phases();
+    join_none
     fall = 3 * fab_period + offset_ps * 1ps;
     fork
       begin
