@@ -223,17 +223,55 @@ module boleite_rtu_tb;
     last_total = u_scoreboard.delivered_total;
   end
 
-  // the AHB slave holds OKAY while the fabric domain is in reset
+  // AHB slave in the fabric reset
+  // From the fourth clk_fab edge after the fall, an address phase gets the two-cycle ERROR
+  // from the next cycle. A transfer taken earlier may still end with OKAY within 12 cycles,
+  // or with an ERROR that starts by the fifth edge. With nothing outstanding the slave is idle.
   int unsigned fab_reset_cycles = 0;
+  bit reset_transfer_open = 0;
+  bit reset_transfer_cut = 0;
+  bit reset_transfer_error = 0;
+  int unsigned reset_transfer_age = 0;
   always @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       fab_reset_cycles++;
-      if (fab_reset_cycles > 4 && u_agent.started) begin
-        check(ahb_hreadyout && !ahb_hresp, "ahb_idle_in_fabric_reset", "HREADYOUT low or HRESP high in the fabric reset");
-      end
     end
     else begin
       fab_reset_cycles = 0;
+    end
+
+    if (reset_transfer_open) begin
+      reset_transfer_age++;
+    end
+    if (!rst_fab_n && fab_reset_cycles > 4 && u_agent.started) begin
+      if (!reset_transfer_open) begin
+        check(ahb_hreadyout && !ahb_hresp, "ahb_idle_in_fabric_reset", "HREADYOUT low or HRESP high in the fabric reset with no transfer outstanding");
+      end
+      else if (!reset_transfer_cut) begin
+        if (reset_transfer_age == 1) begin
+          check(!ahb_hreadyout && ahb_hresp, "ahb_idle_in_fabric_reset", "a transfer taken in the fabric reset did not start its ERROR in the next cycle");
+        end
+        else if (reset_transfer_age == 2) begin
+          check(ahb_hreadyout && ahb_hresp, "ahb_idle_in_fabric_reset", "a transfer taken in the fabric reset did not end its ERROR in the second cycle");
+        end
+      end
+      else begin
+        check(reset_transfer_age <= 12 || ahb_hreadyout, "ahb_idle_in_fabric_reset", "a transfer cut by the fabric reset ran past 12 cycles");
+        check(!(ahb_hresp && !ahb_hreadyout && !reset_transfer_error && fab_reset_cycles > 5), "ahb_idle_in_fabric_reset",
+              "a transfer cut by the fabric reset started its ERROR after the fifth edge of the reset");
+      end
+    end
+    if (reset_transfer_open && ahb_hresp && !ahb_hreadyout) begin
+      reset_transfer_error = 1;
+    end
+    if (reset_transfer_open && ahb_hreadyout) begin
+      reset_transfer_open = 0;
+    end
+    if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+      reset_transfer_open = 1;
+      reset_transfer_cut = rst_fab_n || fab_reset_cycles < 4;
+      reset_transfer_error = 0;
+      reset_transfer_age = 0;
     end
   end
 
