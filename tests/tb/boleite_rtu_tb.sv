@@ -1128,6 +1128,159 @@ module boleite_rtu_tb;
     end
   endtask
 
+  // scope 3 naming page P of context C, with a second page of C and two of context D, one
+  // of them with P's vpn, all cached: every one of the four must miss afterwards
+  task automatic scope_three_shootdown(logic [15:0] context_id);
+    logic [15:0] contexts[4];
+    logic [44:0] pages[4];
+    logic [31:0] hits;
+    logic [31:0] allocated;
+    logic [31:0] value;
+    int unsigned missed;
+    int index;
+    contexts = '{context_id, context_id, context_id + 16'd1, context_id + 16'd1};
+    pages[0] = fresh_page(contexts[0], 0);
+    pages[1] = fresh_page(contexts[1], 1);
+    pages[2] = pages[0];
+    pages[3] = fresh_page(contexts[3], 1);
+    foreach (pages[i]) begin
+      void'(send(i % 2, contexts[i], pages[i]));
+    end
+    wait_idle("no_loss", 4000);
+
+    reg_read(REG_HIT_COUNT, hits);
+    reg_read(REG_MISS_COUNT, allocated);
+    index = u_agent.shootdown_naming(2'd3, contexts[0], pages[0]);
+    wait_acknowledged(index, 4000, "shootdown_acknowledged");
+    foreach (pages[i]) begin
+      void'(send(i % 2, contexts[i], pages[i]));
+    end
+    wait_idle("no_loss", 4000);
+    reg_read(REG_HIT_COUNT, value);
+    hits = value - hits;
+    reg_read(REG_MISS_COUNT, value);
+    allocated = value - allocated;
+
+    missed = 0;
+    foreach (pages[i]) begin
+      if (misses_of(contexts[i], pages[i]) == 2) begin
+        missed++;
+      end
+    end
+    check(missed == 4 && hits == 0 && allocated == 4, "scope_three_is_all",
+          $sformatf("after a scope 3 shootdown naming %04h:%011h, %0d of 4 cached pages sent a new MISS (HIT_COUNT +%0d, MISS_COUNT +%0d)",
+                    contexts[0], pages[0], missed, hits, allocated));
+  endtask
+
+  // 2 to 8 FILLs back to back, then a page shootdown of an unrelated page 0 to 4 idle
+  // clk_fab cycles after the last one. Every filled page must then hit.
+  task automatic fills_before_shootdown(logic [15:0] context_id);
+    for (int count = 2; count <= 8; count++) begin
+      for (int spacing = 0; spacing <= 4; spacing++) begin
+        logic [44:0] pages[$];
+        logic [31:0] hits;
+        logic [31:0] value;
+        int unsigned misses_before;
+        int unsigned missed;
+        int index;
+
+        u_agent.hold_answers = 1'b1;
+        misses_before = u_agent.misses;
+        for (int i = 0; i < count; i++) begin
+          pages.push_back(fresh_page(context_id, i % 2));
+          void'(send(i % 2, context_id, pages[i]));
+        end
+        for (int waited = 0; waited < 2000 && u_agent.misses < misses_before + count; waited++) begin
+          @(posedge clk_core);
+        end
+        u_agent.hold_answers = 1'b0;
+        u_agent.shootdown_spacing = spacing;
+        u_agent.release_due(1'b1);
+        index = u_agent.shootdown(SCOPE_PAGE, context_id ^ 16'h0080, fresh_page(context_id ^ 16'h0080, 0));
+        wait_acknowledged(index, 3000, "shootdown_acknowledged");
+        u_agent.shootdown_spacing = 0;
+        wait_idle("no_loss", 4000);
+
+        reg_read(REG_HIT_COUNT, hits);
+        foreach (pages[i]) begin
+          void'(send(i % 2, context_id, pages[i]));
+        end
+        wait_idle("no_loss", 4000);
+        reg_read(REG_HIT_COUNT, value);
+        hits = value - hits;
+        missed = 0;
+        foreach (pages[i]) begin
+          if (misses_of(context_id, pages[i]) != 1) begin
+            missed++;
+          end
+        end
+        check(missed == 0 && hits == count, "fill_before_shootdown_kept",
+              $sformatf("%0d FILLs, then a page shootdown of another page %0d idle cycles later: %0d of the %0d pages missed again, HIT_COUNT +%0d",
+                        count, spacing, missed, count, hits));
+      end
+    end
+  endtask
+
+  // one reset of either domain, each edge just after a clock edge
+  task automatic pulse_reset(bit core);
+    if (core) begin
+      @(posedge clk_core);
+      #(0.1ns);
+      rst_core_n = 1'b0;
+      fab_cycles(20);
+      #(0.1ns);
+      rst_core_n = 1'b1;
+    end
+    else begin
+      @(posedge clk_fab);
+      #(0.07ns);
+      rst_fab_n = 1'b0;
+      fab_cycles(10);
+      #(0.07ns);
+      rst_fab_n = 1'b1;
+    end
+  endtask
+
+  // the agent holds the JOIN_ACK of the next reset until release_join_ack
+  task automatic reset_holding_join_ack(bit core);
+    int unsigned joins;
+    joins = u_agent.joins;
+    u_agent.hold_join_ack = 1'b1;
+    pulse_reset(core);
+    for (int waited = 0; waited < 4000 && u_agent.joins == joins; waited++) begin
+      @(posedge clk_core);
+    end
+    check(u_agent.joins == joins + 1, "join_after_reset", $sformatf("%0d JOIN messages after one reset", u_agent.joins - joins));
+  endtask
+
+  // A miss taken after either reset waits for the JOIN_ACK. A SHOOTDOWN of each scope covering
+  // its page is acknowledged before the JOIN_ACK, and the entry then sends one MISS.
+  task automatic shootdown_before_join_ack(logic [15:0] context_id);
+    for (int core = 1; core >= 0; core--) begin
+      for (int scope = 0; scope < 3; scope++) begin
+        logic [44:0] vpn;
+        int unsigned accepted;
+        int index;
+        reset_holding_join_ack(core[0]);
+        accepted = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+        vpn = fresh_page(context_id, scope % 2);
+        void'(send(scope % 2, context_id, vpn));
+        for (int waited = 0; waited < 1000 && u_scoreboard.accepted[0] + u_scoreboard.accepted[1] == accepted; waited++) begin
+          @(posedge clk_core);
+        end
+        core_cycles(100);
+        index = u_agent.shootdown(scope[1:0], context_id, vpn);
+        wait_acknowledged(index, 3000, "shootdown_acknowledged");
+        u_agent.release_join_ack();
+        wait_join(4000);
+        wait_idle("no_loss", 4000);
+        check(misses_of(context_id, vpn) == 1, "shootdown_before_join_ack",
+              $sformatf("%s reset, scope %0d shootdown before the JOIN_ACK: the page sent %0d MISS messages",
+                        core != 0 ? string'("core") : string'("fabric"), scope, misses_of(context_id, vpn)));
+      end
+    end
+  endtask
+
   task automatic run_shootdown();
     logic [15:0] context_a;
     logic [15:0] context_b;
@@ -1249,6 +1402,238 @@ module boleite_rtu_tb;
     long_replay_shootdown(context_b);
     exercised = '{"shootdown_long_replay", "set_conflict", "shootdown_last_replay", "page_shootdown_quick", "page_shootdown_short_stall", "shootdown_respected", "shootdown_ack_order",
                   "shootdown_scope_kept", "replacement_order", "fill_takes_invalid_way", "context_scope_in_flight", "shootdown_ack_under_backpressure"};
+
+    scope_three_shootdown(16'h0620);
+    fills_before_shootdown(16'h0630);
+    shootdown_before_join_ack(16'h0640);
+    exercised = {exercised, "scope_three_is_all", "fill_before_shootdown_kept", "shootdown_before_join_ack"};
+  endtask
+
+  typedef realtime time_list_t[$];
+
+  // times of the MISS messages of a page in the agent's log, from log index start on
+  function automatic time_list_t miss_times(int start, logic [15:0] context_id, logic [44:0] vpn);
+    time_list_t times;
+    for (int i = start; i < u_agent.miss_log.size(); i++) begin
+      if (u_agent.miss_log[i].key == page_key(context_id, vpn)) begin
+        times.push_back(u_agent.miss_log[i].time_taken);
+      end
+    end
+    return times;
+  endfunction
+
+  task automatic wait_misses(logic [15:0] context_id, logic [44:0] vpn, int unsigned count, int unsigned limit);
+    for (int waited = 0; waited < limit && misses_of(context_id, vpn) < count; waited++) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // A resend with a backoff of 0 must be written within 20 core cycles of the end of its
+  // attempt. The two fabric cycles cover the crossing, whose delay can differ by one cycle
+  // between two words.
+  function automatic realtime resend_allowance(int unsigned cycles);
+    return real'(cycles + 20) * core_half * 2 + 2 * fab_period;
+  endfunction
+
+  // Each MISS of one entry times out at a limit of 0 and is answered 1 to 15 MISSes of its
+  // entry later by a FILL with its tag, which must be dropped. No tag may come back within 16
+  // MISSes of the entry.
+  task automatic late_fills_old_tags(logic [15:0] silent_context);
+    logic [3:0] tags[$];
+    logic [5:0] entry;
+    logic [31:0] fills;
+    logic [31:0] timeouts;
+    logic [31:0] value;
+    int start;
+    int first;
+    int reused;
+    set_timeout(100);
+    set_retry(0, 16);
+    reg_read(REG_FILL_COUNT, fills);
+    reg_read(REG_TIMEOUT_COUNT, timeouts);
+    start = u_agent.miss_log.size();
+    entry = '0;
+    for (int i = 0; i <= 30; i++) begin
+      void'(send(0, silent_context, fresh_page(silent_context, i % 2)));
+      for (int waited = 0; waited < 2000 && u_agent.miss_log.size() <= start + i; waited++) begin
+        @(posedge clk_core);
+      end
+      if (u_agent.miss_log.size() <= start + i) begin
+        fail("attempt_tags_spaced", $sformatf("no MISS for the request of step %0d", i));
+        break;
+      end
+      if (i == 0) begin
+        entry = u_agent.miss_log[start].entry;
+      end
+      if (u_agent.miss_log[start + i].entry != entry) begin
+        fail("attempt_tags_spaced", $sformatf("step %0d took entry %0d, not entry %0d, so the case cannot run", i, u_agent.miss_log[start + i].entry, entry));
+        break;
+      end
+      tags.push_back(u_agent.miss_log[start + i].attempt);
+      if (i == 15 || i == 30) begin
+        for (int j = i - 15; j < i; j++) begin
+          u_agent.send_word(fill_word(entry, tags[j], u_agent.epoch, 2'b00, POISON_PPN, 2'b11));
+        end
+      end
+      wait_idle("no_loss", 2000);
+    end
+
+    first = -1;
+    reused = -1;
+    foreach (tags[j]) begin
+      for (int k = j + 1; k < tags.size() && k < j + 16 && reused < 0; k++) begin
+        if (tags[k] == tags[j]) begin
+          first = j;
+          reused = k;
+        end
+      end
+    end
+    check(tags.size() == 31 && reused < 0, "attempt_tags_spaced",
+          reused < 0 ? $sformatf("%0d MISS messages of entry %0d", tags.size(), entry)
+                     : $sformatf("entry %0d sent attempt %0d in MISS %0d and again in MISS %0d", entry, tags[first], first, reused));
+    reg_read(REG_FILL_COUNT, value);
+    fills = value - fills;
+    reg_read(REG_TIMEOUT_COUNT, value);
+    timeouts = value - timeouts;
+    check(fills == 0 && timeouts == tags.size(), "late_fill_dropped",
+          $sformatf("30 FILLs with old tags of entry %0d: FILL_COUNT +%0d, TIMEOUT_COUNT +%0d for %0d MISS messages", entry, fills, timeouts, tags.size()));
+  endtask
+
+  // The limit is lowered below the count while a MISS is outstanding, every attempt being
+  // NACKed. The miss must end at the latest at the NACK of the first MISS sent after the write.
+  task automatic lowered_retry_limit(logic [15:0] nack_context);
+    int unsigned limits[6] = '{2, 2, 3, 3, 6, 6};
+    int unsigned nacked[6] = '{1, 1, 2, 2, 2, 1};
+    int unsigned lowered[6] = '{0, 1, 0, 1, 1, 0};
+    set_timeout(4096);
+    foreach (limits[c]) begin
+      logic [44:0] vpn;
+      int unsigned sent;
+      set_retry(limits[c], 16);
+      vpn = fresh_page(nack_context, c % 2);
+      void'(send(c % 2, nack_context, vpn));
+      wait_misses(nack_context, vpn, nacked[c] + 1, 4000);
+      set_retry(lowered[c], 16);
+      sent = misses_of(nack_context, vpn);
+      wait_idle("no_loss", 8000);
+      check(sent == nacked[c] + 1 && misses_of(nack_context, vpn) <= sent + 1, "retry_limit_lowered",
+            $sformatf("limit %0d lowered to %0d with MISS %0d outstanding: %0d MISS messages in all", limits[c], lowered[c], sent, misses_of(nack_context, vpn)));
+    end
+  endtask
+
+  // A JOIN_ACK 2,000 cycles late after either reset, with a miss taken in that time, a timeout
+  // of 300 and a limit of 0. The timer starts when the MISS is written, after the JOIN_ACK, so
+  // the one MISS is answered and the request leaves with its FILL.
+  task automatic late_join_ack(logic [15:0] context_id);
+    for (int core = 1; core >= 0; core--) begin
+      logic [44:0] vpn;
+      int unsigned limited;
+      reset_holding_join_ack(core[0]);
+      fab_cycles(20);
+      set_timeout(300);
+      set_retry(0, 16);
+      limited = u_scoreboard.status_count[XL_RETRY_LIMIT];
+      vpn = fresh_page(context_id, core);
+      void'(send(core, context_id, vpn));
+      core_cycles(2000);
+      u_agent.release_join_ack();
+      wait_join(4000);
+      wait_idle("no_loss", 4000);
+      check(misses_of(context_id, vpn) == 1 && u_scoreboard.status_count[XL_RETRY_LIMIT] == limited, "late_join_ack_timer",
+            $sformatf("%s reset, JOIN_ACK 2000 cycles late: %0d MISS messages, %0d requests left with RETRY_LIMIT",
+                      core != 0 ? string'("core") : string'("fabric"), misses_of(context_id, vpn), u_scoreboard.status_count[XL_RETRY_LIMIT] - limited));
+    end
+  endtask
+
+  // With a backoff of 0 the MISS is sent again at once: after a shootdown of each scope, with
+  // the first MISS after the JOIN_ACK of a fabric reset, and after each timeout, at TIMEOUT 20,
+  // 100 and 700 and at TIMEOUT 0, which is taken as 1.
+  task automatic zero_deadlines(logic [15:0] context_id, logic [15:0] silent_context);
+    int unsigned timeouts[4] = '{20, 100, 700, 0};
+    logic [44:0] vpn;
+    logic [44:0] joining_vpn;
+    time_list_t times;
+    time_list_t joining_times;
+    int start;
+    int index;
+
+    set_timeout(4096);
+    set_retry(4, 0);
+    u_agent.hold_answers = 1'b1;
+    for (int scope = 0; scope < 3; scope++) begin
+      start = u_agent.miss_log.size();
+      vpn = fresh_page(context_id, scope % 2);
+      void'(send(scope % 2, context_id, vpn));
+      wait_misses(context_id, vpn, 1, 2000);
+      index = u_agent.shootdown(scope[1:0], context_id, vpn);
+      wait_acknowledged(index, 2000, "shootdown_acknowledged");
+      wait_misses(context_id, vpn, 2, 3000);
+      times = miss_times(start, context_id, vpn);
+      check(times.size() == 2 && times[1] <= shootdowns[index].ack_time + resend_allowance(0), "zero_backoff_resend",
+            $sformatf("backoff 0, scope %0d shootdown acknowledged at %0.1f ns: %0d MISS messages, the last at %0.1f ns",
+                      scope, shootdowns[index].ack_time / 1ns, times.size(), times.size() != 0 ? times[times.size() - 1] / 1ns : 0.0));
+      if (times.size() == 2) begin
+        u_agent.release_due(1'b1);
+        wait_idle("no_loss", 4000);
+      end
+    end
+
+    // a fabric reset in WAIT, and a miss taken before the JOIN_ACK as the reference
+    start = u_agent.miss_log.size();
+    vpn = fresh_page(context_id, 0);
+    void'(send(0, context_id, vpn));
+    wait_misses(context_id, vpn, 1, 2000);
+    reset_holding_join_ack(1'b0);
+    joining_vpn = fresh_page(context_id, 1);
+    void'(send(1, context_id, joining_vpn));
+    core_cycles(300);
+    u_agent.release_join_ack();
+    wait_join(4000);
+    wait_misses(context_id, vpn, 2, 3000);
+    wait_misses(context_id, joining_vpn, 1, 3000);
+    times = miss_times(start, context_id, vpn);
+    joining_times = miss_times(start, context_id, joining_vpn);
+    check(times.size() == 2 && joining_times.size() == 1 && times[1] <= joining_times[0] + resend_allowance(0), "zero_backoff_resend",
+          $sformatf("backoff 0, fabric reset in WAIT: %0d MISS messages, the last at %0.1f ns, and the first MISS after the JOIN_ACK at %0.1f ns",
+                    times.size(), times.size() != 0 ? times[times.size() - 1] / 1ns : 0.0, joining_times.size() != 0 ? joining_times[0] / 1ns : 0.0));
+    if (times.size() == 2) begin
+      u_agent.release_due(1'b1);
+      wait_idle("no_loss", 4000);
+    end
+    u_agent.hold_answers = 1'b0;
+
+    // unanswered pages, each MISS ended by its timeout
+    foreach (timeouts[t]) begin
+      int unsigned limit;
+      int unsigned deadline;
+      bit in_time;
+      string name;
+      name = timeouts[t] == 0 ? string'("zero_timeout") : string'("zero_backoff_resend");
+      limit = timeouts[t] == 0 ? 1 : 4;
+      deadline = timeouts[t] == 0 ? 1 : timeouts[t];
+      set_timeout(timeouts[t]);
+      set_retry(limit, 0);
+      start = u_agent.miss_log.size();
+      vpn = fresh_page(silent_context, t % 2);
+      void'(send(t % 2, silent_context, vpn));
+      wait_misses(silent_context, vpn, 1, 2000);
+      for (int k = 2; k <= limit + 1 && misses_of(silent_context, vpn) == k - 1; k++) begin
+        wait_misses(silent_context, vpn, k, deadline + 3000);
+      end
+      times = miss_times(start, silent_context, vpn);
+      in_time = times.size() == limit + 1;
+      for (int k = 1; k < times.size(); k++) begin
+        in_time &= times[k] - times[k - 1] <= resend_allowance(deadline);
+      end
+      check(in_time, name,
+            $sformatf("backoff 0, TIMEOUT %0d, limit %0d: %0d MISS messages, the last %0.1f ns after the first", timeouts[t], limit, times.size(),
+                      times.size() != 0 ? (times[times.size() - 1] - times[0]) / 1ns : 0.0));
+      if (in_time) begin
+        wait_idle(name, 1000);
+      end
+    end
+    set_timeout(4096);
+    set_retry(4, 32);
   endtask
 
   task automatic run_retry();
@@ -1422,6 +1807,12 @@ module boleite_rtu_tb;
     set_timeout(4096);
     exercised = '{"old_tag_answer_dropped", "retry_limit_attempts", "attempt_tags_distinct", "nack_backoff", "timeout_not_early", "fault_not_cached", "permission_status", "timeout_counter",
                   "silent_table_resent", "silent_table_timeouts", "attempt_advances"};
+
+    late_fills_old_tags(silent_context);
+    lowered_retry_limit(nack_context);
+    late_join_ack(context_id);
+    zero_deadlines(context_id, silent_context);
+    exercised = {exercised, "attempt_tags_spaced", "late_fill_dropped", "retry_limit_lowered", "late_join_ack_timer", "zero_backoff_resend", "zero_timeout"};
   endtask
 
   task automatic run_reset_core();

@@ -65,6 +65,8 @@ module rtu_fabric_agent (
   int unsigned backoff_cycles = 32;
   int unsigned timeout_cycles = 4096;
   int unsigned entries_limit = 64;
+  bit hold_join_ack = 1'b0;
+  int unsigned shootdown_spacing = 0;
 
   // agent state
   logic [7:0] epoch = 8'h40;
@@ -80,6 +82,7 @@ module rtu_fabric_agent (
   outgoing_t send_queue[$];
   bit presenting = 1'b0;
   outgoing_t current;
+  int unsigned rx_idle_cycles = 0;
 
   bit trace = 1'b0;
 
@@ -115,6 +118,15 @@ module rtu_fabric_agent (
   realtime entry_nack_time[64];
   bit tag_known[64];
   logic [3:0] tag_last[64];
+
+  typedef struct {
+    realtime time_taken;
+    logic [5:0] entry;
+    logic [3:0] attempt;
+    logic [60:0] key;
+  } miss_record_t;
+
+  miss_record_t miss_log[$];
 
   initial begin
     tx_ready = 1'b1;
@@ -193,6 +205,18 @@ module rtu_fabric_agent (
     item.shootdown_index = shootdowns.size() - 1;
     send_queue.push_back(item);
     return shootdowns.size() - 1;
+  endfunction
+
+  // the word keeps the page for every scope, and the block must ignore what its scope does not use
+  function automatic int shootdown_naming(logic [1:0] scope, logic [15:0] context_id, logic [44:0] vpn);
+    int index;
+    outgoing_t item;
+    index = shootdown(scope, context_id, vpn);
+    item = send_queue.pop_back();
+    item.word[MSG_CONTEXT_LSB +: 16] = context_id;
+    item.word[MSG_VPN_LSB +: 45] = vpn;
+    send_queue.push_back(item);
+    return index;
   endfunction
 
   // answers
@@ -311,6 +335,16 @@ module rtu_fabric_agent (
     return entry_valid[entry] && entry_attempt[entry] == word[MSG_ATTEMPT_LSB +: 4] && word[MSG_EPOCH_LSB +: 8] == block_epoch;
   endfunction
 
+  // a JOIN_ACK held by hold_join_ack goes out now
+  function automatic void release_join_ack();
+    hold_join_ack = 1'b0;
+    foreach (scheduled[i]) begin
+      if (scheduled[i].kind == ANSWER_JOIN_ACK) begin
+        scheduled[i].due = $realtime;
+      end
+    end
+  endfunction
+
   // messages from the block
 
   function automatic void take_miss(logic [127:0] word);
@@ -341,7 +375,7 @@ module rtu_fabric_agent (
       end
       else if (entry_key[entry] == key && !entry_answered[entry] && last_shootdown_taken < entry_miss_time[entry]) begin
         gap = $realtime - entry_miss_time[entry];
-        check(gap >= (timeout_cycles - 16) * core_period, "timeout_not_early",
+        check(gap >= (real'(timeout_cycles) - 16.0) * core_period, "timeout_not_early",
               $sformatf("entry %0d resent %0.1f ns after an unanswered MISS, timeout is %0d cycles", entry, gap / 1ns, timeout_cycles));
       end
     end
@@ -357,6 +391,7 @@ module rtu_fabric_agent (
       tag_last[entry] = attempt;
     end
 
+    miss_log.push_back('{$realtime, entry, attempt, key});
     entry_valid[entry] = 1'b1;
     entry_key[entry] = key;
     entry_attempt[entry] = attempt;
@@ -443,7 +478,7 @@ module rtu_fabric_agent (
         end
       end
     end
-    schedule(ANSWER_JOIN_ACK, 20ns, '0, '0, '0, '0);
+    schedule(ANSWER_JOIN_ACK, hold_join_ack ? 1s : 20ns, '0, '0, '0, '0);
     join_state = JOIN_ACK_QUEUED;
   endfunction
 
@@ -498,6 +533,7 @@ module rtu_fabric_agent (
     // agent to block
     if (presenting && rx_ready) begin
       presenting = 1'b0;
+      rx_idle_cycles = 0;
       if (trace) begin
         $display("TRACE %0.3f ns fabric to block %032h", $realtime / 1ns, current.word);
       end
@@ -538,9 +574,14 @@ module rtu_fabric_agent (
 
     release_due(1'b0);
 
-    if (!presenting && send_queue.size() != 0 && !rx_hold && $urandom_range(99) < rx_valid_percent) begin
+    // a SHOOTDOWN can be made to follow the word before it by shootdown_spacing idle cycles
+    if (!presenting && send_queue.size() != 0 && !rx_hold && $urandom_range(99) < rx_valid_percent
+        && (send_queue[0].shootdown_index < 0 || rx_idle_cycles >= shootdown_spacing)) begin
       current = send_queue.pop_front();
       presenting = 1'b1;
+    end
+    if (!presenting) begin
+      rx_idle_cycles++;
     end
     rx_valid <= presenting;
     rx_data <= current.word;
