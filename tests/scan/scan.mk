@@ -9,7 +9,7 @@ SCAN_BUILD = build/scan
 SCAN_NETLIST ?= $(BUILD)/11_final_netlist.v
 SCAN_TIMEOUT = 120
 # the chain lengths of the specification (units, section Configuration), for the release being checked
-SCAN_LENGTHS ?= tests/scan/lengths_1.0.txt
+SCAN_LENGTHS ?= tests/scan/lengths_1.3.txt
 SCAN_MARGIN = 100
 
 # cell models from the typical Liberty files, with the clock gate and the macros by hand
