@@ -6,8 +6,9 @@ translated on two translated ports at the east edge, one port pair for each lane
 It talks to the translation agent through a fabric port in each direction and is
 configured through an AHB-Lite slave, both at the south edge. The function behind
 these ports is described in *Boleite-RTU specification*. Field positions and sizes
-are those of ``rtu_pkg``. This document describes release 1.2, and says where releases
-1.1 and 1.0 differ.
+are those of ``rtu_pkg``. This document describes release 1.3, and says where releases
+1.1 and 1.0 differ in their registers. The faults of 1.2 and earlier releases that
+1.3 corrects are listed in the release notes.
 
 Ports
 -----
@@ -339,7 +340,8 @@ Word write of any value to ID (0x000)  OKAY     OKAY     ERROR
 Word read of 0x03C                     ERROR    OKAY     OKAY
 =====================================  =======  =======  =======
 
-Neither transfer changes any state, in any release.
+Neither transfer changes any state, in any release. Release 1.3 answers both as 1.2
+does, and differs from it only in the corrections listed in the release notes.
 
 Resets at the ports
 -------------------

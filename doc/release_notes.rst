@@ -1,6 +1,57 @@
 Boleite-RTU release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 corrects eight faults of release 1.2 at the ports. It adds no function and
+no register, and its ports, pins, outline and floorplan are those of 1.2. Each
+correction is specified in *Boleite-RTU interface* and *Boleite-RTU specification*.
+
+=================================  ==========================================================
+Fault of 1.2                       Behaviour of 1.3
+=================================  ==========================================================
+SHOOTDOWN of scope 3               Taken as scope 2 (all) by the sweep and the miss table
+                                   alike. In 1.2 the sweep invalidated only the named page,
+                                   so revoked translations of other pages still hit.
+Backoff of 0, TIMEOUT of 0         A backoff of 0 sends the entry to SEND as its attempt
+                                   ends, and TIMEOUT 0 is taken as 1. In 1.2 the deadline was
+                                   met only when the 20-bit timer wrapped, about 2^20 cycles
+                                   later.
+Attempt tag reuse                  The tag advances once whenever an entry leaves WAIT, so a
+                                   tag returns only after 16 MISSes of its entry. In 1.2 a
+                                   miss could spend two tags on one MISS, and a late FILL
+                                   could complete a later miss with another page.
+Configuration transfer cut by      A transfer gets OKAY only with its full effect and ERROR
+``rst_fab_n``                      only without effect. In 1.2 a write answered with OKAY
+                                   could be lost, a read could return 0, and a write
+                                   answered with ERROR could change another register.
+MISS before the JOIN_ACK           A MISS counts as sent, and its timer starts, only when it
+                                   is written to the transmit FIFO. In 1.2 a MISS held for
+                                   the JOIN_ACK could time out or be recalled, which gave a
+                                   second MISS or a RETRY_LIMIT status.
+Retry limit lowered                A counted event ends the miss once the count has reached
+                                   or passed the limit. In 1.2 a count above a lowered limit
+                                   gave 16 more resends.
+FILL before a SHOOTDOWN            A fill read before a SHOOTDOWN or a fabric reset is always
+                                   written first. In 1.2 it was dropped whatever its page,
+                                   and its page missed again.
+Lookup just before its fill        An entry is freed only after its fill is written and the
+                                   lookups that read the set before the write have passed
+                                   DC. In 1.2 such a lookup could allocate the page again
+                                   and send a second MISS.
+=================================  ==========================================================
+
+In the RTL the changes are in the miss table, the fabric engine, the configuration
+slave, the intake's fill handshake and the shootdown engine's wait for fills. The miss
+table gains a HELD state between the hand-over of a MISS and its write, and keeps per
+entry whether its fill is still owed. 137 registers are added (19,877 scan flops).
+
+Release 1.3 is laid out as a new run of the flow from its sources, not as an ECO. The
+scripts, patches and configurations of the ECOs of 1.1 and 1.2 stay in ``eco/`` and
+``signoff/`` and run at commit ``c96f201``. The spare cells are placed again by the same
+script.
+
 Release 1.2
 -----------
 
