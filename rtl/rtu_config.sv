@@ -66,6 +66,7 @@ module rtu_config
   logic        request_q;
   logic        ack_synced;
   logic        core_busy_q;
+  logic [1:0]  fab_reset_age;
   logic        address_phase;
   logic        read_only;
   logic        legal;
@@ -164,13 +165,27 @@ module rtu_config
       request_q <= 1'b1;
   end
 
+  // cycles of the fabric reset, counted to two
+  always_ff @(posedge fab_clk) begin
+    if (!fab_reset)
+      fab_reset_age <= '0;
+    else
+      fab_reset_age <= {fab_reset_age[0], 1'b1};
+  end
+
   // The synchronized reset ends two cycles after the pin, so a transfer that starts in
   // those cycles is seen and refused with ERROR rather than left unanswered. A transfer
   // whose request is out when the reset arrives gets the answer of the core side.
+  // From the third cycle of the reset a cut transfer has started its ERROR, so the state
+  // is set without reading it, which also clears an unknown state at power-up.
   always_ff @(posedge fab_clk) begin
     if (fab_reset && !request_q) begin
       hrdata_q <= '0;
-      if (state_q == BUS_ERROR && !hreadyout_q) begin
+      if (fab_reset_age[1] && !address_phase) begin
+        state_q <= BUS_IDLE;
+        hreadyout_q <= 1'b1;
+        hresp_q <= state_q == BUS_ERROR && !hreadyout_q;
+      end else if (state_q == BUS_ERROR && !hreadyout_q) begin
         state_q <= BUS_IDLE;
         hreadyout_q <= 1'b1;
       end else if (address_phase || state_q == BUS_DECODE || state_q == BUS_REQUEST) begin

@@ -228,6 +228,9 @@ module boleite_rtu_tb;
   // from the next cycle. A transfer taken earlier may still end with OKAY within 12 cycles,
   // or with an ERROR that starts by the fifth edge. With nothing outstanding the slave is idle.
   int unsigned fab_reset_cycles = 0;
+  int unsigned fab_release_cycles = 0;
+  bit fab_reset_long = 0;
+  bit reset_window = 0;
   bit reset_transfer_open = 0;
   bit reset_transfer_cut = 0;
   bit reset_transfer_error = 0;
@@ -235,25 +238,30 @@ module boleite_rtu_tb;
   always @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       fab_reset_cycles++;
+      fab_release_cycles = 0;
+      fab_reset_long = fab_reset_cycles >= 4;
     end
     else begin
       fab_reset_cycles = 0;
+      fab_release_cycles++;
     end
+    // the slave stays in reset up to the third edge after the release
+    reset_window = fab_reset_long && (!rst_fab_n || fab_release_cycles <= 3);
 
     if (reset_transfer_open) begin
       reset_transfer_age++;
     end
-    if (!rst_fab_n && fab_reset_cycles > 4 && u_agent.started) begin
+    if (u_agent.started && reset_transfer_open && !reset_transfer_cut) begin
+      if (reset_transfer_age == 1) begin
+        check(!ahb_hreadyout && ahb_hresp, "ahb_idle_in_fabric_reset", "a transfer taken in the fabric reset did not start its ERROR in the next cycle");
+      end
+      else if (reset_transfer_age == 2) begin
+        check(ahb_hreadyout && ahb_hresp, "ahb_idle_in_fabric_reset", "a transfer taken in the fabric reset did not end its ERROR in the second cycle");
+      end
+    end
+    else if (u_agent.started && reset_window && (rst_fab_n || fab_reset_cycles > 4)) begin
       if (!reset_transfer_open) begin
         check(ahb_hreadyout && !ahb_hresp, "ahb_idle_in_fabric_reset", "HREADYOUT low or HRESP high in the fabric reset with no transfer outstanding");
-      end
-      else if (!reset_transfer_cut) begin
-        if (reset_transfer_age == 1) begin
-          check(!ahb_hreadyout && ahb_hresp, "ahb_idle_in_fabric_reset", "a transfer taken in the fabric reset did not start its ERROR in the next cycle");
-        end
-        else if (reset_transfer_age == 2) begin
-          check(ahb_hreadyout && ahb_hresp, "ahb_idle_in_fabric_reset", "a transfer taken in the fabric reset did not end its ERROR in the second cycle");
-        end
       end
       else begin
         check(reset_transfer_age <= 12 || ahb_hreadyout, "ahb_idle_in_fabric_reset", "a transfer cut by the fabric reset ran past 12 cycles");
@@ -269,7 +277,7 @@ module boleite_rtu_tb;
     end
     if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
       reset_transfer_open = 1;
-      reset_transfer_cut = rst_fab_n || fab_reset_cycles < 4;
+      reset_transfer_cut = !reset_window;
       reset_transfer_error = 0;
       reset_transfer_age = 0;
     end
@@ -3245,10 +3253,11 @@ module boleite_rtu_tb;
     u_agent.round_trip = 200ns;
   endtask
 
-  // rst_core_n alone, 0 to 3 clk_fab cycles after a fault was taken: the count restarts
-  // from 0. The short resets end before the fabric side's Gray count has returned to 0,
-  // and words that leave after such a reset but before its JOIN reach the core while it
-  // holds, so only the faults after the JOIN count.
+  // rst_core_n alone, 0 to 3 clk_fab cycles after a fault was taken, for 8 to 32 core
+  // cycles: the count restarts from 0. Words that leave after such a reset but before its
+  // JOIN reach the core while it holds, so only the faults after the JOIN count. A reset
+  // shorter than the specified 8 cycles can lose a request taken at the edge where the
+  // block first sees it, so none is used.
   task automatic parity_core_resets();
     logic [31:0] value;
     bit error;
@@ -3257,7 +3266,7 @@ module boleite_rtu_tb;
     int unsigned held;
     realtime last_reset;
     realtime asserted;
-    lengths = '{32, 2, 3, 5, 8, 13};
+    lengths = '{32, 8, 9, 10, 11, 13};
     u_agent.round_trip = 200ns;
     u_agent.tx_ready_percent = 70;
     residues = 0;
