@@ -219,27 +219,23 @@ Release 1.2 adds a term to the slave's ``legal`` decode. ``read_only`` is set wh
 only if it is not a write with ``read_only`` set. In ``BUS_DECODE`` such a write takes the
 path of any illegal transfer: the state moves to ``BUS_ERROR`` with ``hresp_q`` high, and
 the request toggle is never raised, so no core register is written and the core domain
-sees nothing of it. Only the next state of ``state_q[0]`` and of ``hresp_q`` changes. The
-layout of 1.2 makes the change with seven spare cells (*Boleite-RTU integration*, section
-*Spare cells*), and its scan chains are those of release 1.1.
+sees nothing of it. Only the next state of ``state_q[0]`` and of ``hresp_q`` changes.
 
-The scan chains of release 1.0 hold 1,357 flops on chains 0 to 12, 1,356 on chain 13
-and 330 on chains 14 and 15 (*Boleite-RTU integration*, section *Test mode and scan*).
-Release 1.1 adds 50 clk_core flops and 33 clk_fab flops, each stitched after the nearest
-flop of its clock. Its chains, as traced in the routed netlist of the ECO, are these:
+Release 1.3 keeps the decode and answers a transfer that a fabric reset cuts
+consistently. ``request_q`` is raised only outside a fabric reset and is kept until its
+acknowledge returns, in a fabric reset too. It is dropped without one only after the
+core side has been seen busy for two cycles (``core_busy_q``). While it is out,
+``hreadyout_q`` stays low, so ``address_q``, ``write_q`` and ``wdata_q`` cannot load. A
+transfer in its wait states whose request is not out gets the two-cycle ERROR when the
+reset arrives. From the third cycle of the reset (``fab_reset_age``), with no request
+out, the bus state is set to idle without being read, and ``hresp_q`` only completes a
+second ERROR cycle, so an unknown state at power-up is cleared. ``ack_q`` is cleared by
+the core reset alone.
 
-=======================  =========  ======
-Chains                   Clock      Flops
-=======================  =========  ======
-0 to 4, 7, 10 to 12      clk_core   1,357
-5                        clk_core   1,387
-6                        clk_core   1,371
-8                        clk_core   1,358
-9                        clk_core   1,362
-13                       clk_core   1,356
-14                       clk_fab    353
-15                       clk_fab    340
-=======================  =========  ======
+The layout of release 1.3 is a new run of the flow. Its scan chains hold 1,371 flops on
+chains 0 to 12 and 1,360 on chain 13 (clk_core), and 348 on chains 14 and 15 (clk_fab),
+19,879 in all (*Boleite-RTU integration*, section *Test mode and scan*). The chains of
+the ECO layouts of 1.1 and 1.2 are described at commit ``c96f201``.
 
 Crossings
 ---------

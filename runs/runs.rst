@@ -42,6 +42,13 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-23  eco_1.2                routed   +8.1 / -329  0 / -652     not kept      n/k     0         14,375      80 ps reuse
 2026-12-23  eco_1.2                routed   +8.1 / +44   0 / 0        not kept      n/k     0         14,375      leaves tied off, 50 ps
 2026-12-23  eco_1.2                routed   +8.2 / +44   0 / 0        +5.2 / +11.0  6       0         14,375      7 spares, 90 ps, kept
+2026-12-24  release_1.3            routed   +2.0 / +36   0 / 0        +6.0 / +12.8  26      0         14,434      1.2 sources, new layout
+2026-12-24  release_1.3            routed   +12.5 / +43  0 / 0        +6.3 / +12.3  15      0         14,631      first 1.3 sources
+2026-12-24  release_1.3            routed   +12.9 / +41  0 / 0        +4.0 / +11.1  n/k     0         14,675      same, hold margin 2 ps
+2026-12-24  release_1.3            routed   -9.7 / +48   -77 / 0      +6.6 / +10.9  12      0         14,571      power-up state set, kept
+2026-12-24  release_1.3            routed   -39.1 / +39  -6,268 / 0   +6.7 / +11.0  n/k     0         14,673      skew target 25 ps
+2026-12-24  release_1.3            routed   -16.4 / +20  -211 / 0     -2.4 / +9.5   n/k     0         14,465      setup margin 10, spares half
+2026-12-24  release_1.3            routed   -9.3 / +29   -18 / 0      +3.5 / +12.9  n/k     0         14,485      spares half
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
 Area is the placed standard-cell and macro area that the layout tool reports for the
