@@ -147,28 +147,19 @@ Spare cells
 Spare cells are placed for metal-only changes, in 83 groups spread on a grid over the
 core and beside the macros. Each group holds nine RVT cells (a tie-low cell, INVx2,
 BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1), named
-``spare_<group>_<cell>`` and with every input tied low. Release 1.0 placed all 747 of
-them, 72.6 um2 in all, and release 1.1 used none. There is no spare flop, so a change
+``spare_<group>_<cell>`` and with every input tied low. The layout of release 1.3 places
+all 747 of them, 72.6 um2 in all, and uses none. There is no spare flop, so a change
 that needs a register takes a new layout (*Boleite-RTU specification*, section *Spare
 cells and ECO*).
 
-Release 1.2 uses 7 of them, in groups 3 and 4 at the south edge next to the
-configuration unit. A spare can stand for a simpler gate with the inputs that the change
-does not use left on the group's tie-low net. An AOI21 with B low is a NAND2, and with A1
-and A2 low an inverter. An OAI21 with A2 low, and an AOI22 or OAI22 with one input of
-each pair low, are NAND2s. A NOR2 with one input low is an inverter, and an OAI22 with
-B2 low is an OAI21. There is no tie-high cell, so a NAND2 can not stand for an inverter.
-The table gives the spares left after release 1.2 by type and by ninth of the core, with
-the ones that 1.2 used in parentheses. The 83 tie cells are not listed. The south
-centre holds 83 of the 657 left.
-
-.. include:: spares_1.2.txt
-
-The next change in the configuration unit should take the spares of groups 2, 3 and 5
-(x = 59, 81 and 126 um, y = 13 um) and of the row above (y = 35 um) first, since the
-unit lies along the south edge and the nearest spare is 10 um above it. A cone of more
-than a few gates with late inputs fits only where it can be mapped onto the AOI and OAI
-cells as well, because each group holds one cell of each type (``runs/eco_1.2.rst``).
+A spare can stand for a simpler gate with the inputs that a change does not use left on
+the group's tie-low net. An AOI21 with B low is a NAND2, and with A1 and A2 low an
+inverter. An OAI21 with A2 low, and an AOI22 or OAI22 with one input of each pair low,
+are NAND2s. A NOR2 with one input low is an inverter, and an OAI22 with B2 low is an
+OAI21. There is no tie-high cell, so a NAND2 can not stand for an inverter. A cone of
+more than a few gates with late inputs fits only where it can be mapped onto the AOI and
+OAI cells as well, because each group holds one cell of each type. The metal-only ECO of
+release 1.2 and its spare inventory are described at commit ``c96f201``.
 
 Clocks and port budgets
 -----------------------
