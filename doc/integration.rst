@@ -3,36 +3,25 @@ Boleite-RTU integration
 
 Boleite-RTU is delivered as one flat hard block, ``boleite_rtu``, in ASAP7. It runs on
 two asynchronous clocks, clk_core at 640 ps and clk_fab at 833.3 ps, and on scan_clk in
-the shift mode. The release layout, commit ``8dc9415``, has a die of 273.376 x 182.250 um
-and a core of 269.028 x 177.930 um with its lower left corner at 2.16, 2.16 um
-(``make check-outline``, 62.39% utilization). It holds 90,709 standard cells without
-fill and taps, among them 19,657 scan flops and 747 spare cells, and 18 SRAM macros. Of
-these cells 20.4% are SLVT, against a limit of 32% (SLVT check of ``make signoff``).
-The behaviour at the ports is specified in *Boleite-RTU interface*, and the derivation of
-the sizes, budgets and floorplan in *Boleite-RTU specification*.
+the shift mode. The layout of release 1.3, commit ``bca51ad``, has a die of 273.376 x
+182.250 um and a core of 269.028 x 177.930 um with its lower left corner at 2.16, 2.16 um
+(``make check-outline``, 62.95% utilization). It holds 93,357 standard cells without
+fill and taps, among them 19,879 scan flops and 747 spare cells, and 18 SRAM macros. Of
+these cells 17.7% are SLVT, against a limit of 32%. The behaviour at the ports is
+specified in *Boleite-RTU interface*, and the derivation of the sizes, budgets and
+floorplan in *Boleite-RTU specification*.
 
-Layout figures below come from the release layout, rebuilt from a clean checkout of
-commit ``8dc9415``, and each names the run that measured it. Since the earlier layouts
-the port words were declared packed after the RTL freeze (``9d33f2f``), spare cells were
-placed and an ECO stage was added to the flow. The whole sign-off run of this layout
-ended ``SIGNOFF PASS`` with 29 checks passed (section *Open items and known
-weaknesses*).
-
-Release 1.1 is an ECO on this layout and keeps its outline, pins, pin order, placement
-and clock tree (frozen check of its sign-off run). Its layout, built from commit
-``da824ec``, holds 91,145 standard cells without fill and taps, among them 19,740 scan
-flops, and 20.5% of them are SLVT. Its views are committed in ``views/1.1`` and are written
-by the same scripts, so the rest of this section holds for both releases. Its port timing
-changes little: the worst setup slack at sign-off is +12.5 ps and the worst hold slack
-+5.8 ps at FF, at the same cache macro pin as in 1.0. Its scan chains are listed in *Unit
-interfaces*, section *Configuration*.
-
-Release 1.2 is a metal-only ECO on the layout of 1.1, built from commit ``1e7c8d8``. It
-keeps every cell, fill cell and base layer of 1.1 and the masks from V4 up, and differs
-in M2, M3 and M4 and the vias V1 to V3 (``doc/masks_1.2.txt``). Its scan chains, clock
-tree and pins are those of 1.1. Its views are written again from its own layout and
-committed in ``views/1.2``; the abstract's obstructions on M2 to M4 and the timing tables
-differ from those of 1.1. The figures below are those of release 1.0.
+The layout of 1.3 is a new run of the same flow, floorplan, pin plan, power grid and
+clock structure as the layout of release 1.0 (commit ``8dc9415``), so the outline, the
+pins and the structure described below are those of both. Figures that name
+``8dc9415`` were measured on the layout of 1.0 and were not measured again on the layout
+of 1.3, except where a section gives the figure of 1.3. The layout of 1.3 misses setup at
+SS on clk_core by 9.7 ps in the flow's timing (*Open items and known weaknesses*). Its
+clock tables (``make clock-corners``) give an insertion delay of at most 301.7 ps at SS
+and a register skew of 23.4 ps on clk_core and 17.7 ps on clk_fab, and its idle power is
+13.4% of the sustained power (``make idle-power``). The ECO layouts of releases 1.1 and
+1.2, and their views in ``views/1.1`` and ``views/1.2``, are described at commit
+``c96f201``.
 
 Views
 -----
@@ -580,7 +569,13 @@ the layout tool's own figures rather than the sign-off's.
 Open items and known weaknesses
 -------------------------------
 
-The sign-off pending list is empty. The whole sign-off run of ``8dc9415``, made with
+Release 1.3 is not signed off. Its pending list holds the setup miss on clk_core at SS
+(``routed_slack`` and ``boleite_rtu:slack``, -9.7 ps in the flow's timing) and the ECO
+stage's planted hold case (``eco_case``), whose after-check reads the same paths. The
+review of its corrections left five rows open (*Boleite-RTU design review*, rows 30 to
+34). The rest of this section describes the sign-off of the layout of release 1.0.
+
+The whole sign-off run of ``8dc9415``, made with
 ``--record`` from a clean checkout, ended ``SIGNOFF PASS boleite_rtu: 29 passed; not
 applicable: frozen, antenna, levels, faults, record`` in 7,736 s. frozen does not apply
 because the configuration freezes nothing, antenna because the kit has no antenna rules,
