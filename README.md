@@ -47,7 +47,11 @@ the rebuilt views, all eleven equal to `views/manifest.txt` (120 s). The whole s
 command on `signoff/boleite_rtu.toml` was still running when this README was written.
 Of its checks, lock, rebuilt (6 of 6), size, design (14 of 14), structure (7 of 7), equiv
 (6 of 6), crossings (10 of 10), grid (7 of 7), lvs (7 of 7) and placement (4 of 4) had
-passed, with frozen and antenna not applicable. Its verdict, the timing, power, IR, DRC
+passed, with frozen and antenna not applicable, and later bench (17 of 17), coverage (3 of
+3), electrical (13 of 13), parasitics (3 of 3) and corners (11 of 11) passed. Its slack
+check read the setup miss on its own extracted wires as 35 of 36 items, open under the
+pending row: -4.0 ps at SS in func mode, from `u_reset_link.core_seen_q` to
+`u_miss_table.answer_ready`, 4 of 42,033 endpoints missing by 9.9 ps in all. Its verdict, the timing, power, IR, DRC
 and gate-level checks and the own checks after it are not yet known, so no figure of
 this table comes from the sign-off command.
 
@@ -66,7 +70,7 @@ from that layout, rebuilt in a clean clone by `make signoff`, whose hand-off vie
 | Hit latency, uncontended | at most 6 cycles | 6 | bench `latency`, same run |
 | Distinct-page misses at a 1.0 us round trip | at least 0.9 per us per entry | 39.1 per us with 40 entries (0.98) | bench `missrate`, same run |
 | Cells at synthesis | about 78,000 | 79,596 (19,879 registers) | `make synth` |
-| Setup at SS, 5% OCV, both modes | slack at least 0 | **missed**: clk_core -9.7 ps (TNS -79 ps), clk_fab +48.3 ps, crossings +86.6 ps, shift +2,531 ps, flow timing | `make final` |
+| Setup at SS, 5% OCV, both modes | slack at least 0 | **missed**: clk_core -9.7 ps (TNS -79 ps), clk_fab +48.3 ps, crossings +86.6 ps, shift +2,531 ps, flow timing; -4.0 ps on 4 endpoints in the sign-off slack check | `make final`; sign-off slack check in the clean clone |
 | Hold at SS and FF, both modes | slack at least 0 | +20.2 ps at SS, +6.6 ps at FF (flow timing) | `make final` |
 | Insertion delay, clk_core / clk_fab | at most 380 ps in each domain and region | 301.7 / 219.3 ps at SS, 231.6 / 170.0 at TT, 198.1 / 144.4 at FF | `make clock-corners` |
 | Skew of the registers, clk_core (all regions together) / clk_fab | at most 60 ps | 23.4 / 17.7 ps at SS, 21.4 / 12.6 at TT, 24.2 / 12.8 at FF; 11.6 to 23.4 ps within each region at SS | same run |
