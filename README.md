@@ -48,11 +48,12 @@ command on `signoff/boleite_rtu.toml` was still running when this README was wri
 Of its checks, lock, rebuilt (6 of 6), size, design (14 of 14), structure (7 of 7), equiv
 (6 of 6), crossings (10 of 10), grid (7 of 7), lvs (7 of 7) and placement (4 of 4) had
 passed, with frozen and antenna not applicable, and later bench (17 of 17), coverage (3 of
-3), electrical (13 of 13), parasitics (3 of 3) and corners (11 of 11) passed. Its slack
+3), electrical (13 of 13), parasitics (3 of 3), corners (11 of 11), power (4 of 4), rtl (7 of
+7), ir (2 of 2), macros (15 of 15) and routing (6 of 6) passed. Its slack
 check read the setup miss on its own extracted wires as 35 of 36 items, open under the
 pending row: -4.0 ps at SS in func mode, from `u_reset_link.core_seen_q` to
-`u_miss_table.answer_ready`, 4 of 42,033 endpoints missing by 9.9 ps in all. Its verdict, the timing, power, IR, DRC
-and gate-level checks and the own checks after it are not yet known, so no figure of
+`u_miss_table.answer_ready`, 4 of 42,033 endpoints missing by 9.9 ps in all. Its verdict, the DRC, gate-level, mutation and
+constraint-audit checks and the own checks after it are not yet known, so no figure of
 this table comes from the sign-off command.
 
 ![Routed layout of release 1.3](doc/layout_routed.png)
