@@ -231,18 +231,23 @@ module rtu_fabric
   logic [KEY_W-1:0]             miss_held_key;
   logic                         miss_take;
   logic                         miss_held_next;
+  logic                         tx_miss;
+  logic                         miss_write;
 
   assign miss_take = miss_valid && miss_ready;
 
   assign tx_free = !tx_valid || tx_ready;
   assign join_load = tx_free && (join_state == JOIN_SEND) && quiet && !fab_reset_seen;
   assign ack_load = tx_free && !join_load && sd_ack_valid;
-  assign miss_load = tx_free && !join_load && !ack_load && miss_held && joined && !fab_reset_seen;
+  assign miss_write = tx_valid && tx_ready && tx_miss;
+  assign miss_load = tx_free && !join_load && !ack_load && miss_held && !(tx_valid && tx_miss) && joined && !fab_reset_seen;
   assign sd_ack_ready = ack_load;
 
+  // The MISS stays held until the transmit FIFO takes it, so that a full FIFO or the
+  // reset handshake never starts its timer. miss_sent follows that write.
   always_comb begin
     miss_held_next = miss_held;
-    if (miss_load || fab_reset_seen) begin
+    if (miss_write || fab_reset_seen) begin
       miss_held_next = 1'b0;
     end
     if (miss_take) begin
@@ -250,8 +255,6 @@ module rtu_fabric
     end
   end
 
-  // miss_sent follows the edge that loads the held MISS into the transmit word, and
-  // only then does its entry count the MISS as sent
   always_ff @(posedge core_clk) begin
     if (reset) begin
       miss_held <= 1'b0;
@@ -260,7 +263,7 @@ module rtu_fabric
     end else begin
       miss_held <= miss_held_next;
       miss_ready <= !miss_held_next && !miss_take;
-      miss_sent <= miss_load;
+      miss_sent <= miss_write;
     end
   end
 
@@ -276,10 +279,13 @@ module rtu_fabric
   always_ff @(posedge core_clk) begin
     if (reset) begin
       tx_valid <= 1'b0;
+      tx_miss <= 1'b0;
     end else if (fab_reset_seen) begin
       tx_valid <= 1'b0;
+      tx_miss <= 1'b0;
     end else if (tx_free) begin
       tx_valid <= join_load || ack_load || miss_load;
+      tx_miss <= miss_load;
     end
   end
 

@@ -268,7 +268,8 @@ module rtu_miss_table
   logic [19:0]                  timeout_deadline;
   logic [19:0]                  backoff_deadline;
   logic [N-1:0]                 due;
-  logic                         timeout_zero;
+  logic [19:0]                  timeout_value;
+  logic [7:0]                   backoff_value;
   logic                         backoff_zero;
 
   always_ff @(posedge mt_clk) begin
@@ -280,15 +281,16 @@ module rtu_miss_table
   end
 
   // A deadline equal to the timer would only come round again when the timer wraps, so
-  // a timeout of 0 is taken as 1 and a backoff of 0 skips RETRY. Both flags are
-  // registered to keep the compares out of the state update.
+  // a timeout of 0 is taken as 1 and a backoff of 0 skips RETRY. The limits are
+  // registered together with the zero flag, so that every deadline uses one value.
   always_ff @(posedge mt_clk) begin
-    timeout_zero <= (timeout_limit == '0);
+    timeout_value <= {timeout_limit[19:1], timeout_limit[0] | (timeout_limit == '0)};
+    backoff_value <= backoff_cycles;
     backoff_zero <= (backoff_cycles == '0);
   end
 
-  assign timeout_deadline = timer + {timeout_limit[19:1], timeout_limit[0] | timeout_zero};
-  assign backoff_deadline = timer + 20'(backoff_cycles);
+  assign timeout_deadline = timer + timeout_value;
+  assign backoff_deadline = timer + 20'(backoff_value);
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -297,6 +299,9 @@ module rtu_miss_table
   end
 
   // shootdown scope
+  // A fabric reset marks every entry. It is kept out of mark_now and applied last on the
+  // answer, timeout and recall paths, because it arrives late from the reset link.
+  logic [N-1:0]                 mark_now;
   logic [N-1:0]                 marked;
   logic [N-1:0]                 unread;
   logic [1:0][N-1:0]            parked_now;
@@ -307,7 +312,8 @@ module rtu_miss_table
     end
     unread = list_unread | parked_now[0] | parked_now[1];
     for (int i = 0; i < N; i++) begin
-      marked[i] = fab_reset_seen || (mark_apply && mark_vector[i]);
+      mark_now[i] = mark_apply && mark_vector[i];
+      marked[i] = fab_reset_seen || mark_now[i];
     end
   end
 
@@ -336,26 +342,35 @@ module rtu_miss_table
   logic                         answer_fail;
   logic                         answer_ok;
   logic                         answer_limit;
+  logic [N-1:0]                 limit_reached;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      limit_reached[i] = (entry_retries[i] >= retry_limit);
+    end
+  end
 
   assign answer_take = answer_valid && answer_ready;
   assign answer_known = (32'(answer_entry) < N);
   assign answer_select = decode(answer_entry);
-  assign answer_current = answer_known && state_wait[answer_entry] && (entry_attempt[answer_entry] == answer_attempt) && !marked[answer_entry];
+  assign answer_current = answer_known && state_wait[answer_entry] && (entry_attempt[answer_entry] == answer_attempt) && !mark_now[answer_entry] && !fab_reset_seen;
   assign answer_fail = answer_nack || answer_stale;
   assign answer_ok = !answer_fail && (answer_status == XL_OK);
-  assign answer_limit = (entry_retries[answer_entry] >= retry_limit);
+  assign answer_limit = limit_reached[answer_entry];
 
   // timeouts, one a cycle
+  logic [N-1:0]                 timeout_request;
   logic [N-1:0]                 timeout_select;
   logic                         timeout_take;
   logic [ENTRY_W-1:0]           timeout_entry;
   logic                         timeout_limit_reached;
   logic [JOB_W:0]               job_count;
 
-  assign timeout_select = lowest(expired & state_wait & ~marked);
+  assign timeout_request = expired & state_wait & ~mark_now;
+  assign timeout_select = lowest(timeout_request);
   assign timeout_entry = encode(timeout_select);
-  assign timeout_limit_reached = (entry_retries[timeout_entry] >= retry_limit);
-  assign timeout_take = (|timeout_select) && !answer_take && (job_count < (JOB_W+1)'(JOBS));
+  assign timeout_limit_reached = |(timeout_select & limit_reached);
+  assign timeout_take = (|timeout_request) && !fab_reset_seen && !answer_take && (job_count < (JOB_W+1)'(JOBS));
 
   // events for each entry
   logic [N-1:0]                 answer_event;
@@ -365,13 +380,15 @@ module rtu_miss_table
   logic [N-1:0]                 free_late;
   logic [N-1:0]                 free_event;
   logic [N-1:0]                 recall_event;
+  logic [N-1:0]                 recall_ready;
   logic [N-1:0]                 miss_event;
   logic [N-1:0]                 sent_event;
   logic [N-1:0]                 settle_event;
 
   assign answer_event = (answer_take && answer_current) ? answer_select : '0;
   assign timeout_event = timeout_take ? timeout_select : '0;
-  assign recall_event = marked & state_drain & drain_ok & unread & ~free_event;
+  assign recall_ready = state_drain & drain_ok & unread & ~free_event;
+  assign recall_event = marked & recall_ready;
   assign miss_event = (miss_valid && miss_ready) ? decode(miss_entry) : '0;
   assign sent_event = miss_sent ? state_held : '0;
 
@@ -433,7 +450,7 @@ module rtu_miss_table
       for (int j = 0; j < JOBS; j++) begin
         if (job_push && job_tail == JOB_W'(j)) begin
           job_live[j] <= 1'b1;
-        end else if (recall_event[job_entry[j]]) begin
+        end else if (recall_ready[job_entry[j]] && (fab_reset_seen || mark_now[job_entry[j]])) begin
           job_live[j] <= 1'b0;
         end
       end
@@ -645,15 +662,18 @@ module rtu_miss_table
   end
 
   // an answer is taken only with room for its fill and its drain job
+  // The push is the late term, so it only chooses between two bounds on the popped count.
   logic [JOB_W:0]               job_count_next;
+  logic [JOB_W:0]               job_count_popped;
 
-  assign job_count_next = job_count + (JOB_W+1)'(job_push) - (JOB_W+1)'(job_pop);
+  assign job_count_popped = job_count - (JOB_W+1)'(job_pop);
+  assign job_count_next = job_count_popped + (JOB_W+1)'(job_push);
 
   always_ff @(posedge mt_clk) begin
     if (reset) begin
       answer_ready <= 1'b0;
     end else begin
-      answer_ready <= !fill_next && (job_count_next < (JOB_W+1)'(JOBS));
+      answer_ready <= !fill_next && (job_push ? (job_count_popped < (JOB_W+1)'(JOBS - 1)) : (job_count_popped < (JOB_W+1)'(JOBS)));
     end
   end
 
