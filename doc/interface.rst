@@ -223,6 +223,10 @@ transmit FIFO. SHOOTDOWNs are read, applied and acknowledged one at a time, in t
 order sent, and their number outstanding is not limited. The agent must take the
 block's words on ``fab_tx`` without waiting for the block to take its own words.
 
+An entry's attempt tag returns after 16 MISSes of that entry, whether its earlier
+attempts ended by a timeout, a NACK or a shootdown. The agent must therefore answer or
+drop a MISS before it has received 15 later MISSes with the same entry index.
+
 The transmit FIFO generates and checks its parity too. A word whose parity fails there
 is sent as it was read and is counted in TX_PARITY_COUNT (section *Transmit parity
 count*). Release 1.0 sends it alike but does not report the failure. The first word
@@ -399,7 +403,10 @@ delivered but has not yet reached the count:
   is counted, and none is delivered during it because ``fab_tx_valid`` is low.
 
 A word that a port did not take during a reset stays with its sender and is taken
-once the port is ready again. Words in the FIFOs at the reset are lost. A request
+once the port is ready again. Words in the FIFOs at the reset are lost. A FILL or
+NACK that the block has read but that the miss table has not taken when the core
+domain sees ``rst_fab_n`` is lost too, and its entry sends its MISS again with a new
+attempt tag after the JOIN_ACK. A request
 offered in the first cycle after ``rst_core_n`` rises is taken after the sweep and
 misses, because the cache is invalid. Its MISS follows the JOIN_ACK.
 

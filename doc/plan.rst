@@ -177,18 +177,20 @@ WAIT         DRAIN  A counted event when the retry count has reached the limit. 
 DRAIN        RETRY  A shootdown in scope or a fabric reset, for an entry completed with
                     status OK whose list still holds requests to replay (queued parks
                     included)
-DRAIN        FREE   The output stage accepts its last replay, its fill has been
-                    written to the cache, and every lookup that read the set before
-                    that write has passed DC and been cancelled
+DRAIN        FREE   The output stage accepts its last replay. For status OK the fill
+                    must also have been written to the cache, and every lookup that
+                    read the set before that write must have passed DC and been
+                    cancelled.
 ===========  =====  ====================================================================
 
 An entry in HELD ignores a shootdown and cannot time out, because its MISS has not
 been written. An answer with an old attempt tag is dropped and changes nothing. A
 DRAIN entry with nothing left to replay stays in DRAIN when a shootdown or fabric reset arrives,
-and is freed when its last replay is accepted. An entry completed with an error
+and is freed as the table gives. An entry completed with an error
 status is not recalled by a shootdown, because it delivers no translation. The
-attempt tag wraps after 16 attempts, so the timeout must be longer than the time in
-which the agent answers 15 later MISS messages of one entry.
+attempt tag wraps after 16 MISSes of an entry, so the agent must answer or drop a MISS
+before it has received 15 later MISSes of that entry, whatever ended the attempts
+between (*Boleite-RTU interface*, section *Fabric messages*).
 
 The timer counts core cycles from the write of the MISS to the transmit FIFO, and a
 timeout of *n* cycles (0 is taken as 1) expires *n* running cycles after the write. It

@@ -33,8 +33,8 @@ MISS before the JOIN_ACK           A MISS counts as sent, and its timer starts, 
 Retry limit lowered                A counted event ends the miss once the count has reached
                                    or passed the limit. In 1.2 a count above a lowered limit
                                    gave 16 more resends.
-FILL before a SHOOTDOWN            A fill read before a SHOOTDOWN or a fabric reset is always
-                                   written first. In 1.2 it was dropped whatever its page,
+FILL before a SHOOTDOWN            A fill taken by the miss table before a SHOOTDOWN or a
+                                   fabric reset is written first. In 1.2 it was dropped whatever its page,
                                    and its page missed again.
 Lookup just before its fill        An entry is freed only after its fill is written and the
                                    lookups that read the set before the write have passed

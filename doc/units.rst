@@ -120,7 +120,8 @@ Signal                       From          Meaning
 ===========================  ============  ======================================
 
 The shootdown engine starts its sweep only when no fill is wanted or taken and not
-yet written, so a fill read before a SHOOTDOWN or a fabric reset is never dropped. The
+yet written, so a fill that the miss table took before a SHOOTDOWN or a fabric reset is
+never dropped. The
 miss table watches ``fill_busy`` to free an entry only after its fill is written and
 the lookups that read the set before the write have passed DC.
 
@@ -390,7 +391,10 @@ Signal                                        From          Meaning
 ``mark_busy`` *reg*                           miss table    a mark is taken but not yet applied
 ``entry_drain`` *reg*                         miss table    one bit an entry, in DRAIN
 ``timeout_limit``, ``retry_limit``            config        read by the miss table, with
-                                                            ``backoff_cycles``
+                                                            ``backoff_cycles``. The timeout and
+                                                            the backoff are registered there with
+                                                            their zero flags, so they apply one
+                                                            cycle after the register write.
 ============================================  ============  ======================================
 
 A JOIN acknowledges every SHOOTDOWN that the agent sent before it, so a SHOOTDOWN_ACK
@@ -408,11 +412,9 @@ Signal                                        From          Meaning
 ``drain_live``                                miss table    the entry has not left DRAIN since the
                                                             job was queued, else the job is dropped
 ``free_valid`` *reg*                          replay        one cycle: the output took the last
-                                                            word of ``free_entry``'s list. An
-                                                            entry completed with OK is freed at
-                                                            the later of the next edge and two
-                                                            edges after its fill takes its I1
-                                                            slot
+                                                            word of ``free_entry``'s list, which
+                                                            frees the entry as the DRAIN to FREE
+                                                            row of the specification gives
 ``free_entry`` *reg*                          replay        entry to free
 ``list_unread`` *reg*                         pending       one bit an entry: parked requests not
                                                             yet read for replay, queued parks
