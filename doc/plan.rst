@@ -460,7 +460,11 @@ indications. Each is bounded by a maximum delay of 640 ps, the shorter period, w
 hold not checked, and not by clock groups.
 
 Scan has 16 chains, 14 on clk_core and 2 on clk_fab, inserted after synthesis and
-stitched by placement. In the RTL ``scan_out`` is tied low. The chains stay within
+stitched by location after global placement. Once the clock tree is built, each chain
+is reordered so that the flops of one clock leaf follow each other. Neighbours on
+different leaves see the skew between them on their scan-in hold check, and before the
+reorder they took about two thirds of the design's hold buffers. In the RTL
+``scan_out`` is tied low. The chains stay within
 one clock domain, so no lock-up latch is needed, and no chain ends on the first
 stage of a synchronizer. In shift, scan_clk reaches all registers through the clock
 mux at the root of each domain, each clock gate passes the clock through its test

@@ -120,6 +120,151 @@ foreach {iterm name} $macro_clocks {
 }
 detailed_placement
 
+# Scan chains were stitched by location before the tree existed, so about 8,000 neighbours in a chain sat on
+# different leaves of the tree, and their skew cost some 2,500 hold buffers on the scan inputs in shift mode.
+# Each chain is now reordered so that the flops of one leaf follow each other, from the leaf nearest the
+# scan input on to the nearest next one. The chains keep their flops and lengths, and none ends on a
+# synchronizer's first stage.
+# Placement repair may have buffered a scan connection, so the chain is traced through buffers and
+# inverters, the flops are wired to each other directly, and those left without a load are removed.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+# the first driver that is not a buffer, the net it drives, and the buffers passed
+proc driver_through_buffers {net} {
+  set buffers {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return [list $driver $net $buffers]
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set successor [dict create]
+set heads [dict create]
+set scan_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set si_net [[$inst findITerm SI] getNet]
+  lassign [driver_through_buffers $si_net] driver source_net buffers
+  if {$driver eq ""} {
+    dict set heads [$source_net getName] [list $inst $si_net]
+  } elseif {[string match SDFH* [[$driver getMaster] getName]]} {
+    dict set successor [$driver getName] $inst
+    foreach buffer $buffers {
+      dict set scan_buffers [$buffer getName] 1
+    }
+  }
+}
+
+set reordered 0
+for {set index 0} {$index < $::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_FAB)} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  lassign [driver_through_buffers [$port getNet]] tail tail_net out_buffers
+  if {![dict exists $heads "scan_in\[$index\]"] || $tail eq ""} {
+    error "chain $index has no flop at scan_in or scan_out"
+  }
+  lassign [dict get $heads "scan_in\[$index\]"] head head_si_net
+  set walk [list $head]
+  while {[dict exists $successor [[lindex $walk end] getName]]} {
+    lappend walk [dict get $successor [[lindex $walk end] getName]]
+  }
+  if {[lindex $walk end] ne $tail} {
+    error "chain $index does not end on scan_out\[$index\]"
+  }
+
+  # leaves in the order of the nearest next one, and the flops of a leaf as a nearest-neighbour path
+  set leaf_flops [dict create]
+  foreach flop $walk {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend leaf_flops [[[$flop findITerm CLK] getNet] getName] [list $flop $x $y]
+  }
+  set box [$head getBBox]
+  set here_x [$box xMin]
+  set here_y [$box yMin]
+  set order {}
+  while {[dict size $leaf_flops]} {
+    set best 1e18
+    dict for {leaf items} $leaf_flops {
+      foreach item $items {
+        set distance [expr {abs([lindex $item 1] - $here_x) + abs([lindex $item 2] - $here_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set next_leaf $leaf
+        }
+      }
+    }
+    set items [dict get $leaf_flops $next_leaf]
+    dict unset leaf_flops $next_leaf
+    while {[llength $items]} {
+      set best 1e18
+      set pick 0
+      set position 0
+      foreach item $items {
+        set distance [expr {abs([lindex $item 1] - $here_x) + abs([lindex $item 2] - $here_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set pick $position
+        }
+        incr position
+      }
+      lassign [lindex $items $pick] flop here_x here_y
+      lappend order $flop
+      set items [lreplace $items $pick $pick]
+    }
+  }
+  set last [llength $order]
+  while {[incr last -1] >= 0 && [string match *sync.stage0_q* [[lindex $order $last] getName]]} {}
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set previous $head_si_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  if {[llength $out_buffers]} {
+    [[lindex $out_buffers end] findITerm A] connect $previous
+  } else {
+    $port connect $previous
+  }
+  if {[lindex [driver_through_buffers [$port getNet]] 0] ne [lindex $order end]} {
+    error "chain $index lost its scan_out connection"
+  }
+  puts [format "chain %2d  %5d flops" $index [llength $order]]
+  incr reordered [llength $order]
+}
+
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach name [dict keys $scan_buffers] {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      dict unset scan_buffers $name
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "scan flops reordered by clock leaf: $reordered, buffers left without a load removed: $removed"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_mode_constraints
