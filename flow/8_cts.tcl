@@ -235,8 +235,16 @@ for {set index 0} {$index < $::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_FAB)} 
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+  # only the port's own buffer moves, since the buffers behind it can also drive logic
   if {[llength $out_buffers]} {
-    [[lindex $out_buffers end] findITerm A] connect $previous
+    set port_buffer [lindex $out_buffers 0]
+    if {[llength [[[$port_buffer findITerm Y] getNet] getITerms]] != 1} {
+      error "chain $index: [$port_buffer getName] drives more than scan_out\[$index\]"
+    }
+    [$port_buffer findITerm A] connect $previous
+    foreach buffer [lrange $out_buffers 1 end] {
+      dict set scan_buffers [$buffer getName] 1
+    }
   } else {
     $port connect $previous
   }
