@@ -804,8 +804,10 @@ module boleite_rtu_tb;
 
     reused_key_cases(context_id);
     fill_lookup_race(16'h0414);
+    drain_to_free(16'h0416);
     exercised = '{"same_page_merge", "two_parks_one_cycle", "park_rate", "replay_rate", "streamed_page_frees_entry", "reused_entry_key", "page_order"};
-    exercised = {exercised, "fill_lookup_one_miss", "fill_lookup_status_ok"};
+    exercised = {exercised, "fill_lookup_one_miss", "fill_lookup_status_ok", "error_drain_frees_entry", "fault_drain_writes_nothing",
+                 "fill_behind_fill_one_miss", "fill_behind_fill_status_ok", "fill_behind_fill_frees_entry", "drain_entries_reused"};
   endtask
 
   // a request to P one cycle behind a request to Q that allocates the FREE entry still holding P's key
@@ -988,6 +990,185 @@ module boleite_rtu_tb;
     end
     fills_counted = 1'b0;
     u_agent.round_trip = 300ns;
+  endtask
+
+  // DRAIN to FREE
+
+  function automatic int unsigned entries_in_use(logic [31:0] status);
+    return {25'd0, status[22:16]};
+  endfunction
+
+  // The 24 requests of one page are more than the replay path and the output buffer of a
+  // stalled port 0 hold, so the entry must stay in use until the port takes them and be
+  // free after the last.
+  task automatic error_drain(logic [15:0] context_id, string kind, output logic [44:0] vpn);
+    logic [31:0] status;
+    int unsigned in_use;
+    int unsigned waited;
+    vpn = fresh_page(context_id, 0);
+    reg_read(REG_STATUS, status);
+    in_use = entries_in_use(status);
+    u_sink0.mode = u_sink0.READY_LOW;
+    for (int i = 0; i < 24; i++) begin
+      void'(send(0, context_id, vpn));
+    end
+    waited = 0;
+    while (!xlate0_valid && waited < 8000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(xlate0_valid, "error_drain_frees_entry", $sformatf("%s page %011h: no replay within 8000 cycles", kind, vpn));
+    core_cycles(20);
+    reg_read(REG_STATUS, status);
+    check(entries_in_use(status) == in_use + 1, "error_drain_frees_entry",
+          $sformatf("%s page %011h: %0d entries in use while its replays were held, expected %0d", kind, vpn, entries_in_use(status), in_use + 1));
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    wait_idle("no_loss", 2000);
+    core_cycles(10);
+    reg_read(REG_STATUS, status);
+    check(entries_in_use(status) == in_use, "error_drain_frees_entry",
+          $sformatf("%s page %011h: %0d entries in use after its replays, expected %0d", kind, vpn, entries_in_use(status), in_use));
+  endtask
+
+  // Page A (lane 1, `listed` requests) and page B (lane 0, one request) miss, and their
+  // FILLs are given `gap` clk_fab cycles apart. Close together, B's fill waits for A's to
+  // be written and B's replay waits for A's list. Lane 1 asks for B `ask` clk_core edges
+  // after B's FILL is taken, when B's entry is already in DRAIN, and lane 0 an edge later.
+  // A lane that meets the entry in DRAIN holds its later lookups until the entry is free,
+  // so only its first lookup of B can cross the free.
+  task automatic fill_behind_fill(logic [15:0] context_id, int unsigned listed, int unsigned gap, int unsigned ask);
+    logic [44:0] page_a;
+    logic [44:0] page_b;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    logic [31:0] status;
+    string trial;
+    int unsigned errors_before;
+    int unsigned start_misses;
+    int unsigned fills;
+    int unsigned idle;
+    int unsigned waited;
+    page_a = full_access_page(context_id, 1);
+    page_b = full_access_page(context_id, 0);
+    trial = $sformatf("page %011h, FILL %0d clk_fab cycles behind one for %0d requests, asked for from %0d cycles after it", page_b, gap, listed, ask);
+    reg_read(REG_MISS_COUNT, misses_before);
+    errors_before = u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3];
+
+    // both MISSes out, their FILLs held
+    u_agent.hold_answers = 1'b1;
+    start_misses = u_agent.misses;
+    for (int i = 0; i < int'(listed); i++) begin
+      void'(send(1, context_id, page_a));
+    end
+    while (u_agent.misses == start_misses) begin
+      @(posedge clk_core);
+    end
+    void'(send(0, context_id, page_b));
+    while (u_agent.misses == start_misses + 1) begin
+      @(posedge clk_core);
+    end
+    u_agent.hold_answers = 1'b0;
+
+    // A's FILL alone, then B's after the gap
+    // rx_hold changes on falling clk_fab edges, so that the agent never samples it in the
+    // cycle that it changes
+    if (gap != 0) begin
+      u_agent.rx_hold = 1'b1;
+    end
+    u_agent.release_due(1'b1);
+    if (gap != 0) begin
+      @(negedge clk_fab);
+      u_agent.rx_hold = 1'b0;
+      @(negedge clk_fab);
+      u_agent.rx_hold = 1'b1;
+    end
+    fills = 0;
+    idle = 0;
+    waited = 0;
+    while (fills < 2 && waited < 400) begin
+      @(posedge clk_fab);
+      if (fab_rx_valid && fab_rx_ready && fab_rx_data[MSG_OP_LSB +: 4] == OP_FILL) begin
+        fills++;
+      end
+      if (fills == 1 && u_agent.rx_hold) begin
+        if (idle == gap - 1) begin
+          @(negedge clk_fab);
+          u_agent.rx_hold = 1'b0;
+        end
+        idle++;
+      end
+      waited++;
+    end
+    u_agent.rx_hold = 1'b0;
+    check(fills == 2, "fill_behind_fill_one_miss", $sformatf("%s: %0d of two FILLs taken within 400 clk_fab cycles", trial, fills));
+
+    core_cycles(ask);
+    void'(send(1, context_id, page_b));
+    @(posedge clk_core);
+    void'(send(0, context_id, page_b));
+    wait_idle("no_loss", 4000);
+    core_cycles(10);
+
+    reg_read(REG_MISS_COUNT, misses_after);
+    check(misses_of(context_id, page_b) == 1 && misses_after - misses_before == 2, "fill_behind_fill_one_miss",
+          $sformatf("%s: %0d MISS messages for it, MISS_COUNT up by %0d for two pages", trial, misses_of(context_id, page_b), misses_after - misses_before));
+    check(u_scoreboard.status_count[1] + u_scoreboard.status_count[2] + u_scoreboard.status_count[3] == errors_before, "fill_behind_fill_status_ok",
+          $sformatf("%s: a request left with a status other than OK", trial));
+    reg_read(REG_STATUS, status);
+    check(entries_in_use(status) == 0, "fill_behind_fill_frees_entry", $sformatf("%s: %0d entries in use once idle", trial, entries_in_use(status)));
+  endtask
+
+  // every entry holds a MISS at once, so none was lost
+  task automatic whole_table_in_use(logic [15:0] context_id);
+    logic [63:0] used;
+    int unsigned start_misses;
+    int unsigned waited;
+    used = '0;
+    u_agent.hold_answers = 1'b1;
+    start_misses = u_agent.misses;
+    for (int i = 0; i < int'(mt_entries); i++) begin
+      void'(send(i % 2, context_id, fresh_page(context_id, i % 2)));
+    end
+    waited = 0;
+    while (u_agent.misses < start_misses + mt_entries && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int i = int'(start_misses); i < int'(u_agent.misses); i++) begin
+      used[u_agent.miss_log[i].entry] = 1'b1;
+    end
+    check($countones(used) == int'(mt_entries), "drain_entries_reused",
+          $sformatf("%0d of %0d entries sent a MISS with the table full", $countones(used), mt_entries));
+    u_agent.hold_answers = 1'b0;
+    u_agent.release_due(1'b1);
+    wait_idle("no_loss", 6000);
+  endtask
+
+  task automatic drain_to_free(logic [15:0] context_id);
+    logic [15:0] fault_context;
+    logic [44:0] vpn;
+    int unsigned settings[5][2] = '{'{1, 8}, '{1, 0}, '{2, 0}, '{3, 0}, '{4, 0}};
+    fault_context = {CLASS_FAULT, context_id[11:0]};
+
+    // fault and retry-limit completions write nothing and free at the last replay
+    error_drain(fault_context, "fault", vpn);
+    void'(send(0, fault_context, vpn));
+    wait_idle("no_loss", 4000);
+    check(misses_of(fault_context, vpn) == 2, "fault_drain_writes_nothing",
+          $sformatf("fault page %011h sent %0d MISS messages for two misses", vpn, misses_of(fault_context, vpn)));
+    set_retry(1, 16);
+    error_drain({CLASS_NACK, context_id[11:0]}, "retry-limit", vpn);
+    set_retry(4, 32);
+
+    // B's last replay from the cycle of its fill's write to four cycles later, each with
+    // the lookups of B swept from before that write to after the free
+    foreach (settings[s]) begin
+      for (int ask = 6; ask <= 24; ask += 2) begin
+        fill_behind_fill(context_id, settings[s][0], settings[s][1], ask);
+      end
+    end
+
+    whole_table_in_use(context_id);
   endtask
 
   task automatic run_backpressure();

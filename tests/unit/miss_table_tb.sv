@@ -279,6 +279,165 @@ module miss_table_tb;
     $fatal(1, "FAIL miss_table_tb: timed out");
   end
 
+  // TIMEOUT and the backoff changed at the ports around a MISS write or an attempt end
+
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  function automatic int taken_timeout(input int value);
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  function automatic int longer(input int first, input int second);
+    return (first > second) ? first : second;
+  endfunction
+
+  function automatic string edges_from(input int offset, input string event_name);
+    if (offset == 0) begin
+      return {"at ", event_name};
+    end
+    return $sformatf("%0d edge%s %s %s", (offset < 0) ? -offset : offset, (offset == 1 || offset == -1) ? string'("") : string'("s"),
+                     (offset < 0) ? string'("after") : string'("before"), event_name);
+  endfunction
+
+  // A change after the MISS write or the attempt end must not apply, and one made four or
+  // more edges before it must. Either value is right in between.
+  task automatic judge(input string what, input int offset, input int seen, input int old_value, input int new_value);
+    if (offset < 0 && seen != old_value) begin
+      errors++;
+      $display("FAIL %s: %0d cycles, expected the old %0d", what, seen, old_value);
+    end else if (offset >= 4 && seen != new_value) begin
+      errors++;
+      $display("FAIL %s: %0d cycles, expected the new %0d", what, seen, new_value);
+    end else if (seen != old_value && seen != new_value) begin
+      errors++;
+      $display("FAIL %s: %0d cycles, neither the old %0d nor the new %0d", what, seen, old_value, new_value);
+    end
+  endtask
+
+  // The MISS is written at edge write_edge and TIMEOUT changes at write_edge - offset. With
+  // a timeout of n the entry times out n + 1 edges after the write.
+  task automatic timeout_change(input int old_value, input int new_value, input int offset);
+    string what;
+    int write_edge;
+    int change_edge;
+    int limit_edge;
+    int seen;
+    what = $sformatf("TIMEOUT %0d to %0d %s", old_value, new_value, edges_from(offset, "the MISS write"));
+    restart();
+    timeout_limit = 20'(old_value);
+    retry_limit = 4'd15;
+    backoff_cycles = '0;
+    hold_misses = 1'b1;
+    lookup(0, page(1000), 1'b0);
+    while (!miss_valid) begin
+      step();
+    end
+    miss_ready = 1'b1;
+    step();
+    miss_ready = 1'b0;
+
+    write_edge = cycle + 8;
+    change_edge = write_edge - offset;
+    limit_edge = write_edge + 1 + longer(taken_timeout(old_value), taken_timeout(new_value)) + 4;
+    seen = -1;
+    while (seen < 0 && cycle < limit_edge) begin
+      if (cycle == change_edge) begin
+        timeout_limit = 20'(new_value);
+      end
+      if (cycle == write_edge - 1) begin
+        hold_misses = 1'b0;
+      end
+      step();
+      if (cycle == write_edge && !miss_sent) begin
+        errors++;
+        $display("FAIL %s: MISS not written", what);
+      end
+      if (count_timeout) begin
+        seen = cycle - write_edge - 1;
+      end
+    end
+
+    if (seen < 0) begin
+      errors++;
+      $display("FAIL %s: no timeout by %0d cycles after the write", what, limit_edge - write_edge - 1);
+    end else begin
+      judge(what, offset, seen, taken_timeout(old_value), taken_timeout(new_value));
+    end
+  endtask
+
+  // The attempt ends in cycle end_edge, by a NACK taken then or by a timeout of 3 picked
+  // then, and the backoff changes at end_edge - offset. With a backoff of b the MISS is
+  // offered again b + 2 edges after that cycle begins.
+  task automatic backoff_change(input int old_value, input int new_value, input int offset, input logic by_timeout);
+    string what;
+    int write_edge;
+    int end_edge;
+    int change_edge;
+    int limit_edge;
+    int attempt_tag;
+    int seen;
+    what = $sformatf("backoff %0d to %0d %s", old_value, new_value, edges_from(offset, by_timeout ? string'("a timeout") : string'("a NACK")));
+    restart();
+    timeout_limit = by_timeout ? 20'd3 : 20'd1000;
+    retry_limit = 4'd15;
+    backoff_cycles = 8'(old_value);
+    hold_misses = 1'b1;
+    lookup(0, page(1100), 1'b0);
+    while (!miss_valid) begin
+      step();
+    end
+    attempt_tag = int'(miss_attempt);
+    miss_ready = 1'b1;
+    step();
+    miss_ready = 1'b0;
+
+    write_edge = cycle + 4;
+    end_edge = write_edge + (by_timeout ? 3 : 6);
+    change_edge = end_edge - offset;
+    limit_edge = end_edge + 2 + longer(old_value, new_value) + 4;
+    seen = -1;
+    while (seen < 0 && cycle < limit_edge) begin
+      if (cycle == change_edge) begin
+        backoff_cycles = 8'(new_value);
+      end
+      if (cycle == write_edge - 1) begin
+        hold_misses = 1'b0;
+      end
+      if (!by_timeout && cycle == end_edge) begin
+        if (!answer_ready) begin
+          errors++;
+          $display("FAIL %s: answer not ready", what);
+        end
+        answer_valid = 1'b1;
+        answer_entry = '0;
+        answer_attempt = ATTEMPT_W'(attempt_tag);
+        answer_nack = 1'b1;
+        answer_stale = 1'b0;
+        answer_status = XL_OK;
+      end
+      step();
+      answer_valid = 1'b0;
+      if (count_timeout != (by_timeout && cycle == end_edge + 1)) begin
+        errors++;
+        $display("FAIL %s: timeout seen at write + %0d", what, cycle - write_edge);
+      end
+      if (miss_valid && cycle > end_edge) begin
+        seen = cycle - end_edge - 2;
+      end
+    end
+
+    if (seen < 0) begin
+      errors++;
+      $display("FAIL %s: no resend by %0d cycles after the attempt end", what, limit_edge - end_edge - 2);
+    end else begin
+      judge(what, offset, seen, old_value, new_value);
+    end
+  endtask
+
   int attempt;
   int tag;
   int previous;
@@ -590,6 +749,17 @@ module miss_table_tb;
     check("freed at write + 2", entry_busy[0], 1'b0);
     check("free count after a late free", free_entries, N - 1);
     fill_ready = 1'b1;
+
+    // TIMEOUT 0 and 4 and the backoff 32 and 0, each changed from two edges after to five
+    // edges before the MISS write or the attempt end
+    for (int offset = -2; offset <= 5; offset++) begin
+      timeout_change(0, 4, offset);
+      timeout_change(4, 0, offset);
+      for (int by_timeout = 0; by_timeout < 2; by_timeout++) begin
+        backoff_change(32, 0, offset, 1'(by_timeout));
+        backoff_change(0, 32, offset, 1'(by_timeout));
+      end
+    end
 
     if (errors == 0) begin
       $display("PASS miss_table_tb");
