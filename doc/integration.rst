@@ -3,11 +3,11 @@ Boleite-RTU integration
 
 Boleite-RTU is delivered as one flat hard block, ``boleite_rtu``, in ASAP7. It runs on
 two asynchronous clocks, clk_core at 640 ps and clk_fab at 833.3 ps, and on scan_clk in
-the shift mode. The layout of release 1.3, commit ``bca51ad``, has a die of 273.376 x
-182.250 um and a core of 269.028 x 177.930 um with its lower left corner at 2.16, 2.16 um
-(``make check-outline``, 62.95% utilization). It holds 93,357 standard cells without
-fill and taps, among them 19,879 scan flops and 747 spare cells, and 18 SRAM macros. Of
-these cells 17.7% are SLVT, against a limit of 32%. The behaviour at the ports is
+the shift mode. The layout of release 1.3, built from the sources of commit ``5a50432``,
+has a die of 273.376 x 182.250 um and a core of 269.028 x 177.930 um with its lower left
+corner at 2.16, 2.16 um (``make check-outline``, 62.68% utilization). It holds 91,095
+standard cells without fill and taps, among them 19,907 scan flops and 747 spare cells,
+and 18 SRAM macros. Of these cells 18.0% are SLVT, against a limit of 32%. The behaviour at the ports is
 specified in *Boleite-RTU interface*, and the derivation of the sizes, budgets and
 floorplan in *Boleite-RTU specification*.
 
@@ -15,11 +15,13 @@ The layout of 1.3 is a new run of the same flow, floorplan, pin plan, power grid
 clock structure as the layout of release 1.0 (commit ``8dc9415``), so the outline, the
 pins and the structure described below are those of both. Figures that name
 ``8dc9415`` were measured on the layout of 1.0 and were not measured again on the layout
-of 1.3, except where a section gives the figure of 1.3. The layout of 1.3 misses setup at
-SS on clk_core by 9.7 ps in the flow's timing (*Open items and known weaknesses*). Its
-clock tables (``make clock-corners``) give an insertion delay of at most 301.7 ps at SS
-and a register skew of 23.4 ps on clk_core and 17.7 ps on clk_fab, and its idle power is
-13.4% of the sustained power (``make idle-power``). The ECO layouts of releases 1.1 and
+of 1.3, except where a section gives the figure of 1.3. The layout of 1.3 meets setup at
+SS with +5.9 ps on clk_core and +47.9 ps on clk_fab, and hold at FF with +0.4 ps, in
+the flow's timing. Its clock tables (``make clock-corners``) give an insertion delay of
+at most 316.1 ps at SS (the always-on macros) and a register skew of 26.5 ps on
+clk_core and 17.9 ps on clk_fab, and its idle power is 12.9% of the sustained power
+(6.90 mW against 53.60 mW, ``make idle-power``). Its scan chains are reordered by clock leaf after the tree is
+built (*Boleite-RTU specification*, section *Clocking*). The ECO layouts of releases 1.1 and
 1.2, and their views in ``views/1.1`` and ``views/1.2``, are described at commit
 ``c96f201``.
 
@@ -322,33 +324,33 @@ Each chain stays within one clock domain, so it needs no lock-up latch, and no c
 on the first stage of a synchronizer. The scan flop has only a QN output, so every flop
 inverts the bit it shifts, and the buffers and inverters that the layout inserted add
 their own inversions. The lengths and the polarity of ``scan_out`` against ``scan_in``
-below come from the trace of the routed netlist of ``8dc9415`` (``make scan-shift``). The
+below come from the trace of the routed netlist of release 1.3 (``make scan-shift``). The
 polarity can change with every layout, so a new layout must be traced again.
 
 =====  ==================================  ========  =====  ==========================
 Chain  Ports                               Clock in  Flops  ``scan_out`` polarity
                                            func
 =====  ==================================  ========  =====  ==========================
-0      ``scan_in[0]``, ``scan_out[0]``     clk_core  1,357  inverted
-1      ``scan_in[1]``, ``scan_out[1]``     clk_core  1,357  inverted
-2      ``scan_in[2]``, ``scan_out[2]``     clk_core  1,357  inverted
-3      ``scan_in[3]``, ``scan_out[3]``     clk_core  1,357  inverted
-4      ``scan_in[4]``, ``scan_out[4]``     clk_core  1,357  inverted
-5      ``scan_in[5]``, ``scan_out[5]``     clk_core  1,357  inverted
-6      ``scan_in[6]``, ``scan_out[6]``     clk_core  1,357  inverted
-7      ``scan_in[7]``, ``scan_out[7]``     clk_core  1,357  inverted
-8      ``scan_in[8]``, ``scan_out[8]``     clk_core  1,357  inverted
-9      ``scan_in[9]``, ``scan_out[9]``     clk_core  1,357  inverted
-10     ``scan_in[10]``, ``scan_out[10]``   clk_core  1,357  inverted
-11     ``scan_in[11]``, ``scan_out[11]``   clk_core  1,357  inverted
-12     ``scan_in[12]``, ``scan_out[12]``   clk_core  1,357  inverted
-13     ``scan_in[13]``, ``scan_out[13]``   clk_core  1,356  true
-14     ``scan_in[14]``, ``scan_out[14]``   clk_fab   330    true
-15     ``scan_in[15]``, ``scan_out[15]``   clk_fab   330    true
+0      ``scan_in[0]``, ``scan_out[0]``     clk_core  1,373  inverted
+1      ``scan_in[1]``, ``scan_out[1]``     clk_core  1,373  inverted
+2      ``scan_in[2]``, ``scan_out[2]``     clk_core  1,373  inverted
+3      ``scan_in[3]``, ``scan_out[3]``     clk_core  1,373  inverted
+4      ``scan_in[4]``, ``scan_out[4]``     clk_core  1,373  inverted
+5      ``scan_in[5]``, ``scan_out[5]``     clk_core  1,373  inverted
+6      ``scan_in[6]``, ``scan_out[6]``     clk_core  1,373  inverted
+7      ``scan_in[7]``, ``scan_out[7]``     clk_core  1,373  inverted
+8      ``scan_in[8]``, ``scan_out[8]``     clk_core  1,373  inverted
+9      ``scan_in[9]``, ``scan_out[9]``     clk_core  1,373  inverted
+10     ``scan_in[10]``, ``scan_out[10]``   clk_core  1,373  inverted
+11     ``scan_in[11]``, ``scan_out[11]``   clk_core  1,373  inverted
+12     ``scan_in[12]``, ``scan_out[12]``   clk_core  1,373  inverted
+13     ``scan_in[13]``, ``scan_out[13]``   clk_core  1,362  true
+14     ``scan_in[14]``, ``scan_out[14]``   clk_fab   348    true
+15     ``scan_in[15]``, ``scan_out[15]``   clk_fab   348    true
 =====  ==================================  ========  =====  ==========================
 
 All chains shift on scan_clk. The shift simulation of the same netlist traced and
-shifted 19,657 of 19,657 scan flops and compared each chain over at least 101 bits. It
+shifted 19,907 of 19,907 scan flops and compared each chain over at least 101 bits. It
 has no delays, so hold on the shift paths rests on static timing in the shift mode
 (section *Margins*).
 

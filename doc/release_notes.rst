@@ -45,7 +45,8 @@ Lookup just before its fill        An entry is freed only after its fill is writ
 In the RTL the changes are in the miss table, the fabric engine, the configuration
 slave, the intake's fill handshake and the shootdown engine's wait for fills. The miss
 table gains a HELD state between the hand-over of a MISS and its write, and keeps per
-entry whether its fill is still owed. 139 registers are added (19,879 scan flops).
+entry whether its fill is still owed, and registers the timeout and the backoff that it
+uses. 167 registers are added (19,907 scan flops).
 
 Release 1.3 is laid out as a new run of the flow from its sources, not as an ECO. The
 scripts, patches and configurations of the ECOs of 1.1 and 1.2 stay in ``eco/`` and

@@ -233,9 +233,9 @@ out, the bus state is set to idle without being read, and ``hresp_q`` only compl
 second ERROR cycle, so an unknown state at power-up is cleared. ``ack_q`` is cleared by
 the core reset alone.
 
-The layout of release 1.3 is a new run of the flow. Its scan chains hold 1,371 flops on
-chains 0 to 12 and 1,360 on chain 13 (clk_core), and 348 on chains 14 and 15 (clk_fab),
-19,879 in all (*Boleite-RTU integration*, section *Test mode and scan*). The chains of
+The layout of release 1.3 is a new run of the flow. Its scan chains hold 1,373 flops on
+chains 0 to 12 and 1,362 on chain 13 (clk_core), and 348 on chains 14 and 15 (clk_fab),
+19,907 in all (*Boleite-RTU integration*, section *Test mode and scan*). The chains of
 the ECO layouts of 1.1 and 1.2 are described at commit ``c96f201``.
 
 Crossings

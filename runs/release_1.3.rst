@@ -84,16 +84,16 @@ Each attempt ran the whole flow in a trial folder at 8 threads, with the correct
 sources, and was judged by the flow's timing and the outline check's utilization
 (limit 62% within one point, so at most 63.0%).
 
-====================================  ========  ============  =========================
-Change                                clk_core  Utilization   Result
-                                      (ps)      (%)
-====================================  ========  ============  =========================
-none (the release layout)             -9.7      62.95         setup missed
-hold margin 5 to 2 ps (first sources) +12.9     63.16         more hold cells, kept 5
-clock skew target 45 to 25 ps         -39.1     63.16         worse, not kept
-setup margin 10 ps, half the spares   -16.4     62.73         worse, not kept
-half the spares                       -9.3      62.77         setup missed, not kept
-====================================  ========  ============  =========================
+=====================================  ========  ============  =========================
+Change                                 clk_core  Utilization   Result
+                                       (ps)      (%)
+=====================================  ========  ============  =========================
+none (the release layout)              -9.7      62.95         setup missed
+hold margin 5 to 2 ps (first sources)  +12.9     63.16         more hold cells, kept 5
+clock skew target 45 to 25 ps          -39.1     63.16         worse, not kept
+setup margin 10 ps, half the spares    -16.4     62.73         worse, not kept
+half the spares                        -9.3      62.77         setup missed, not kept
+=====================================  ========  ============  =========================
 
 The first corrected sources, before the power-up change, reached 63.07% with their
 3,184 hold cells, most of them on scan-in pins, so the outline check failed there; the
@@ -103,3 +103,61 @@ slack, then with buffering and remapping. The sizer took back every step (``Unab
 repair all setup violations``), the slack stayed at -9.7 ps, and the stage was left as
 it was. The setup miss stands in the pending list under ``routed_slack`` and
 ``boleite_rtu:slack``.
+
+Closing the setup miss
+----------------------
+
+The paths that missed all ran through the fabric reset's mark of every entry. In the
+miss table a fabric reset set ``marked`` for all 48 entries, and ``marked`` entered the
+timeout pick (a prefix OR over 48 entries), the entry encode, a 48-to-1 read of the
+retry count, its compare with the limit, the drain-job push and the job count before
+``answer_ready``. The RTL now takes ``fab_reset_seen`` as the last term of the answer,
+timeout and recall decisions (it only ever blocks them), compares every entry's retry
+count with the limit ahead of the pick, and lets the push choose between two bounds on
+the popped job count. The functions are the same, which the equivalence proof of the
+routed netlist covers. The same commit (``cc1e15d``) counts a MISS as sent only when the
+transmit FIFO takes it and registers TIMEOUT and the backoff with their zero flags
+(design review rows 30 and 31), which adds 28 registers.
+
+That run met timing, with +2.4 ps on clk_core, but came out at 63.09% utilization, over
+the one-point limit, with 3,744 hold buffers. A count of the scan connections of that
+layout showed where they went::
+
+   same-leaf pairs 11202 buffers 8 ; different-leaf pairs 8409 buffers 2543
+
+The chains are stitched by location before the tree exists, and a neighbour on another
+leaf sees the skew between the leaves on its scan-in hold check in shift mode. The
+clock tree stage now reorders each chain by leaf before hold repair (``d117828``,
+*Boleite-RTU specification*, section *Clocking*). A first version, which kept the old walk
+order inside each leaf, reached 62.84% with 1,916 hold buffers and +9.0 ps. A second,
+which takes the leaves and the flops within each as nearest-neighbour paths, reached
+62.90% with 2,056 hold buffers and +12.0 ps, but the proof of its routed netlist failed
+(``layout NOT-EQUIVALENT``) and the testbench on that netlist reported wrong
+translations, so its idle-power run read 15.4%. To reconnect the end of each chain, it
+had moved the input of the buffer nearest the old last flop, and on 13 chains that
+buffer or one behind it also drove logic. Only the port's own buffer is moved now
+(``5a50432``), and that layout is kept.
+
+===========================================  ========  ========  ========  ============  ==========
+Run (8 threads, flow timing at SS)           clk_core  clk_fab   Hold FF   Hold buffers  Utilization
+                                             (ps)      (ps)      (ps)                    (%)
+===========================================  ========  ========  ========  ============  ==========
+Release layout of ``bca51ad``                -9.7      +48.3     +6.6      3,357         62.95
+``cc1e15d`` sources                          +2.4      +59.7     +0.7      3,744         63.09
+same, chains reordered in walk order         +9.0      +52.6     +1.4      1,916         62.84
+same, nearest-neighbour, logic rewired       +12.0     +55.0     +5.9      2,056         62.90
+same, port buffer alone moved (kept)         +5.9      +47.9     +0.4      1,909         62.68
+===========================================  ========  ========  ========  ============  ==========
+
+The kept run has 91,095 standard cells (14,440.9 um2 without taps and fill), and its
+worst clk_core paths are the translated ports' ready inputs into the output skid
+buffers (+5.9 ps). The drain-job paths are no longer among the worst. The global route
+ended with no overflow against the real track capacity, and with 375 tracks over the
+adjusted capacity on 371 gcell edges that all had free tracks, against 12 tracks of real
+overflow before. Its total wire length at global route was 999,779 um, against 958,511
+um for the release layout of ``bca51ad``. The detailed router ended with no violation.
+On that layout the proof of the routed netlist passed (rtl, gating and layout jobs
+equivalent), and so did the scan shift through all 16 chains, the four-state reset check
+of the RTL and the netlist, the clock tables at three corners, the outline (62.68%),
+the SLVT share (18.0%), the ECO stage's planted hold case, and the idle power (12.9%,
+6.90 mW against 53.60 mW).

@@ -49,6 +49,10 @@ Date        Record                 Stage    WNS (ps)     TNS (ps)     Hold (ps) 
 2026-12-24  release_1.3            routed   -39.1 / +39  -6,268 / 0   +6.7 / +11.0  n/k     0         14,673      skew target 25 ps
 2026-12-24  release_1.3            routed   -16.4 / +20  -211 / 0     -2.4 / +9.5   n/k     0         14,465      setup margin 10, spares half
 2026-12-24  release_1.3            routed   -9.3 / +29   -18 / 0      +3.5 / +12.9  n/k     0         14,485      spares half
+2026-12-24  release_1.3            routed   +2.4 / +60   0 / 0        +0.7 / +8.6   n/k     0         n/k         late reset mark, row 30/31
+2026-12-24  release_1.3            routed   +9.0 / +53   0 / 0        +6.2 / +1.4   n/k     0         n/k         chains by leaf, walk order
+2026-12-24  release_1.3            routed   +12.0 / +55  0 / 0        +5.9 / +6.9   0       0         14,547      not equivalent, not kept
+2026-12-24  release_1.3            routed   +5.9 / +48   0 / 0        +0.4 / +4.0   0       0         14,441      chains by leaf, kept
 ==========  =====================  =======  ===========  ===========  ============  ======  ========  ==========  =========================
 
 Area is the placed standard-cell and macro area that the layout tool reports for the
