@@ -1171,6 +1171,102 @@ module boleite_rtu_tb;
     whole_table_in_use(context_id);
   endtask
 
+  // MISS messages taken at the fabric port ahead of a SHOOTDOWN_ACK, from log index start on
+  function automatic int misses_before_ack(int start, int index);
+    int count;
+    count = 0;
+    for (int i = start; i < u_agent.miss_log.size(); i++) begin
+      if (u_agent.miss_log[i].time_taken < shootdowns[index].ack_time) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // With fab_tx_ready low, distinct-page misses and then a SHOOTDOWN of a page never asked
+  // for. Its SHOOTDOWN_ACK leaves right after the MISS that the fabric engine held, so the
+  // MISS messages ahead of it, less that one, are what the transmit FIFO holds.
+  task automatic transmit_fifo_depth(logic [15:0] context_id, output int depth);
+    int start;
+    int index;
+    set_timeout(20'hfffff);
+    u_agent.tx_hold = 1'b1;
+    start = u_agent.miss_log.size();
+    for (int i = 0; i < mt_entries - 2; i++) begin
+      void'(send(i % 2, context_id, fresh_page(context_id, i % 2)));
+    end
+    core_cycles(400);
+    index = u_agent.shootdown(SCOPE_PAGE, context_id, fresh_page(context_id, 0));
+    core_cycles(200);
+    u_agent.tx_hold = 1'b0;
+    wait_acknowledged(index, 3000, "shootdown_acknowledged");
+    wait_idle("no_loss", 8000);
+    depth = misses_before_ack(start, index) - 1;
+    $display("NOTE transmit FIFO: %0d MISS messages fill it", depth);
+  endtask
+
+  // The FIFO is filled with MISS messages written under the largest TIMEOUT. TIMEOUT is then
+  // lowered to 400, so that only the MISS held behind them can carry the short deadline, and
+  // the port stays held for 1,200 cycles. A SHOOTDOWN sent while the MISS is held marks its
+  // place, because the SHOOTDOWN_ACK follows it, and with recall it names the held page.
+  task automatic held_miss_trial(logic [15:0] context_id, int depth, int unsigned limit, bit recall);
+    string name;
+    logic [44:0] target;
+    logic [31:0] timeouts;
+    logic [31:0] value;
+    int unsigned limited;
+    int start;
+    int index;
+    int ahead;
+    bit reached;
+    name = recall ? "shootdown_skips_held_miss" : "miss_held_by_full_fifo";
+    set_timeout(20'hfffff);
+    set_retry(limit, 16);
+    reg_read(REG_TIMEOUT_COUNT, timeouts);
+    limited = u_scoreboard.status_count[XL_RETRY_LIMIT];
+    u_agent.tx_hold = 1'b1;
+    start = u_agent.miss_log.size();
+    for (int i = 0; i < depth; i++) begin
+      void'(send(i % 2, context_id, fresh_page(context_id, i % 2)));
+    end
+    core_cycles(400);
+    set_timeout(400);
+    target = fresh_page(context_id, 0);
+    void'(send(0, context_id, target));
+    void'(send(0, context_id, target));
+    core_cycles(60);
+
+    index = u_agent.shootdown(SCOPE_PAGE, context_id, recall ? target : fresh_page(context_id, 1));
+    core_cycles(1200);
+    u_agent.tx_hold = 1'b0;
+    wait_acknowledged(index, 3000, "shootdown_acknowledged");
+    wait_idle("no_loss", 8000);
+
+    reg_read(REG_TIMEOUT_COUNT, value);
+    ahead = misses_before_ack(start, index);
+    reached = ahead == depth + 1 && u_agent.miss_log.size() > start + depth && u_agent.miss_log[start + depth].key == page_key(context_id, target);
+    check(reached && value == timeouts && u_scoreboard.status_count[XL_RETRY_LIMIT] == limited && misses_of(context_id, target) == 1, name,
+          $sformatf("limit %0d%s: %0d MISS messages ahead of the SHOOTDOWN_ACK for a FIFO of %0d (the held page %s), held page sent %0d, TIMEOUT_COUNT +%0d, %0d requests with RETRY_LIMIT",
+                    limit, recall ? string'(", its page shot down") : string'(""), ahead, depth, reached ? string'("last") : string'("not last"),
+                    misses_of(context_id, target), value - timeouts, u_scoreboard.status_count[XL_RETRY_LIMIT] - limited));
+  endtask
+
+  task automatic full_fifo_cases(logic [15:0] context_id);
+    int depth;
+    u_agent.round_trip = 100ns;
+    transmit_fifo_depth(context_id, depth);
+    if (depth < 1 || depth >= mt_entries - 3) begin
+      fail("miss_held_by_full_fifo", $sformatf("%0d misses did not fill the transmit FIFO", mt_entries - 2));
+    end
+    else begin
+      held_miss_trial(context_id, depth, 0, 1'b0);
+      held_miss_trial(context_id, depth, 2, 1'b0);
+      held_miss_trial(context_id, depth, 0, 1'b1);
+    end
+    set_timeout(4096);
+    set_retry(4, 32);
+  endtask
+
   task automatic run_backpressure();
     logic [15:0] context_id;
     logic [44:0] pages[2][$];
@@ -1277,7 +1373,11 @@ module boleite_rtu_tb;
     end
     set_timeout(4096);
 
+    // MISS messages held by the fabric engine behind a full transmit FIFO
+    full_fifo_cases(context_id);
+
     exercised = '{"full_list_completes", "output_buffer_full", "timer_stops_with_rx_words", "page_order"};
+    exercised = {exercised, "miss_held_by_full_fifo", "shootdown_skips_held_miss"};
   endtask
 
   // a shootdown while the last replay of a page waits on a stalled port must not hang the lane
@@ -2535,6 +2635,180 @@ module boleite_rtu_tb;
     set_timeout(4096);
   endtask
 
+  // MISS messages handed over while the reset handshake holds the transmit FIFO are written
+  // only after the JOIN_ACK. At TIMEOUT 16 and a limit of 0 none may time out in a reset of 100
+  // clk_fab cycles. TIMEOUT goes back to 4,096 before the JOIN_ACK is let through, so that the
+  // MISS messages written after it are answered in time. A page in WAIT at the reset is sent
+  // again without a count.
+  task automatic misses_in_fabric_reset(logic [15:0] context_id);
+    logic [44:0] waiting;
+    logic [44:0] held[$];
+    logic [31:0] timeouts;
+    logic [31:0] value;
+    int unsigned limited;
+    int unsigned accepted;
+    int unsigned joins;
+    int unsigned single;
+    bit error;
+    set_timeout(4096);
+    set_retry(0, 16);
+    u_agent.hold_answers = 1'b1;
+    waiting = fresh_page(context_id, 0);
+    void'(send(0, context_id, waiting));
+    wait_misses(context_id, waiting, 1, 2000);
+    u_agent.hold_answers = 1'b0;
+    set_timeout(16);
+    reg_read(REG_TIMEOUT_COUNT, timeouts);
+    limited = u_scoreboard.status_count[XL_RETRY_LIMIT];
+    accepted = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    joins = u_agent.joins;
+    u_agent.hold_join_ack = 1'b1;
+
+    // requests from the 20th clk_fab cycle of the reset on, when the core side holds
+    @(posedge clk_fab);
+    #(0.07ns);
+    rst_fab_n = 1'b0;
+    for (int cycle = 0; cycle < 100; cycle++) begin
+      if (cycle >= 20 && cycle % 10 == 0) begin
+        held.push_back(fresh_page(context_id, cycle / 10 % 2));
+        void'(send(cycle / 10 % 2, context_id, held[held.size() - 1]));
+      end
+      @(posedge clk_fab);
+    end
+    #(0.05ns);
+    rst_fab_n = 1'b1;
+    accepted = u_scoreboard.accepted[0] + u_scoreboard.accepted[1] - accepted;
+
+    error = 1'b1;
+    for (int attempt = 0; attempt < 200 && error; attempt++) begin
+      u_ahb.write(REG_TIMEOUT, 32'd4096, error);
+    end
+    u_agent.timeout_cycles = 4096;
+    check(!error, "register_access", "no write of TIMEOUT got OKAY after the fabric reset");
+    for (int waited = 0; waited < 4000 && u_agent.joins == joins; waited++) begin
+      @(posedge clk_core);
+    end
+    u_agent.release_join_ack();
+    wait_join(4000);
+    wait_idle("no_loss_across_fabric_reset", 10000);
+
+    reg_read(REG_TIMEOUT_COUNT, value);
+    single = 0;
+    foreach (held[i]) begin
+      if (misses_of(context_id, held[i]) == 1) begin
+        single++;
+      end
+    end
+    check(accepted != 0 && value == timeouts && u_scoreboard.status_count[XL_RETRY_LIMIT] == limited && single == held.size()
+          && misses_of(context_id, waiting) == 2, "miss_held_in_fabric_reset",
+          $sformatf("%0d requests taken in the reset, TIMEOUT_COUNT +%0d, %0d requests with RETRY_LIMIT, %0d of %0d pages sent one MISS, the page in WAIT sent %0d",
+                    accepted, value - timeouts, u_scoreboard.status_count[XL_RETRY_LIMIT] - limited, single, held.size(), misses_of(context_id, waiting)));
+    set_retry(4, 32);
+  endtask
+
+  // the FILL of the MISS the agent last took for a page, with the mapping or a poisoned page
+  function automatic logic [127:0] page_fill(logic [15:0] context_id, logic [44:0] vpn, bit poison);
+    logic [5:0] entry;
+    int unsigned version;
+    entry = u_agent.page_entry[page_key(context_id, vpn)];
+    version = version_now(context_id, vpn);
+    if (poison) begin
+      return fill_word(entry, u_agent.entry_attempt[entry], u_agent.epoch, 2'b00, POISON_PPN, 2'b11);
+    end
+    return fill_word(entry, u_agent.entry_attempt[entry], u_agent.epoch, 2'b00, page_ppn(context_id, vpn, version), page_perm(context_id, vpn, version));
+  endfunction
+
+  // A FILL that the miss table has not taken when the fabric reset is seen is lost, also one
+  // already read and waiting behind an earlier fill. Port 0 is stalled so that the drains of
+  // lane 0 back up, and FILLs are given one at a time until FILL_COUNT stops. The FILL of a
+  // lane 1 page then follows with a physical page that no version produces.
+  task automatic fill_lost_in_fabric_reset(logic [15:0] context_id);
+    logic [44:0] stalled[$];
+    logic [44:0] lost[2];
+    logic [127:0] word;
+    logic [53:0] tags[$];
+    logic [31:0] fills;
+    logic [31:0] value;
+    logic [3:0] attempts[$];
+    int blocked;
+    bit taken;
+    bit resent;
+    bit clean;
+    u_agent.round_trip = 200ns;
+    u_agent.hold_answers = 1'b1;
+    u_sink0.mode = u_sink0.READY_LOW;
+    for (int i = 0; i < 16; i++) begin
+      stalled.push_back(fresh_page(context_id, i % 2));
+      void'(send(0, context_id, stalled[i]));
+    end
+    lost[1] = fresh_page(context_id, 1);
+    word = send(1, context_id, lost[1]);
+    tags.push_back(word[REQ_TAG_LSB +: 54]);
+    u_scoreboard.watched[tags[0]] = '0;
+    wait_misses(context_id, lost[1], 1, 2000);
+    foreach (stalled[i]) begin
+      wait_misses(context_id, stalled[i], 1, 2000);
+    end
+
+    reg_read(REG_FILL_COUNT, fills);
+    blocked = -1;
+    for (int i = 0; i < stalled.size() && blocked < 0; i++) begin
+      u_agent.send_word(page_fill(context_id, stalled[i], 1'b0));
+      core_cycles(200);
+      reg_read(REG_FILL_COUNT, value);
+      if (value == fills) begin
+        blocked = i;
+      end
+      fills = value;
+    end
+    lost[0] = stalled[blocked < 0 ? 0 : blocked];
+    u_agent.send_word(page_fill(context_id, lost[1], 1'b1));
+    core_cycles(100);
+    reg_read(REG_FILL_COUNT, value);
+    taken = value != fills;
+
+    u_agent.hold_answers = 1'b0;
+    @(posedge clk_fab);
+    #(0.07ns);
+    rst_fab_n = 1'b0;
+    fab_cycles(24);
+    #(0.05ns);
+    rst_fab_n = 1'b1;
+
+    // port 0 stays stalled until the core domain has surely seen the reset, which can be after
+    // the release, so that the fill ahead is not taken in between
+    core_cycles(200);
+    u_sink0.mode = u_sink0.READY_ALWAYS;
+    wait_join(4000);
+    wait_idle("no_loss_across_fabric_reset", 10000);
+
+    // the page once more, now a hit on what the new FILL wrote
+    word = send(1, context_id, lost[1]);
+    tags.push_back(word[REQ_TAG_LSB +: 54]);
+    u_scoreboard.watched[tags[1]] = '0;
+    wait_idle("no_loss", 4000);
+
+    resent = 1'b1;
+    foreach (lost[p]) begin
+      attempts.delete();
+      foreach (u_agent.miss_log[i]) begin
+        if (u_agent.miss_log[i].key == page_key(context_id, lost[p])) begin
+          attempts.push_back(u_agent.miss_log[i].attempt);
+        end
+      end
+      resent &= attempts.size() == 2 && attempts[0] != attempts[1];
+    end
+    clean = 1'b1;
+    foreach (tags[t]) begin
+      clean &= u_scoreboard.watched.exists(tags[t]) && u_scoreboard.watched[tags[t]] != '0 && u_scoreboard.watched[tags[t]][XL_PPN_LSB +: 40] != POISON_PPN;
+    end
+    check(blocked >= 0 && !taken && resent && clean, "fill_lost_in_fabric_reset",
+          $sformatf("%s, poisoned FILL %s before the reset, the two pages sent %0d and %0d MISS messages with %s tags, %s",
+                    blocked >= 0 ? $sformatf("FILL %0d of lane 0 held", blocked + 1) : string'("every FILL of lane 0 taken"), taken ? string'("taken") : string'("held"),
+                    misses_of(context_id, lost[0]), misses_of(context_id, lost[1]), resent ? string'("new") : string'("repeated or missing"),
+                    clean ? string'("no poisoned word left") : string'("a poisoned or missing translation")));
+  endtask
+
   task automatic run_reset_fab();
     logic [15:0] context_id;
     logic [44:0] pages[2][$];
@@ -2664,12 +2938,18 @@ module boleite_rtu_tb;
       feeding = 1'b0;
       wait_idle("no_loss_across_fabric_reset", 10000);
     end
+
+    // MISS messages handed over in the reset, and a FILL lost in it
+    misses_in_fabric_reset(context_id);
+    fill_lost_in_fabric_reset(context_id);
+
     wait_all_acknowledged(4000);
     set_timeout(4096);
     cut_transfers();
     exercised = '{"reset_shootdown_ack", "drop_counter", "join_first_after_reset", "ahb_idle_in_fabric_reset", "fabric_idle_in_reset", "no_miss_before_join_ack", "config_kept_after_fabric_reset", "join_after_reset", "no_loss_across_fabric_reset",
                   "shootdown_respected", "join_waits_for_old_translations"};
     exercised = {exercised, "write_cut_by_fabric_reset", "read_cut_by_fabric_reset", "registers_kept_by_cut_transfers"};
+    exercised = {exercised, "miss_held_in_fabric_reset", "fill_lost_in_fabric_reset"};
 
     if (parity_faults) begin
       parity_fabric_resets();

@@ -40,6 +40,7 @@ module rtu_scoreboard (
   logic [53:0] order[logic [61:0]][$];
   bit lost[logic [53:0]];
   logic [127:0] reference[logic [53:0]];
+  logic [127:0] watched[logic [53:0]];
   int unsigned core_reset_cycles = 0;
   int unsigned since_core_reset = 0;
   bit core_reset_seen = 1'b0;
@@ -193,6 +194,9 @@ module rtu_scoreboard (
     end
     request = outstanding[tag];
     outstanding.delete(tag);
+    if (watched.exists(tag)) begin
+      watched[tag] = word;
+    end
     delivered[port]++;
     delivered_total++;
     status = word[XL_STATUS_LSB +: 2];
