@@ -81,15 +81,17 @@ counters, or in the two probe transfers outside the windows of row 25. The unit 
 use ``test_mode``, and the change alters only the next state of the bus state's low bit
 and of ``hresp``, so scan and test mode add no case.
 
-The review of release 1.3 was made on the specification and the RTL of that release,
-and its rows are open.
+The review of release 1.3 was made on the specification and the RTL of that release.
+The status column gives what was done after it.
 
 .. csv-table:: Review of the release 1.3 corrections
    :header: "", "Failing case", "Severity", "Fix", "Covered by", "Status"
    :widths: 3 30 7 25 22 13
 
-   30, "An entry moves from HELD to WAIT on ``miss_sent``, which follows the edge that loads the MISS into the fabric engine's transmit word (``tx_data``), not the write into the transmit FIFO. While ``tx_ready`` is low the MISS waits there with its timer running. In a fabric reset the core side holds the FIFO from the start of the reset handshake, ``joined`` stays 1 until ``fab_reset_seen``, and a MISS handed over in that time is loaded. With TIMEOUT 16, a retry limit of 0, an empty receive FIFO and ``rst_fab_n`` low for 100 clk_fab cycles, that entry times out and its list drains with RETRY_LIMIT, although its MISS was never written and the entry should have gone from HELD to SEND without a count. With the transmit FIFO full because the agent holds ``fab_tx_ready`` low, a MISS in ``tx_data`` times out in the same way, and a shootdown in that time recalls it and a second MISS is sent.", serious, "``miss_sent`` is raised by the write of a MISS into the FIFO (``tx_valid`` and ``tx_ready`` with a MISS in ``tx_data``), and the entry stays in HELD until then. The meaning of ``miss_sent`` in *Unit interfaces*, section *Miss path internals*, is corrected to match.", "``+test=reset_fab`` with MISSes handed over during the hold, TIMEOUT below the reset length and a retry limit of 0, checking that no timeout and no RETRY_LIMIT comes from a MISS loaded in the hold. ``+test=backpressure`` with the transmit FIFO full and a shootdown.", "Open"
-   31, "``timeout_zero`` and ``backoff_zero`` are registered from TIMEOUT and RETRY, so they lag the values by one clk_core cycle while the adds use the new values at once. In the first cycle after a write of TIMEOUT 0 takes effect in the core domain, ``timeout_deadline`` is the timer plus 0, and a MISS whose last HELD cycle falls there gets a deadline equal to the timer. With the timer running, that deadline comes round only when the 20-bit timer wraps, after 2^20 running cycles (about 671 us). A backoff written from 32 to 0 does the same to an attempt that ends in that cycle, which waits in RETRY as long. A TIMEOUT written from 0 to 4 gives a MISS in that cycle a timeout of 5, which is neither value.", minor, "The limits are registered together with their flags, or the zero is decoded in the cycle of the add, so that each deadline uses one value. The window is one clk_core cycle after each such write and no translation is wrong, but it is the fault that release 1.3 lists as corrected.", "A miss-table unit case that writes TIMEOUT and RETRY to 0 and back while MISSes are loaded and attempts end in each of the first cycles after the write, checking that every deadline follows the old or the new value.", "Open"
-   32, "The DRAIN-to-FREE rule in *Boleite-RTU specification*, section *Miss path*, asks for the fill to have been written, so an entry completed with a fault or RETRY_LIMIT status, which writes nothing, is never freed by it. The paragraph below the table says that a DRAIN entry with nothing left to replay is freed when its last replay is accepted, and *Unit interfaces* gives a third form with edges at ``free_valid``. For an entry completed with OK whose only request is replayed while its fill waits behind another fill in the intake, the paragraph frees it at the acceptance, while the table and the RTL (``replayed``, ``fill_owed``) free it two edges after the fill's write takes its I1 slot.", minor, "The rule is stated once in the transition table, with the fill and the lookups that read the set only for status OK, and the paragraph and the signal table refer to it.", "``+test=merge`` with a fault and a RETRY_LIMIT completion, and with the last replay of an OK entry accepted before, in and after the cycle of its fill's write slot.", "Open"
-   33, "The release 1.3 notes (row FILL before a SHOOTDOWN) and *Unit interfaces*, section *Miss path*, say that a fill read before a SHOOTDOWN or a fabric reset is always written. This holds for a fill that the miss table has taken. A FILL read from the receive FIFO that waits in the fabric engine's ``word`` register, or in its answer register while ``answer_ready`` is low behind an earlier fill, is lost at ``fab_reset_seen``. ``word_valid`` is cleared, or the entry leaves WAIT with a new tag and the answer is then dropped as an old attempt, and the page is asked for again after the JOIN_ACK. The RTL follows the plan's rule that entries in WAIT go to RETRY at a fabric reset, so only a check written from the notes fails.", minor, "None in the RTL. The notes and *Unit interfaces* say a fill taken by the miss table, and *Resets at the ports* says that a FILL not yet taken by the miss table at a fabric reset is lost and its MISS is sent again.", "``+test=reset_fab`` with a FILL held in the answer register by a waiting fill when the reset is seen, checking one more MISS with a new tag and no cache write from the lost FILL.", "Open"
-   34, "*Miss path* bounds the reuse of an attempt tag only by the timeout, but a shootdown recall restarts the timer and is not counted. Entry 0 sends MISS tag 0 for page P and the agent holds its answer. Fifteen SHOOTDOWNs in scope each recall the entry in WAIT (tags 1 to 15), tag 15 is answered with FILL OK, and the entry is freed with its tag back at 0 and allocated to page Q. The held FILL for tag 0, sent after the last SHOOTDOWN with the current epoch, matches, and Q is completed and cached with the physical page of P. No timeout expired, so the stated condition is met. The condition itself (a timeout longer than the time in which the agent answers 15 later MISS messages) gives an agent model no bound that it can keep.", minor, "An agent rule in *Fabric messages* that rules out an answer after its tag has returned, covering recalls as well as timeouts, for example that a MISS is answered before the agent sends its next SHOOTDOWN and within a stated number of clk_core cycles below 15 timeouts. Minor because only an agent that answers across 15 shootdowns reaches it.", "The message model with recalls by shootdown and an agent that may hold an answer. ``+test=retry`` with an agent that holds one answer across 16 MISSes of its entry.", "Open"
+   30, "An entry moves from HELD to WAIT on ``miss_sent``, which follows the edge that loads the MISS into the fabric engine's transmit word (``tx_data``), not the write into the transmit FIFO. While ``tx_ready`` is low the MISS waits there with its timer running. In a fabric reset the core side holds the FIFO from the start of the reset handshake, ``joined`` stays 1 until ``fab_reset_seen``, and a MISS handed over in that time is loaded. With TIMEOUT 16, a retry limit of 0, an empty receive FIFO and ``rst_fab_n`` low for 100 clk_fab cycles, that entry times out and its list drains with RETRY_LIMIT, although its MISS was never written and the entry should have gone from HELD to SEND without a count. With the transmit FIFO full because the agent holds ``fab_tx_ready`` low, a MISS in ``tx_data`` times out in the same way, and a shootdown in that time recalls it and a second MISS is sent.", serious, "``miss_sent`` is raised by the write of a MISS into the FIFO (``tx_valid`` and ``tx_ready`` with a MISS in ``tx_data``), and the entry stays in HELD until then. The meaning of ``miss_sent`` in *Unit interfaces*, section *Miss path internals*, is corrected to match.", "``+test=reset_fab`` with MISSes handed over during the hold, TIMEOUT below the reset length and a retry limit of 0, checking that no timeout and no RETRY_LIMIT comes from a MISS loaded in the hold. ``+test=backpressure`` with the transmit FIFO full and a shootdown.", "Fixed in the RTL (commit ``cc1e15d``). The three checks pass and fail on the RTL before the fix"
+   31, "``timeout_zero`` and ``backoff_zero`` are registered from TIMEOUT and RETRY, so they lag the values by one clk_core cycle while the adds use the new values at once. In the first cycle after a write of TIMEOUT 0 takes effect in the core domain, ``timeout_deadline`` is the timer plus 0, and a MISS whose last HELD cycle falls there gets a deadline equal to the timer. With the timer running, that deadline comes round only when the 20-bit timer wraps, after 2^20 running cycles (about 671 us). A backoff written from 32 to 0 does the same to an attempt that ends in that cycle, which waits in RETRY as long. A TIMEOUT written from 0 to 4 gives a MISS in that cycle a timeout of 5, which is neither value.", minor, "The limits are registered together with their flags, or the zero is decoded in the cycle of the add, so that each deadline uses one value. The window is one clk_core cycle after each such write and no translation is wrong, but it is the fault that release 1.3 lists as corrected.", "A miss-table unit case that writes TIMEOUT and RETRY to 0 and back while MISSes are loaded and attempts end in each of the first cycles after the write, checking that every deadline follows the old or the new value.", "Fixed in the RTL (commit ``cc1e15d``), the unit case passes and fails on the RTL before the fix"
+   32, "The DRAIN-to-FREE rule in *Boleite-RTU specification*, section *Miss path*, asks for the fill to have been written, so an entry completed with a fault or RETRY_LIMIT status, which writes nothing, is never freed by it. The paragraph below the table says that a DRAIN entry with nothing left to replay is freed when its last replay is accepted, and *Unit interfaces* gives a third form with edges at ``free_valid``. For an entry completed with OK whose only request is replayed while its fill waits behind another fill in the intake, the paragraph frees it at the acceptance, while the table and the RTL (``replayed``, ``fill_owed``) free it two edges after the fill's write takes its I1 slot.", minor, "The rule is stated once in the transition table, with the fill and the lookups that read the set only for status OK, and the paragraph and the signal table refer to it.", "``+test=merge`` with a fault and a RETRY_LIMIT completion, and with the last replay of an OK entry accepted before, in and after the cycle of its fill's write slot.", "Fixed in the specification. The merge checks pass. A last replay before its fill's write is not reached from the ports"
+   33, "The release 1.3 notes (row FILL before a SHOOTDOWN) and *Unit interfaces*, section *Miss path*, say that a fill read before a SHOOTDOWN or a fabric reset is always written. This holds for a fill that the miss table has taken. A FILL read from the receive FIFO that waits in the fabric engine's ``word`` register, or in its answer register while ``answer_ready`` is low behind an earlier fill, is lost at ``fab_reset_seen``. ``word_valid`` is cleared, or the entry leaves WAIT with a new tag and the answer is then dropped as an old attempt, and the page is asked for again after the JOIN_ACK. The RTL follows the plan's rule that entries in WAIT go to RETRY at a fabric reset, so only a check written from the notes fails.", minor, "None in the RTL. The notes and *Unit interfaces* say a fill taken by the miss table, and *Resets at the ports* says that a FILL not yet taken by the miss table at a fabric reset is lost and its MISS is sent again.", "``+test=reset_fab`` with a FILL held in the answer register by a waiting fill when the reset is seen, checking one more MISS with a new tag and no cache write from the lost FILL.", "Fixed in the documents. ``fill_lost_in_fabric_reset`` passes, as it did before"
+   34, "*Miss path* bounds the reuse of an attempt tag only by the timeout, but a shootdown recall restarts the timer and is not counted. Entry 0 sends MISS tag 0 for page P and the agent holds its answer. Fifteen SHOOTDOWNs in scope each recall the entry in WAIT (tags 1 to 15), tag 15 is answered with FILL OK, and the entry is freed with its tag back at 0 and allocated to page Q. The held FILL for tag 0, sent after the last SHOOTDOWN with the current epoch, matches, and Q is completed and cached with the physical page of P. No timeout expired, so the stated condition is met. The condition itself (a timeout longer than the time in which the agent answers 15 later MISS messages) gives an agent model no bound that it can keep.", minor, "An agent rule in *Fabric messages* that rules out an answer after its tag has returned, covering recalls as well as timeouts, for example that a MISS is answered before the agent sends its next SHOOTDOWN and within a stated number of clk_core cycles below 15 timeouts. Minor because only an agent that answers across 15 shootdowns reaches it.", "The message model with recalls by shootdown and an agent that may hold an answer. ``+test=retry`` with an agent that holds one answer across 16 MISSes of its entry.", "Fixed in the documents. The named tests were not run"
+   35, "*Fabric messages* and *Where requests meet* give each message the node id in force when it is written to the transmit FIFO. The fabric engine puts ``node_id`` into ``tx_data`` when it loads the word, and a word can wait there while the agent holds ``fab_tx_ready`` low with the FIFO full. A CONTROL write that completes in that time leaves the waiting MISS with the old node id, although it is written to the FIFO after the write.", minor, "The node field is taken from ``node_id`` at the write into the FIFO, not at the load of ``tx_data``.", "``+test=backpressure`` with a CONTROL write while a MISS waits behind a full transmit FIFO, checking the node of that MISS.", "Open. Found while the checks of row 30 were written, after the layout of 1.3. Not run."
+   36, "*Fabric messages* says that after a SHOOTDOWN the block reads no word until its SHOOTDOWN_ACK is written to the transmit FIFO. ``shootdown_busy`` falls when the acknowledge is loaded into ``tx_data``, so with the FIFO full the block reads and applies the words behind the SHOOTDOWN (a FILL, whose translation can leave on a translated port) while its SHOOTDOWN_ACK still waits.", minor, "``shootdown_busy`` falls at the write of the acknowledge into the FIFO.", "``+test=backpressure`` with the transmit FIFO full, a SHOOTDOWN and a FILL behind it, checking that the FILL's translation does not leave before the SHOOTDOWN_ACK is on ``fab_tx``.", "Open. Found as row 35. Not run."

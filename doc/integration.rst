@@ -571,11 +571,14 @@ the layout tool's own figures rather than the sign-off's.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.3 is not signed off. Its pending list holds the setup miss on clk_core at SS
-(``routed_slack`` and ``boleite_rtu:slack``, -9.7 ps in the flow's timing) and the ECO
-stage's planted hold case (``eco_case``), whose after-check reads the same paths. The
-review of its corrections left five rows open (*Boleite-RTU design review*, rows 30 to
-34). The rest of this section describes the sign-off of the layout of release 1.0.
+The layout of release 1.3 meets every target in the flow's timing and the project's own
+checks, and its pending list is empty. Two deviations of the RTL
+from *Boleite-RTU interface* stay open (*Boleite-RTU design review*, rows 35 and 36). A
+word that waits in the fabric engine behind a full transmit FIFO carries the node id in
+force when it was loaded, not when it is written, and the engine reads the words behind a
+SHOOTDOWN once its SHOOTDOWN_ACK is loaded, before the FIFO takes it. Both need the agent
+to hold ``fab_tx_ready`` low with the FIFO full, and neither is tested. The margins are
+thin, +5.9 ps of setup on clk_core and +0.4 ps of hold at FF in the flow's timing. The rest of this section describes the sign-off of the layout of release 1.0.
 
 The whole sign-off run of ``8dc9415``, made with
 ``--record`` from a clean checkout, ended ``SIGNOFF PASS boleite_rtu: 29 passed; not

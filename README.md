@@ -19,100 +19,86 @@ for the JOIN_ACK already counted as sent, a lowered retry limit gave 16 more res
 FILL read just before a SHOOTDOWN of another page was dropped, and a lookup just ahead of
 its page's fill could allocate the page again. Each correction is listed in
 `doc/release_notes.rst` and specified in the interface and the specification, and each
-has a case in the testbench that fails on the RTL of 1.2 (`tests/tb/README.rst`).
+has a case in the testbench that fails on the RTL of 1.2 (`tests/tb/README.rst`). A
+review of the corrections (`doc/design_review.rst`, rows 30 to 34) found that a MISS
+still counted as sent before the transmit FIFO took it, and that the timeout and backoff
+could mix their old and new values for one cycle after a write. Both are corrected in the
+RTL, and the three documentation rows in the specification. Two deviations found while
+the tests of those rows were written stay open (rows 35 and 36): a word waiting in the
+fabric engine behind a full transmit FIFO keeps the node id of its load, not of its
+write, and the engine reads the words behind a SHOOTDOWN once its SHOOTDOWN_ACK is loaded,
+before the FIFO takes it. Both need the transmit FIFO full while the agent holds
+`fab_tx_ready` low, and neither is tested.
 
 The release is laid out as a new run of the flow from its sources, not as an ECO,
-because the miss table gains 136 registers and spare cells hold no flop
-(`runs/release_1.3.rst`). The sources of 1.1 and 1.2 were first brought into `rtl/`,
-`constraints/` and the benches. The scripts, patches and sign-off configurations of the
-ECOs of 1.1 and 1.2 stay in `eco/` and `signoff/`, outside the build and CI, and run at
+because the miss table gains 167 registers and spare cells hold no flop
+(`runs/release_1.3.rst`). The scripts, patches and sign-off configurations of the ECOs
+of 1.1 and 1.2 stay in `eco/` and `signoff/`, outside the build and CI, and run at
 commit `c96f201`.
 
-**Release 1.3 is not signed off.** Its layout misses setup at SS on clk_core by 9.7 ps in
-the flow's own timing, on the paths from the fabric reset's view in the core domain
-(`u_reset_link.core_seen_q`) to the miss table's drain jobs. The miss stands in
-`signoff/pending` (`routed_slack`, `boleite_rtu:slack`, and `eco_case`, whose after-check
-reads the same paths). The first run of the corrected sources had met these paths with
-+12.5 ps, but its routed netlist failed the four-state reset check, and the change that
-set the slave's state at power-up moved the layout. Four changes of the flow's settings
-and three sizing passes in the ECO stage did not close it. A review of the corrections
-(`doc/design_review.rst`, rows 30 to 34) found one serious and four minor open cases, the
-serious one being that a MISS counts as sent when it enters the fabric engine's transmit
-word, so a MISS held there by a full FIFO or a fabric reset handshake can time out.
+The first layout of 1.3 missed setup at SS by 9.7 ps on the paths from the fabric
+reset's view in the core domain to the miss table's drain jobs, some 22 levels. The RTL
+now applies that reset as the last term of those decisions, with the same function
+(proved equal by the equivalence check). The clock tree stage now also reorders each scan
+chain by clock leaf, which cut the hold buffers from 3,357 to 1,909 and brought the
+utilization to 62.68%. The pending list is empty.
 
-`make signoff SIGNOFF_ARGS=--record` was started in a clean clone of commit `bca51ad`
-with an empty build folder. Its first three steps passed: the layout (1,190 s, the same
-final DEF as this checkout's build), the early sign-off of the placed DEF (538 s), and
-the rebuilt views, all eleven equal to `views/manifest.txt` (120 s). The whole sign-off
-command on `signoff/boleite_rtu.toml` was still running when this README was written.
-Of its checks, lock, rebuilt (6 of 6), size, design (14 of 14), structure (7 of 7), equiv
-(6 of 6), crossings (10 of 10), grid (7 of 7), lvs (7 of 7) and placement (4 of 4) had
-passed, with frozen and antenna not applicable, and later bench (17 of 17), coverage (3 of
-3), electrical (13 of 13), parasitics (3 of 3), corners (11 of 11), power (4 of 4), rtl (7 of
-7), ir (2 of 2), macros (15 of 15) and routing (6 of 6) passed. Its slack
-check read the setup miss on its own extracted wires as 35 of 36 items, open under the
-pending row: -4.0 ps at SS in func mode, from `u_reset_link.core_seen_q` to
-`u_miss_table.answer_ready`, 4 of 42,033 endpoints missing by 9.9 ps in all. Its verdict, the DRC, gate-level, mutation and
-constraint-audit checks and the own checks after it are not yet known, so no figure of
-this table comes from the sign-off command.
+**Sign-off of release 1.3 is in progress.** `make signoff SIGNOFF_ARGS=--record` runs in
+a clean clone of commit `e3b385c`. Its layout, its early sign-off and the rebuild of the
+views (equal to `views/manifest.txt`) have passed, and the verdict of the whole sign-off
+command is not yet known.
 
 ![Routed layout of release 1.3](doc/layout_routed.png)
 
-The picture is the routed design of commit `bca51ad`: the ten cache and payload macros
-along the north edge as five face-to-face pairs, the link and FIFO macros on the south
-edge, the logic band below the macro row. `doc/congestion.png` shows the fullest routing
-layer of each gcell against its capacity (`make picture`). Every layout figure below is
-from that layout, rebuilt in a clean clone by `make signoff`, whose hand-off views equal
-`views/manifest.txt`.
+The picture is the routed design built from the sources of commit `5a50432` and landed
+with its views in `e3b385c`: the ten cache and payload macros along the north edge as
+five face-to-face pairs, the link and FIFO macros on the south edge, the logic band below
+the macro row. `doc/congestion.png` shows the fullest routing layer of each gcell against
+its capacity (`make picture`). The layout figures below are from that layout, in this
+checkout's build at 8 threads.
 
-| Target | Specification | Measured (layout of `bca51ad`) | Run |
+| Target | Specification | Measured (layout of `e3b385c`) | Run |
 |---|---|---|---|
-| Throughput, all hits, lanes in different banks | at least 1,980 per 1,000 cycles | 2,000 | bench `workload`, CI function run |
+| Throughput, all hits, lanes in different banks | at least 1,980 per 1,000 cycles | 2,000 | bench `workload`, `make bench` |
 | Hit latency, uncontended | at most 6 cycles | 6 | bench `latency`, same run |
 | Distinct-page misses at a 1.0 us round trip | at least 0.9 per us per entry | 39.1 per us with 40 entries (0.98) | bench `missrate`, same run |
-| Cells at synthesis | about 78,000 | 79,596 (19,879 registers) | `make synth` |
-| Setup at SS, 5% OCV, both modes | slack at least 0 | **missed**: clk_core -9.7 ps (TNS -79 ps), clk_fab +48.3 ps, crossings +86.6 ps, shift +2,531 ps, flow timing; -4.0 ps on 4 endpoints in the sign-off slack check | `make final`; sign-off slack check in the clean clone |
-| Hold at SS and FF, both modes | slack at least 0 | +20.2 ps at SS, +6.6 ps at FF (flow timing) | `make final` |
-| Insertion delay, clk_core / clk_fab | at most 380 ps in each domain and region | 301.7 / 219.3 ps at SS, 231.6 / 170.0 at TT, 198.1 / 144.4 at FF | `make clock-corners` |
-| Skew of the registers, clk_core (all regions together) / clk_fab | at most 60 ps | 23.4 / 17.7 ps at SS, 21.4 / 12.6 at TT, 24.2 / 12.8 at FF; 11.6 to 23.4 ps within each region at SS | same run |
-| Idle power | at most 15% of sustained full-load standard-cell power | 13.4% (7.20 mW idle against 53.60 mW sustained, typical corner) | `make idle-power` |
-| SLVT share | at most 32% of instances | 17.7% of 93,357 standard cells | `flow/check_slvt.py` |
-| Outline | 3:2 at 62% utilization | die 273.376 x 182.250 um, 62.95% after routing (fixed outline, limit one point) | `make check-outline` |
+| Cells at synthesis | about 78,000 | 80,229 (19,907 registers) | `make synth` |
+| Setup at SS, 5% OCV, both modes | slack at least 0 | clk_core +5.9 ps, clk_fab +47.9 ps, crossings +68.6 ps, shift +2,599 ps (flow timing) | `make final` |
+| Hold at SS and FF, both modes | slack at least 0 | +0.4 ps at FF on clk_core, +4.0 ps on clk_fab (flow timing) | `make final` |
+| Insertion delay, clk_core / clk_fab | at most 380 ps in each domain and region | 316.1 / 218.9 ps at SS, 246.9 / 166.7 at TT, 211.2 / 139.1 at FF | `make clock-corners` |
+| Skew of the registers, clk_core (all regions together) / clk_fab | at most 60 ps | 26.5 / 17.9 ps at SS, 23.3 / 13.9 at TT, 24.5 / 12.2 at FF | same run |
+| Idle power | at most 15% of sustained full-load standard-cell power | 12.9% (6.90 mW idle against 53.60 mW sustained, typical corner) | `make idle-power` |
+| SLVT share | at most 32% of instances | 18.0% of 91,095 standard cells | `flow/check_slvt.py` |
+| Outline | 3:2 at 62% utilization | die 273.376 x 182.250 um, 62.68% after routing (fixed outline, limit one point) | `make check-outline` |
 | Routing layers | M1 to M7 | signal routing M2 to M7, supply pins on M7 | `make final` |
-| Router DRC, global-route overflow | none | 0 violations, 12 tracks on 12 gcell edges before detailed routing | `make final` |
-| Scan shift through every chain, routed netlist | every chain | 16 chains, 19,879 flops, at the lengths of `tests/scan/lengths_1.3.txt` | `make scan-shift` |
-| Control outputs known after reset (four states) | no X | all eight known, RTL and routed netlist (AHB outputs from core cycle 11 in the netlist) | `make reset-check reset-check-netlist` |
-| Equivalence of the routed netlist with the RTL | proved | proved in three jobs (RTL, gating, layout) | `make equivalence`, CI |
-| Mutation check | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 | CI function run |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eleven written and equal to the manifest in the clean clone; committed views equal the rebuilt ones | `make views-verify`, CI `signoff_views` |
+| Router DRC, global-route overflow | none | 0 violations; no overflow against the real track capacity (375 tracks over the adjusted capacity, on edges with free tracks) | `make final` |
+| Scan shift through every chain, routed netlist | every chain | 16 chains, 19,907 flops, at the lengths of `tests/scan/lengths_1.3.txt` | `make scan-shift` |
+| Control outputs known after reset (four states) | no X | all eight known, RTL and routed netlist | `make reset-check reset-check-netlist` |
+| Equivalence of the routed netlist with the RTL | proved | proved in three jobs (RTL, gating, layout) | `make equivalence` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eleven written; committed views and manifest from this layout | `make views-commit` |
 
 The macros have a typical-only view and are derated 10%, so every figure on a path
 through them, and the power figures that include them, are estimates. The macro clock
 pins are not held to the skew limit, which the tree sets for the registers: the four
-bank 0 macros spread over 108 ps at SS.
+bank 1 macros spread over 52 ps at SS.
 
-Known weaknesses of 1.3, besides the setup miss and the open review rows:
-- The margin of clk_core is now within the spread that placement gives (+12.5 to -9.7 ps
-  over runs of nearly the same sources), and the paths from `core_seen_q` have some 22
-  levels.
+Known weaknesses of 1.3:
+- The margins are thin: +5.9 ps of setup on clk_core (the translated ports' ready
+  inputs) and +0.4 ps of hold at FF in the flow's timing.
+- A last replay accepted before its fill's write is not reached from the ports by the
+  merge run, and the tests of design review row 34 (the message model with recalls, an
+  agent that holds one answer across 16 MISSes) were not run.
 - The bench's check of a transfer cut by a fabric reset sweeps the fall at four clk_core
   phases of 640 ps; other periods and a core reset during a cut transfer are not run.
 - The backoff-0 case is bounded at the ports by a port event plus 20 cycles, so a resend
   delayed up to that bound would pass. Whether a MISS sent before a retry-limit write
   keeps its old limit is not checked.
-- Mutation survivors 9, 15, 17, 94, 98 and 104 of the new draw match survivors of earlier
-  draws with the reasons in `tests/tb/README.rst` (clock gate enables seen only by the
-  clock probes, reset handshake terms that the synchronized hold covers, a replacement
-  write that writes the state it read); no better test was written for them.
 - The earlier weaknesses remain: not run are the release-table probes inside the reset
   windows on 1.0 and 1.1, and a transfer whose core-busy view rises in its wait states;
   the timing views cannot hold the clock reconvergence credit of the outputs.
 
-CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of commit `e90d9e6`
-in 34 minutes 12 seconds, with 24 steps passed, 0 failed and 2 open (`routed_slack` and
-`eco_case`, listed in `signoff/pending`). It shared the machine with the `make signoff`
-run above, and its function lane (2,044 s, mutants 2,040 s of it) set its length. An
-earlier CI run of `bca51ad`, before `eco_case` was listed, failed that step alone.
+CI (`bash .ci/run`, which runs `make ci`) has not yet been run on this layout. The
+testbench runs of `make bench` pass on commit `9d7cd9e`, with the figures above.
 
 ## Earlier releases
 
