@@ -572,7 +572,7 @@ Open items and known weaknesses
 -------------------------------
 
 The layout of release 1.3 meets every target in the flow's timing and the project's own
-checks, and its pending list is empty. Two deviations of the RTL
+checks but one. Its timing views differ from the block by up to 5.8 ps on three request inputs that have no port buffer, against the view check's 2 ps, which stands in ``signoff/pending`` as ``views_check``. Two deviations of the RTL
 from *Boleite-RTU interface* stay open (*Boleite-RTU design review*, rows 35 and 36). A
 word that waits in the fabric engine behind a full transmit FIFO carries the node id in
 force when it was loaded, not when it is written, and the engine reads the words behind a

@@ -161,3 +161,30 @@ equivalent), and so did the scan shift through all 16 chains, the four-state res
 of the RTL and the netlist, the clock tables at three corners, the outline (62.68%),
 the SLVT share (18.0%), the ECO stage's planted hold case, and the idle power (12.9%,
 6.90 mW against 53.60 mW).
+
+Timing views on three inputs
+----------------------------
+
+CI on that layout (commit ``b181b48``) passed 25 of 26 steps and failed the view check,
+which times every port through each corner's timing view and through the block itself::
+
+   views_check: MISS SS req1_data[118] setup: view 149.73, block without the shared clock credit 155.33 ps
+   views_check: MISS SS req1_data[118] hold: view 85.95, block without the shared clock credit 80.82 ps
+   views_check: SS fails, 6 differences beyond 2.0 ps
+
+The same three inputs (``req1_data[118]``, ``[119]`` and ``[121]``) differ by 3.6 to
+5.8 ps at SS, TT and FF. Each port drives a wire of 14 to 17 fF to a buffer that
+timing-driven global placement inserted next to its register (``rebuffer8581`` and its
+neighbours). The port buffers are added after global placement, and the step that adds
+them passes over an input that already drives a buffer, so these ports got none.
+
+A first trial kept the port buffers from later repair (dont_touch) and changed nothing,
+since the three ports had no port buffer to keep. A second trial added a buffer of the
+ports' own type at every input that drives a placement buffer (four ports, ``req1_data
+[107]`` as well). It passed the view check at all three corners, with clk_core +15.4 ps,
+clk_fab +32.5 ps, hold at FF +7.8 ps and 62.73% utilization, and its routed netlist was
+proved equivalent (trial folder, not kept). It was not landed, because the whole sign-off
+of ``e3b385c`` was already running and a second one would not have finished in the time
+left. The miss stands in ``signoff/pending`` under ``views_check``. On the layout of
+``e3b385c`` the view reads about 5 ps less setup slack and 5 ps more hold slack than the
+block on these inputs, whose hold slack is 80 ps at SS and 40 ps at FF.

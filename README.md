@@ -41,7 +41,7 @@ reset's view in the core domain to the miss table's drain jobs, some 22 levels. 
 now applies that reset as the last term of those decisions, with the same function
 (proved equal by the equivalence check). The clock tree stage now also reorders each scan
 chain by clock leaf, which cut the hold buffers from 3,357 to 1,909 and brought the
-utilization to 62.68%. The pending list is empty.
+utilization to 62.68%. The pending list holds one item, `views_check` (below).
 
 **Sign-off of release 1.3 is in progress.** `make signoff SIGNOFF_ARGS=--record` runs in
 a clean clone of commit `e3b385c`. Its layout, its early sign-off and the rebuild of the
@@ -75,7 +75,7 @@ checkout's build at 8 threads.
 | Scan shift through every chain, routed netlist | every chain | 16 chains, 19,907 flops, at the lengths of `tests/scan/lengths_1.3.txt` | `make scan-shift` |
 | Control outputs known after reset (four states) | no X | all eight known, RTL and routed netlist | `make reset-check reset-check-netlist` |
 | Equivalence of the routed netlist with the RTL | proved | proved in three jobs (RTL, gating, layout) | `make equivalence` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eleven written; committed views and manifest from this layout | `make views-commit` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eleven written; committed views and manifest from this layout. **Open**: the timing views differ from the block by up to 5.8 ps on three request inputs, against the view check's 2 ps (`signoff/pending`, `views_check`) | `make views-commit`, `make views-check` |
 
 The macros have a typical-only view and are derated 10%, so every figure on a path
 through them, and the power figures that include them, are estimates. The macro clock
@@ -83,6 +83,10 @@ pins are not held to the skew limit, which the tree sets for the registers: the 
 bank 1 macros spread over 52 ps at SS.
 
 Known weaknesses of 1.3:
+- Three inputs, `req1_data[118]`, `[119]` and `[121]`, have no port buffer, because
+  timing-driven placement buffered them first. Each presents 14 to 17 fF of wire, and the
+  timing views differ from the block there by up to 5.8 ps. A flow change that adds their
+  buffer closed this in a trial and is not landed (`runs/release_1.3.rst`).
 - The margins are thin: +5.9 ps of setup on clk_core (the translated ports' ready
   inputs) and +0.4 ps of hold at FF in the flow's timing.
 - A last replay accepted before its fill's write is not reached from the ports by the
