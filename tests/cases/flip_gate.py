@@ -10,7 +10,10 @@ INSTANCE = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+|\w+)(\s*\()(.*?)\);", re.S | re.M
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUTS = {"Y", "Q", "QN", "GCLK"}
 SWAPS = {"INVx1": "BUFx2", "INVx2": "BUFx2", "AND2x2": "OR2x2", "OR2x2": "AND2x2", "NAND2x1": "NOR2x1",
-         "NOR2x1": "NAND2x1", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "OA33x2": "AO33x2", "AO33x2": "OA33x2"}
+         "NOR2x1": "NAND2x1", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "OA33x2": "AO33x2", "AO33x2": "OA33x2",
+         "OA331x1": "AO331x1", "AO331x1": "OA331x1"}
+# pins that a twin names otherwise
+RENAMES = {"OA331x1": {"C1": "C"}, "AO331x1": {"C": "C1"}}
 
 
 def main():
@@ -45,7 +48,10 @@ def main():
     if kind not in SWAPS:
         sys.exit(f"{gate.group(4)} is a {gate.group(2)}, which has no twin here")
     changed = f"{SWAPS[kind]}_{flavour}"
-    text = text[:gate.start(2)] + changed + text[gate.end(2):]
+    connections = gate.group(6)
+    for old, new in RENAMES.get(kind, {}).items():
+        connections = re.sub(rf"\.{old}\(", f".{new}(", connections)
+    text = text[:gate.start(2)] + changed + text[gate.end(2):gate.start(6)] + connections + text[gate.end(6):]
     Path(copy).write_text(text)
     print(f"{gate.group(4)} before {register.group(4)}: {gate.group(2)} became {changed}")
 
