@@ -188,3 +188,34 @@ of ``e3b385c`` was already running and a second one would not have finished in t
 left. The miss stands in ``signoff/pending`` under ``views_check``. On the layout of
 ``e3b385c`` the view reads about 5 ps less setup slack and 5 ps more hold slack than the
 block on these inputs, whose hold slack is 80 ps at SS and 40 ps at FF.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``e3b385c`` with an empty
+build folder, beside the CI runs of ``b181b48`` and ``7b2620e``. The layout took 368 s and
+gave the same final DEF as the build of this record, the early sign-off of the placed
+DEF passed (258 s), and the rebuilt views equalled ``views/manifest.txt`` (48 s). The
+sign-off command passed in 6,273 s::
+
+   PASS  slack        36 of 36 items passed, 3610 s
+   PASS  gatesim      24 of 24 items passed, 5159 s
+   PASS  drc          3 of 3 items passed, 5770 s
+   PASS  mutants      2 of 2 items passed, 6254 s
+   SIGNOFF PASS boleite_rtu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It recorded 3.26 ps of setup, from ``xlate0_ready`` to ``u_output.skid_older[0]`` at SS,
+and 1.31 ps of hold, 80,211 synthesized cells, 14,440.9 um2 of cell area and 187.6 mW
+(``runs/signoff.csv``). The mutants check caught 27 of 30 and 17 of 20, with the
+survivors 9, 15, 17, 94, 98 and 104 (``tests/tb/README.rst``). The own checks that follow
+passed, 17 of 18: clock tables and their refusal, SLVT share, outline, scan shift and the
+length refusal, the reset checks, idle power and the proof. The refusal case of the
+proof failed before it ran::
+
+   _124207_ is a OA331x1_ASAP7_75t_R, which has no twin here
+
+The gate flip had twins for the cells of earlier syntheses only. Its OA331 twin, AO331,
+names the third input C instead of C1, and a flip of the type alone was rejected as an
+unparsable netlist (exit 3 and 4), which the case does not take for a refusal. With the
+pin renamed (``4a16345``) both jobs ended ``NOT-EQUIVALENT`` with exit 1 in the same clone,
+as the case requires.

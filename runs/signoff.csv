@@ -3,25 +3,25 @@ boleite_rtu,bench_hit_latency_cycles,6
 boleite_rtu,bench_idle_window_end_ns,2562
 boleite_rtu,bench_idle_window_start_ns,642
 boleite_rtu,bench_miss_table_entries,40
-boleite_rtu,bench_misses_per_us,39.2
+boleite_rtu,bench_misses_per_us,39.1
 boleite_rtu,bench_translations_per_kcycle,2000
-boleite_rtu,bench_workload_window_end_ns,4564
-boleite_rtu,bench_workload_window_start_ns,1364
-boleite_rtu,cell_area_um2,14306.2
+boleite_rtu,bench_workload_window_end_ns,4565
+boleite_rtu,bench_workload_window_start_ns,1365
+boleite_rtu,cell_area_um2,14440.9
 boleite_rtu,core_area_um2,47868.2
 boleite_rtu,die_area_um2,49822.8
 boleite_rtu,die_aspect,1.50001
-boleite_rtu,excepted_endpoints,866
+boleite_rtu,excepted_endpoints,936
 boleite_rtu,exceptions,21
-boleite_rtu,hold_slack_ns,0.005776
+boleite_rtu,hold_slack_ns,0.001314
 boleite_rtu,max_delays_ns,0.64
-boleite_rtu,misses_per_entry_us,0.98
+boleite_rtu,misses_per_entry_us,0.9775
 boleite_rtu,period_ns,0.64
-boleite_rtu,power_mw,186.652
-boleite_rtu,setup_slack_ns,0.015398
-boleite_rtu,synth_cells,78050
-boleite_rtu,timed_endpoints,84058
-boleite_rtu,wire_length_um,735986
+boleite_rtu,power_mw,187.603
+boleite_rtu,setup_slack_ns,0.00326
+boleite_rtu,synth_cells,80211
+boleite_rtu,timed_endpoints,85056
+boleite_rtu,wire_length_um,801206
 read_only_error,bench_hit_latency_cycles,6
 read_only_error,bench_idle_window_end_ns,2562
 read_only_error,bench_idle_window_start_ns,642

@@ -43,10 +43,19 @@ now applies that reset as the last term of those decisions, with the same functi
 chain by clock leaf, which cut the hold buffers from 3,357 to 1,909 and brought the
 utilization to 62.68%. The pending list holds one item, `views_check` (below).
 
-**Sign-off of release 1.3 is in progress.** `make signoff SIGNOFF_ARGS=--record` runs in
-a clean clone of commit `e3b385c`. Its layout, its early sign-off and the rebuild of the
-views (equal to `views/manifest.txt`) have passed, and the verdict of the whole sign-off
-command is not yet known.
+**Release 1.3 is signed off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit `e3b385c`, with an empty build folder, rebuilt the layout (368 s, the same final DEF
+as this checkout's build), passed the early sign-off of the placed DEF and rebuilt the
+views equal to `views/manifest.txt`. The sign-off command ended `SIGNOFF PASS
+boleite_rtu: 29 passed; not applicable: frozen, antenna, levels, faults, record` in
+6,273 s, with 3.3 ps of setup at SS (the translated ports' ready inputs into the output
+skid buffers) and 1.3 ps of hold. Its record is in `runs/signoff.csv`, and excerpts of its
+report are in `runs/release_1.3.rst`. The project's own checks that follow in `make
+signoff` passed, each with its refusal case, but for the equivalence proof's refusal case,
+whose gate flip had no twin for the cell that synthesis now puts before `fab_tx_valid`.
+That case was mended in `4a16345` and then passed in the same clone. The one item in
+`signoff/pending`, `views_check`, is a check of the hand-off views that CI runs and
+`make signoff` does not.
 
 ![Routed layout of release 1.3](doc/layout_routed.png)
 
@@ -63,8 +72,8 @@ checkout's build at 8 threads.
 | Hit latency, uncontended | at most 6 cycles | 6 | bench `latency`, same run |
 | Distinct-page misses at a 1.0 us round trip | at least 0.9 per us per entry | 39.1 per us with 40 entries (0.98) | bench `missrate`, same run |
 | Cells at synthesis | about 78,000 | 80,229 (19,907 registers) | `make synth` |
-| Setup at SS, 5% OCV, both modes | slack at least 0 | clk_core +5.9 ps, clk_fab +47.9 ps, crossings +68.6 ps, shift +2,599 ps (flow timing) | `make final` |
-| Hold at SS and FF, both modes | slack at least 0 | +0.4 ps at FF on clk_core, +4.0 ps on clk_fab (flow timing) | `make final` |
+| Setup at SS, 5% OCV, both modes | slack at least 0 | +3.3 ps (sign-off); clk_core +5.9 ps, clk_fab +47.9 ps, crossings +68.6 ps, shift +2,599 ps (flow timing) | sign-off slack check; `make final` |
+| Hold at SS and FF, both modes | slack at least 0 | +1.3 ps (sign-off); +0.4 ps at FF on clk_core, +4.0 ps on clk_fab (flow timing) | same |
 | Insertion delay, clk_core / clk_fab | at most 380 ps in each domain and region | 316.1 / 218.9 ps at SS, 246.9 / 166.7 at TT, 211.2 / 139.1 at FF | `make clock-corners` |
 | Skew of the registers, clk_core (all regions together) / clk_fab | at most 60 ps | 26.5 / 17.9 ps at SS, 23.3 / 13.9 at TT, 24.5 / 12.2 at FF | same run |
 | Idle power | at most 15% of sustained full-load standard-cell power | 12.9% (6.90 mW idle against 53.60 mW sustained, typical corner) | `make idle-power` |
@@ -75,6 +84,7 @@ checkout's build at 8 threads.
 | Scan shift through every chain, routed netlist | every chain | 16 chains, 19,907 flops, at the lengths of `tests/scan/lengths_1.3.txt` | `make scan-shift` |
 | Control outputs known after reset (four states) | no X | all eight known, RTL and routed netlist | `make reset-check reset-check-netlist` |
 | Equivalence of the routed netlist with the RTL | proved | proved in three jobs (RTL, gating, layout) | `make equivalence` |
+| Mutation check | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 | sign-off mutants check, CI function run |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eleven written; committed views and manifest from this layout. **Open**: the timing views differ from the block by up to 5.8 ps on three request inputs, against the view check's 2 ps (`signoff/pending`, `views_check`) | `make views-commit`, `make views-check` |
 
 The macros have a typical-only view and are derated 10%, so every figure on a path
@@ -87,8 +97,8 @@ Known weaknesses of 1.3:
   timing-driven placement buffered them first. Each presents 14 to 17 fF of wire, and the
   timing views differ from the block there by up to 5.8 ps. A flow change that adds their
   buffer closed this in a trial and is not landed (`runs/release_1.3.rst`).
-- The margins are thin: +5.9 ps of setup on clk_core (the translated ports' ready
-  inputs) and +0.4 ps of hold at FF in the flow's timing.
+- The margins are thin: 3.3 ps of setup (the translated ports' ready inputs) and 1.3 ps
+  of hold in the sign-off, +5.9 ps and +0.4 ps in the flow's timing.
 - A last replay accepted before its fill's write is not reached from the ports by the
   merge run, and the tests of design review row 34 (the message model with recalls, an
   agent that holds one answer across 16 MISSes) were not run.
@@ -101,8 +111,11 @@ Known weaknesses of 1.3:
   windows on 1.0 and 1.1, and a transfer whose core-busy view rises in its wait states;
   the timing views cannot hold the clock reconvergence credit of the outputs.
 
-CI (`bash .ci/run`, which runs `make ci`) has not yet been run on this layout. The
-testbench runs of `make bench` pass on commit `9d7cd9e`, with the figures above.
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of commit `7b2620e`
+in 22 minutes 35 seconds, with 25 steps passed, 0 failed and 1 open (`views_check`,
+listed in `signoff/pending`), beside the sign-off run above. Its function run caught 27 of
+30 and 17 of 20 mutants. The run of `b181b48`, before `views_check` was listed, failed
+that step alone.
 
 ## Earlier releases
 
