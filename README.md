@@ -23,7 +23,7 @@ has a case in the testbench that fails on the RTL of 1.2 (`tests/tb/README.rst`)
 review of the corrections (`doc/design_review.rst`, rows 30 to 34) found that a MISS
 still counted as sent before the transmit FIFO took it, and that the timeout and backoff
 could mix their old and new values for one cycle after a write. Both are corrected in the
-RTL, and the three documentation rows in the specification. Two deviations found while
+RTL, and the other three rows in the documents. Two deviations found while
 the tests of those rows were written stay open (rows 35 and 36): a word waiting in the
 fabric engine behind a full transmit FIFO keeps the node id of its load, not of its
 write, and the engine reads the words behind a SHOOTDOWN once its SHOOTDOWN_ACK is loaded,
