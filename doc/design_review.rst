@@ -93,5 +93,5 @@ The status column gives what was done after it.
    32, "The DRAIN-to-FREE rule in *Boleite-RTU specification*, section *Miss path*, asks for the fill to have been written, so an entry completed with a fault or RETRY_LIMIT status, which writes nothing, is never freed by it. The paragraph below the table says that a DRAIN entry with nothing left to replay is freed when its last replay is accepted, and *Unit interfaces* gives a third form with edges at ``free_valid``. For an entry completed with OK whose only request is replayed while its fill waits behind another fill in the intake, the paragraph frees it at the acceptance, while the table and the RTL (``replayed``, ``fill_owed``) free it two edges after the fill's write takes its I1 slot.", minor, "The rule is stated once in the transition table, with the fill and the lookups that read the set only for status OK, and the paragraph and the signal table refer to it.", "``+test=merge`` with a fault and a RETRY_LIMIT completion, and with the last replay of an OK entry accepted before, in and after the cycle of its fill's write slot.", "Fixed in the specification. The merge checks pass. A last replay before its fill's write is not reached from the ports"
    33, "The release 1.3 notes (row FILL before a SHOOTDOWN) and *Unit interfaces*, section *Miss path*, say that a fill read before a SHOOTDOWN or a fabric reset is always written. This holds for a fill that the miss table has taken. A FILL read from the receive FIFO that waits in the fabric engine's ``word`` register, or in its answer register while ``answer_ready`` is low behind an earlier fill, is lost at ``fab_reset_seen``. ``word_valid`` is cleared, or the entry leaves WAIT with a new tag and the answer is then dropped as an old attempt, and the page is asked for again after the JOIN_ACK. The RTL follows the plan's rule that entries in WAIT go to RETRY at a fabric reset, so only a check written from the notes fails.", minor, "None in the RTL. The notes and *Unit interfaces* say a fill taken by the miss table, and *Resets at the ports* says that a FILL not yet taken by the miss table at a fabric reset is lost and its MISS is sent again.", "``+test=reset_fab`` with a FILL held in the answer register by a waiting fill when the reset is seen, checking one more MISS with a new tag and no cache write from the lost FILL.", "Fixed in the documents. ``fill_lost_in_fabric_reset`` passes, as it did before"
    34, "*Miss path* bounds the reuse of an attempt tag only by the timeout, but a shootdown recall restarts the timer and is not counted. Entry 0 sends MISS tag 0 for page P and the agent holds its answer. Fifteen SHOOTDOWNs in scope each recall the entry in WAIT (tags 1 to 15), tag 15 is answered with FILL OK, and the entry is freed with its tag back at 0 and allocated to page Q. The held FILL for tag 0, sent after the last SHOOTDOWN with the current epoch, matches, and Q is completed and cached with the physical page of P. No timeout expired, so the stated condition is met. The condition itself (a timeout longer than the time in which the agent answers 15 later MISS messages) gives an agent model no bound that it can keep.", minor, "An agent rule in *Fabric messages* that rules out an answer after its tag has returned, covering recalls as well as timeouts, for example that a MISS is answered before the agent sends its next SHOOTDOWN and within a stated number of clk_core cycles below 15 timeouts. Minor because only an agent that answers across 15 shootdowns reaches it.", "The message model with recalls by shootdown and an agent that may hold an answer. ``+test=retry`` with an agent that holds one answer across 16 MISSes of its entry.", "Fixed in the documents. The named tests were not run"
-   35, "*Fabric messages* and *Where requests meet* give each message the node id in force when it is written to the transmit FIFO. The fabric engine puts ``node_id`` into ``tx_data`` when it loads the word, and a word can wait there while the agent holds ``fab_tx_ready`` low with the FIFO full. A CONTROL write that completes in that time leaves the waiting MISS with the old node id, although it is written to the FIFO after the write.", minor, "The node field is taken from ``node_id`` at the write into the FIFO, not at the load of ``tx_data``.", "``+test=backpressure`` with a CONTROL write while a MISS waits behind a full transmit FIFO, checking the node of that MISS.", "Open. Found while the checks of row 30 were written, after the layout of 1.3. Not run."
-   36, "*Fabric messages* says that after a SHOOTDOWN the block reads no word until its SHOOTDOWN_ACK is written to the transmit FIFO. ``shootdown_busy`` falls when the acknowledge is loaded into ``tx_data``, so with the FIFO full the block reads and applies the words behind the SHOOTDOWN (a FILL, whose translation can leave on a translated port) while its SHOOTDOWN_ACK still waits.", minor, "``shootdown_busy`` falls at the write of the acknowledge into the FIFO.", "``+test=backpressure`` with the transmit FIFO full, a SHOOTDOWN and a FILL behind it, checking that the FILL's translation does not leave before the SHOOTDOWN_ACK is on ``fab_tx``.", "Open. Found as row 35. Not run."
+   35, "*Fabric messages* and *Where requests meet* give each message the node id in force when it is written to the transmit FIFO. The fabric engine puts ``node_id`` into ``tx_data`` when it loads the word, and a word can wait there while the agent holds ``fab_tx_ready`` low with the FIFO full. A CONTROL write that completes in that time leaves the waiting MISS with the old node id, although it is written to the FIFO after the write.", minor, "None in the RTL. *Fabric messages* gives each message the node id in force when the block takes it for sending, and says that after a CONTROL write one message waiting for room in a full transmit FIFO can still carry the old value. *Where requests meet* gives the timeout alone. An answer sent to the old node id is lost, and the MISS is sent again after its timeout.", "``+test=backpressure`` with a CONTROL write while a MISS waits behind a full transmit FIFO, checking the node of that MISS.", "Fixed in the documents. The named test was not run."
+   36, "*Fabric messages* says that after a SHOOTDOWN the block reads no word until its SHOOTDOWN_ACK is written to the transmit FIFO. ``shootdown_busy`` falls when the acknowledge is loaded into ``tx_data``, so with the FIFO full the block reads and applies the words behind the SHOOTDOWN (a FILL, whose translation can leave on a translated port) while its SHOOTDOWN_ACK still waits.", minor, "None in the RTL. *Fabric messages*, *Boleite-RTU specification* (section *Fabric protocol and shootdown*) and rule 9 of *Protocol models* say that the block reads on once it has applied the SHOOTDOWN and its SHOOTDOWN_ACK is the next word to be written, so that with the FIFO full the words behind it can be read and applied first. A FILL sent after the SHOOTDOWN carries a current translation, and the acknowledges leave in order.", "``+test=backpressure`` with the transmit FIFO full, a SHOOTDOWN and a FILL behind it, checking that the FILL's translation can leave before the SHOOTDOWN_ACK is on ``fab_tx`` and that a second SHOOTDOWN holds the words behind it.", "Fixed in the documents. The named test was not run."

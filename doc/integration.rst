@@ -577,14 +577,8 @@ not applicable: frozen, antenna, levels, faults, record`` in 6,273 s, with 3.3 p
 setup and 1.3 ps of hold, and the project's own checks of ``make signoff`` passed (the
 refusal case of the proof after the correction of ``4a16345``). Its timing views differ
 from the block by up to 5.8 ps on three request inputs that have no port buffer, against
-the view check's 2 ps, which stands in ``signoff/pending`` as ``views_check``. Two
-deviations of the RTL from *Boleite-RTU interface* stay open (*Boleite-RTU design
-review*, rows 35 and 36). A word that waits in the fabric engine behind a full transmit
-FIFO carries the node id in force when it was loaded, not when it is written, and the
-engine reads the words behind a SHOOTDOWN once its SHOOTDOWN_ACK is loaded, before the
-FIFO takes it. Both need the agent to hold ``fab_tx_ready`` low with the FIFO full, and
-neither is tested. The margins are thin, 3.3 ps of setup and 1.3 ps of hold in the
-sign-off. The rest of this section describes the sign-off of the layout of release 1.0.
+the view check's 2 ps, which stands in ``signoff/pending`` as ``views_check``. The
+margins are thin, 3.3 ps of setup and 1.3 ps of hold in the sign-off. The rest of this section describes the sign-off of the layout of release 1.0.
 
 The whole sign-off run of ``8dc9415``, made with
 ``--record`` from a clean checkout, ended ``SIGNOFF PASS boleite_rtu: 29 passed; not

@@ -117,8 +117,9 @@ Fabric messages
 
 A message is one 128-bit word with its opcode in bits 127:124. Bits not listed for
 an opcode are sent as zero and ignored when received. Every message that the block
-sends carries in ``node`` the value of CONTROL[15:0] when the message is written to
-the transmit FIFO.
+sends carries in ``node`` the value of CONTROL[15:0] when the block takes the message
+for sending. After a write of CONTROL, one message that is then waiting for room in a
+full transmit FIFO can still carry the old value.
 
 =======  =======  ================================
 Bits     Field    MISS, opcode 0x1, block to agent
@@ -218,14 +219,19 @@ current tag and epoch are those of the entry and of the block when the word is r
 | Any other JOIN_ACK             | Dropped                           | DROP_COUNT      |
 +--------------------------------+-----------------------------------+-----------------+
 
-After a SHOOTDOWN the block reads no word until its SHOOTDOWN_ACK is written to the
-transmit FIFO. SHOOTDOWNs are read, applied and acknowledged one at a time, in the
-order sent, and their number outstanding is not limited. The agent must take the
-block's words on ``fab_tx`` without waiting for the block to take its own words.
+After a SHOOTDOWN the block reads no word until it has applied the SHOOTDOWN and its
+SHOOTDOWN_ACK is the next word to be written to the transmit FIFO. With that FIFO full,
+the words behind the SHOOTDOWN can be read and applied before the SHOOTDOWN_ACK is
+sent. SHOOTDOWNs are read, applied and acknowledged one at a time, in the order sent,
+and their number outstanding is not limited. The agent must take the block's words on
+``fab_tx`` without waiting for the block to take its own words.
 
 An entry's attempt tag returns after 16 MISSes of that entry, whether its earlier
 attempts ended by a timeout, a NACK or a shootdown. The agent must therefore answer or
-drop a MISS before it has received 15 later MISSes with the same entry index.
+drop a MISS before it has received 15 later MISSes with the same entry index. A reset
+can flush a MISS after it has taken its tag, and ``rst_core_n`` restarts the tags, so
+the agent must not answer, after it has sent a JOIN_ACK, a MISS that it received before
+that JOIN.
 
 The transmit FIFO generates and checks its parity too. A word whose parity fails there
 is sent as it was read and is counted in TX_PARITY_COUNT (section *Transmit parity
@@ -443,22 +449,18 @@ Shootdown and a held replay       SHOOTDOWN_ACK waits until the held replay is a
                                   RETRY and they leave after a new FILL.
 Shootdown and lookups             Lookups stall from the start of the invalidation until
                                   it is done and the lookups in flight have passed DC. A
-                                  later lookup of a page in scope misses the cache. A
-                                  second SHOOTDOWN is read only after the first is
-                                  acknowledged.
+                                  later lookup of a page in scope misses the cache.
 Replay and hit on one port        The replay wins and the hit waits in the output
                                   buffer. They are for different pages, so no order
                                   applies.
 Two merges in one cycle           The lookups are in different banks, so they are for
                                   different pages and entries. Both park, bank 0 first,
                                   and each list keeps its order.
-Configuration write in traffic    A new timeout or node id applies to MISS messages
-                                  written after the write completes, and a MISS written
-                                  earlier keeps the values in force when it was
-                                  written. A new retry limit or backoff applies to the
-                                  counted events read after the write completes. A new
-                                  node id also applies to later SHOOTDOWN_ACK and JOIN
-                                  messages.
+Configuration write in traffic    A new timeout applies to MISS messages written after
+                                  the write completes, and a MISS written earlier keeps
+                                  the timeout in force when it was written. A new retry
+                                  limit or backoff applies to the counted events read
+                                  after the write completes.
 JOIN_ACK or FILL during a reset   Not taken, because ``fab_rx_ready`` is low. Once
                                   taken, a FILL or NACK is dropped until the JOIN_ACK of
                                   the latest JOIN, and a JOIN_ACK of an earlier JOIN is

@@ -249,8 +249,9 @@ JOIN_ACK that it received. An answer with the current attempt tag and another ep
 is stale and sends the entry to RETRY.
 
 The fabric engine reads the receive FIFO in order, and after a SHOOTDOWN it reads
-nothing more until the SHOOTDOWN_ACK has been written to the transmit FIFO, so SHOOTDOWNs
-are taken one at a time (*Boleite-RTU interface*, section *Fabric messages*). The shootdown engine waits until
+nothing more until it has applied the SHOOTDOWN and its SHOOTDOWN_ACK is the next word
+to be written to the transmit FIFO, so SHOOTDOWNs are taken one at a time
+(*Boleite-RTU interface*, section *Fabric messages*). The shootdown engine waits until
 all fills taken before the SHOOTDOWN have been written, then stalls lookups and
 invalidates. A page scope invalidates the matching way of the one set that the page
 hashes to. A context or all scope sweeps all 256 sets of both banks. Lookups issue
@@ -269,9 +270,10 @@ buffers. The agent answers with JOIN_ACK, which carries its current epoch and
 follows all answers that it sent earlier to this block. JOIN also acknowledges
 every shootdown that the agent sent before it received the JOIN, so the block drops
 a SHOOTDOWN_ACK that it had not yet sent at the reset. FILL and NACK are dropped
-until the JOIN_ACK arrives, so entry indexes and attempt tags that restart after a
-reset cannot meet an answer from before it. A SHOOTDOWN that arrives before the
-JOIN_ACK is applied and acknowledged as usual.
+until the JOIN_ACK arrives, and the agent answers no MISS from before the JOIN after
+its JOIN_ACK (*Boleite-RTU interface*, section *Fabric messages*), so entry indexes and
+attempt tags that restart after a reset cannot meet an answer from before it. A
+SHOOTDOWN that arrives before the JOIN_ACK is applied and acknowledged as usual.
 
 Each JOIN carries a join number, which the JOIN_ACK returns, and the block takes only
 the JOIN_ACK with the number of its latest JOIN. Without it, two resets in quick

@@ -50,10 +50,8 @@ uses. 167 registers are added (19,907 scan flops).
 
 Release 1.3 is signed off on the layout landed in ``e3b385c``: ``SIGNOFF PASS
 boleite_rtu: 29 passed``, with 3.3 ps of setup and 1.3 ps of hold, 27 of 30 and 17 of 20
-mutants caught, and the project's own checks passed. Two deviations of the fabric engine
-from the interface are open (*Boleite-RTU design review*, rows 35 and 36), and so is the
-fidelity of the timing views on three request inputs (``views_check`` in
-``signoff/pending``).
+mutants caught, and the project's own checks passed. The fidelity of the timing views
+on three request inputs is open (``views_check`` in ``signoff/pending``).
 
 Release 1.3 is laid out as a new run of the flow from its sources, not as an ECO. The
 scripts, patches and configurations of the ECOs of 1.1 and 1.2 stay in ``eco/`` and

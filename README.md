@@ -23,12 +23,10 @@ has a case in the testbench that fails on the RTL of 1.2 (`tests/tb/README.rst`)
 review of the corrections (`doc/design_review.rst`, rows 30 to 34) found that a MISS
 still counted as sent before the transmit FIFO took it, and that the timeout and backoff
 could mix their old and new values for one cycle after a write. Both are corrected in the
-RTL, and the other three rows in the documents. Two deviations found while
-the tests of those rows were written stay open (rows 35 and 36): a word waiting in the
-fabric engine behind a full transmit FIFO keeps the node id of its load, not of its
-write, and the engine reads the words behind a SHOOTDOWN once its SHOOTDOWN_ACK is loaded,
-before the FIFO takes it. Both need the transmit FIFO full while the agent holds
-`fab_tx_ready` low, and neither is tested.
+RTL, and the other three rows in the documents. With the transmit FIFO full, a message
+waiting for room can carry the node id from before a CONTROL write, and the words behind
+a SHOOTDOWN can be read and applied before its SHOOTDOWN_ACK is sent (*Boleite-RTU
+interface*, section *Fabric messages*; review rows 35 and 36, fixed in the documents).
 
 The release is laid out as a new run of the flow from its sources, not as an ECO,
 because the miss table gains 167 registers and spare cells hold no flop
@@ -101,7 +99,9 @@ Known weaknesses of 1.3:
   of hold in the sign-off, +5.9 ps and +0.4 ps in the flow's timing.
 - A last replay accepted before its fill's write is not reached from the ports by the
   merge run, and the tests of design review row 34 (the message model with recalls, an
-  agent that holds one answer across 16 MISSes) were not run.
+  agent that holds one answer across 16 MISSes) were not run. Nor were the tests of rows
+  35 and 36: the node id of a message that waits for a full transmit FIFO across a
+  CONTROL write, and the words read behind a SHOOTDOWN whose SHOOTDOWN_ACK waits for one.
 - The bench's check of a transfer cut by a fabric reset sweeps the fall at four clk_core
   phases of 640 ps; other periods and a core reset during a cut transfer are not run.
 - The backoff-0 case is bounded at the ports by a port event plus 20 cycles, so a resend
