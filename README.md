@@ -111,10 +111,11 @@ Known weaknesses of 1.3:
   windows on 1.0 and 1.1, and a transfer whose core-busy view rises in its wait states;
   the timing views cannot hold the clock reconvergence credit of the outputs.
 
-CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of commit `987b2fe`
-in 21 minutes 51 seconds, with 25 steps passed, 0 failed and 1 open (`views_check`,
-listed in `signoff/pending`). An earlier run of `7b2620e`, beside the sign-off run above,
-gave the same verdicts in 22 minutes 35 seconds. Its function run caught 27 of
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone of commit `657ae43`
+in 23 minutes 26 seconds, with 25 steps passed, 0 failed and 1 open (`views_check`,
+listed in `signoff/pending`). The runs of `987b2fe` (after the sign-off run above, in
+21 minutes 51 seconds) and of `7b2620e` (beside it) gave the same verdicts; the commits
+after `987b2fe` change only documents. Its function run caught 27 of
 30 and 17 of 20 mutants. The run of `b181b48`, before `views_check` was listed, failed
 that step alone.
 
